@@ -188,7 +188,8 @@ scan, clock tree and repair: about 4,600 scan flip-flops at 63.5 um2, some
 growth. The eight SRAMs add 8 x 784.48 x 118.78 = 745,444 um2, so the core
 needs (700,000 + 745,444) / 0.52 = 2.78 mm2, which is about 1,970 x 1,410 um
 at 1.4:1. The outline is set again from the measured area at RTL freeze and
-then fixed.
+then fixed (section 8): the die is 2,102.88 x 1,504.44 um and the core
+2,071.20 x 1,481.76 um.
 
 4.2 Arrangement
 ---------------
@@ -325,3 +326,24 @@ accepted range, so LANES is set to 24, and SEARCH_START then runs from 12
 to 28. At 24 lanes the count is still about 8% over the planned 31,000. The
 plan's estimates by unit were low for the lanes, the mirror feeder and the
 peak fitter, whose pipelined compare tree holds 1,000 flip-flops.
+
+8 RTL freeze
+============
+
+The RTL is frozen at commit 2ba6b42, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, and names it in its commit message.
+
+The outline is set from the area measured on the second pass
+(runs/second_pass), the first layout built from the frozen RTL. Its cells
+and SRAMs, after scan, clock tree and repair and before fill, take
+1,593,331 um2: 847,887 um2 of standard cells and 745,444 um2 of SRAM, or
+57.2% of the plan's core of 1,973.76 x 1,409.94 um. At 52% this area asks a
+core of 3,064,098 um2, which is 2,071.2 x 1,479.4 um at 1.4:1. On the site
+grid (0.48 x 3.78 um) the core is 4,315 sites wide and 392 rows tall, 2,071.20
+x 1,481.76 um, with the plan's margins of 15.84 and 11.34 um to a die of
+2,102.88 x 1,504.44 um. The measured logic count of the frozen RTL is 34,320
+cells at LANES = 24 (runs/first_pass, signoff's size check; the count of the
+second pass's netlist was not taken apart). The third pass, the first on this
+outline, reads its utilization in runs/third_pass.
+

@@ -59,9 +59,14 @@ export SYNTH_HIERARCHICAL = 0
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Outline of the plan, 1.4:1, on the site grid (0.48 x 3.78 um).
-export DIE_AREA  = 0 0 2005.44 1432.62
-export CORE_AREA = 15.84 11.34 1989.60 1421.28
+# Outline at RTL freeze, 1.4:1 on the site grid (0.48 x 3.78 um), set from the
+# measured area of the second pass (runs/second_pass.rst): 1,593,331 um2 of
+# cells and SRAMs after the tree and repair, 57.2% of the plan's core of
+# 1,973.76 x 1,409.94 um. 52% of the core asks 3,064,098 um2, or 2,071.2 x
+# 1,479.4 um at 1.4:1; the height is rounded up to 392 rows. The plan's
+# margins of 15.84 and 11.34 um between die and core are kept.
+export DIE_AREA  = 0 0 2102.88 1504.44
+export CORE_AREA = 15.84 11.34 2087.04 1493.10
 
 export TIE_SEPARATION  = 0
 
