@@ -252,6 +252,53 @@ if {[llength $over]} {
 }
 
 # ------------------------------------------------------------------------------
+# Sinks left on the trunk
+# ------------------------------------------------------------------------------
+# The tree builder can hang a register on a net that drives further tree
+# buffers, far from that net's driver. On the second pass the sequencer's
+# accumulate_enable register sat 480 um from its level-5 buffer and saw 186 ps
+# of clock slew at the typical corner against 150 ps. A sink on such a net
+# that lies farther from the driver than a leaf cluster's diameter gets a leaf
+# buffer of its own beside it, which also gives it a leaf's depth.
+set leaf_reach [expr {60 * $dbu}]
+set far_sinks 0
+foreach net [clock_nets] {
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set trunk 0
+  set far {}
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set trunk 1
+    } elseif {[is_register_clock $iterm] || [string match *lgcp* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {!$trunk} continue
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set name "clkleaf_far_$far_sinks"
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
+      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name $name
+    puts [format "Far sink: %-50s on %-32s %7.1f um from its driver" \
+            "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName] \
+            [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+    incr far_sinks
+  }
+}
+puts "Clock sinks far out on the trunk given a leaf buffer: $far_sinks"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # cfg_clk balance
 # ------------------------------------------------------------------------------
 # Every path between the domains is timed as synchronous, so the cfg_clk tree,
