@@ -33,11 +33,28 @@ export ANTENNA_ITERATIONS      = 5
 export ANTENNA_RATIO_MARGIN    = 30
 export DETAIL_ROUTE_ITERATIONS = 64
 
-# Repair on the routed wires reads one extracted corner, while signoff scales
-# the capacitance by 1.12 at the slow corner, so slew and capacitance are held
-# 20% under their limits there.
-export ROUTE_REPAIR_SLEW_MARGIN = 20
-export ROUTE_REPAIR_CAP_MARGIN  = 20
+# Repair on the global route holds slew and capacitance 30% under their
+# limits. On the second pass the estimate of the longest nets, those around
+# the SRAM rows, was well under the extracted value: 0.12 pF against 0.23 pF
+# on u_bank7.memory_address[3] (1.9 times) and 0.27 pF against 0.41 pF on
+# u_bank5.read_data[44] (1.5 times), over all nets above 0.2 pF 1.14 times,
+# and signoff scales the capacitance by 1.12 more at the slow corner. The
+# repair after detailed route takes what is left.
+export GROUTE_SLEW_MARGIN = 30
+export GROUTE_CAP_MARGIN  = 30
+
+# Setup is repaired at global route with 0.1 ns to spare: on the second pass a
+# copy load of the mirror feeder read +0.012 ns there and -0.038 ns at signoff.
+export GROUTE_SETUP_MARGIN = 0.1
+
+# Repair after detailed route reads the extracted wires at the block's RC
+# corners, the capacitance scaled by 1.12 at the slow corner and by 0.88 at
+# the fast one, and keeps a small margin on each limit.
+export EXTRACTION_CAP_SCALE     = slow 1.12 fast 0.88
+export ROUTE_REPAIR_SLEW_MARGIN = 10
+export ROUTE_REPAIR_CAP_MARGIN  = 10
+export ROUTE_REPAIR_SETUP_MARGIN = 0.05
+export ROUTE_REPAIR_HOLD_MARGIN  = 0.05
 
 # Plain fill only, because the kit's decap cells break rule M1.b.
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -82,9 +99,7 @@ do-5_2_detail_route: do-5_1_global_route
 	  $(FLOW_BUILD)/5_2_detail_route.odb,$(call openroad_stage,detail_route))
 
 # Design rules and timing repaired on the extracted wires, and the changed nets
-# routed again. It is kept out of the chain to the final views, because its
-# detailed route still stops on DRT-1010 (non-orthogonal wires on nets that
-# the repair edited in place).
+# routed again.
 do-5_3_repair: do-5_2_detail_route
 	$(call run_stage,5_3_repair,$(STAMPS)/5_2_detail_route $(FLOW_DIR)/repair_route.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/5_3_repair.odb,$(call openroad_stage,repair_route))
@@ -95,8 +110,8 @@ do-5_3_repair: do-5_2_detail_route
 .PHONY: final do-6_final
 final: do-6_final
 
-do-6_final: do-5_2_detail_route
-	$(call run_stage,6_final,$(STAMPS)/5_2_detail_route $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON), \
+do-6_final: do-5_3_repair
+	$(call run_stage,6_final,$(STAMPS)/5_3_repair $(FLOW_DIR)/finish.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/6_final.gds,$(call openroad_stage,finish))
 
 # ------------------------------------------------------------------------------

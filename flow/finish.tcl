@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] stage.tcl]
 
 set ::clock_tree_built 1
-open_stage 5_2_detail_route
+open_stage 5_3_repair
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

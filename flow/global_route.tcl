@@ -40,11 +40,12 @@ report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -match_cell_footprint -slew_margin $::env(GROUTE_SLEW_MARGIN) \
+  -cap_margin $::env(GROUTE_CAP_MARGIN)
 reroute_moved
 
 estimate_parasitics -global_routing
-repair_timing -setup -match_cell_footprint -setup_margin $::env(SETUP_SLACK_MARGIN) \
+repair_timing -setup -match_cell_footprint -setup_margin $::env(GROUTE_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -match_cell_footprint -hold_margin $::env(HOLD_SLACK_MARGIN)
 reroute_moved
