@@ -18,13 +18,24 @@ if {![grt::have_routes]} {
 # Extraction and reports
 # ------------------------------------------------------------------------------
 # One OpenRCX extraction, read at each corner with its capacitance scaled as
-# EXTRACTION_CAP_SCALE gives (the block's RC corners).
-define_process_corner -ext_model_index 0 X
-
+# EXTRACTION_CAP_SCALE gives (the block's RC corners). The extraction runs in
+# a session of its own on a copy of the database, because extract_parasitics
+# drops the router's patches: on the third pass, extracting in this session
+# left 9,030 Metal2 minimum-area faults in the final layout.
 proc extract_at_corners {name} {
-  set spef [file join $::build_dir $name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set database [file join $::build_dir $name.odb]
+  set spef     [file join $::build_dir $name.spef]
+  set script   [file join $::build_dir $name.extract.tcl]
+  write_db $database
+  set channel [open $script w]
+  puts $channel [list read_db $database]
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $channel [list write_spef $spef]
+  close $channel
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $script \
+    > [file join $::build_dir $name.extract.log] 2>@1
+  file delete $database
   foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
     set scaled [file join $::build_dir $name.$corner.spef]
     set input  [open $spef]
@@ -130,25 +141,28 @@ proc take_off_diodes {} {
   return $diodes
 }
 
-# Where the repair left a net's pins as they were, its diodes go back on it;
-# the others are removed with the net's wires, and the antenna rounds after
-# the route add what the new wires need.
+# Each diode goes back on the net that it was taken from, which keeps its name
+# where the repair split it; the net's wires are routed again. A diode whose
+# net is gone is an error, because removing a diode in this session left the
+# antenna repair reading a freed instance (a crash in setDiodeLoc).
 proc put_back_diodes {diodes} {
   global block pins_before
-  set restored 0
-  set removed 0
+  set unchanged 0
+  set changed 0
   foreach diode $diodes {
     lassign $diode inst iterm name
     set net [$block findNet $name]
-    if {$net ne "NULL" && [info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
-      $iterm connect $net
-      incr restored
+    if {$net eq "NULL"} {
+      error "antenna diode [$inst getName] was on $name, which the repair removed"
+    }
+    $iterm connect $net
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+      incr unchanged
     } else {
-      odb::dbInst_destroy $inst
-      incr removed
+      incr changed
     }
   }
-  puts "Antenna diodes: $restored back on their nets, $removed removed"
+  puts "Antenna diodes back on their nets: $unchanged unchanged, $changed on changed nets"
 }
 
 # Only new and resized cells move in legalization.
@@ -207,6 +221,122 @@ proc changed_nets {} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair rounds
+# ------------------------------------------------------------------------------
+# A name from a report as a pattern that matches it alone.
+proc literal {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# Nets that drive a pin over its slew or capacitance limit, at either corner,
+# from the reports that report_electrical wrote under a tag.
+proc over_limit_nets {tag} {
+  set nets [dict create]
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      set channel [open [report_file 5_2_${tag}_${check}_$corner.rpt]]
+      while {[gets $channel line] >= 0} {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [literal [lindex $line 0]]]
+        if {[llength $pin] != 1} {
+          error "the over-limit pin [lindex $line 0] matches [llength $pin] pins"
+        }
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+      close $channel
+    }
+  }
+  return [dict keys $nets]
+}
+
+# The resizer places its buffers along a Steiner tree, which crosses the
+# SRAMs, while the wires of the bank nets go round them through the central
+# gap: on the third pass u_bank6.memory_address[4] was 3.59 ns of slew after
+# the resizer's round, its cells 186 um apart and its wire some 900 um. Such a
+# net gets a strong buffer beside its driver, or its buffer is sized up.
+set ::strong_buffer sg13g2_buf_8
+set ::strong_index 0
+proc strengthen {nets} {
+  global block
+  foreach name $nets {
+    set net [get_nets [literal $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "net $name has [llength $driver] drivers"
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      if {[regexp {_(\d+)$} $master -> drive] && $drive < 8} {
+        $inst swapMaster [[ord::get_db] findMaster $::strong_buffer]
+        puts "Strong driver: $name, [$inst getName] sized from $master"
+      }
+      continue
+    }
+    # The buffer is made by hand: insert_buffer stopped in the placer's
+    # legality check (SIGFPE in pointOffMacro) on a routed database. Its
+    # output net takes another name than the buffer, since a Verilog netlist
+    # can't declare both under one name.
+    set db_net [sta::sta_to_db_net $net]
+    set index [incr ::strong_index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::strong_buffer] strong_$index]
+    set output [odb::dbNet_create $block strong_${index}_net]
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $db_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "Strong driver: $name, strong_$index beside [$inst getName] ($master)"
+  }
+}
+
+# One round: the diodes come off, the edits are made (the resizer's design
+# rule repair, or strong drivers on the listed nets), setup and hold are
+# repaired, the new and resized cells are legalized, and the changed nets are
+# routed again.
+proc repair_round {kind {nets {}}} {
+  global route_args
+  set diodes [take_off_diodes]
+  record_state
+  est::set_parasitics_src detailed_routing
+  global_route -start_incremental
+  if {$kind eq "resizer"} {
+    repair_design -match_cell_footprint -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) \
+      -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+  } else {
+    strengthen $nets
+  }
+  repair_timing -setup -match_cell_footprint -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT)
+  repair_timing -hold -match_cell_footprint -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+  put_back_diodes $diodes
+  legalize_changes
+  set changed [changed_nets]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again after the $kind round: [llength $changed]"
+  global_route -end_incremental -congestion_report_file [report_file 5_2_congestion_$kind.rpt]
+  detailed_route {*}$route_args
+}
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 # Nothing is routed on TopMetal1 or TopMetal2.
@@ -231,39 +361,50 @@ detailed_route {*}$route_args
 # pass ended with 265,281 violations.
 extract_at_corners 5_2_routed
 report_electrical routed
-set diodes [take_off_diodes]
-record_state
-est::set_parasitics_src detailed_routing
-global_route -start_incremental
+repair_round resizer
 
-# The capacitance is read at the block's RC corners, so the margins are small.
-repair_design -match_cell_footprint -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) \
-  -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
-repair_timing -setup -match_cell_footprint -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -match_cell_footprint -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+# A second round gives strong drivers to the nets that are still over.
+extract_at_corners 5_2_resized
+report_electrical resized
+set over [over_limit_nets resized]
+puts "Nets still over a slew or capacitance limit: [llength $over] $over"
+if {[llength $over]} {
+  repair_round strong $over
+  extract_at_corners 5_2_strong
+  report_electrical strong
+}
 
-put_back_diodes $diodes
-legalize_changes
-set changed [changed_nets]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# ------------------------------------------------------------------------------
+# Antennas, and the nets that their rounds push over a limit
+# ------------------------------------------------------------------------------
+# Each antenna round adds diodes where the routed wires still break a ratio
+# and routes their nets again. Those new routes can take a net over a limit
+# again (on the third pass u_bank5.read_data[16] came to 317 fF against
+# 300 fF), so the wires are extracted once more after the rounds, and a net
+# that is over gets a strong driver and another set of rounds, twice at most.
+proc antenna_rounds {} {
+  global route_args
+  for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_route {*}$route_args
   }
 }
-puts "Nets routed again after the repair: [llength $changed]"
-global_route -end_incremental -congestion_report_file [report_file 5_2_congestion_repair.rpt]
-detailed_route {*}$route_args
 
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-# Each round adds diodes where the routed wires still break a ratio and
-# routes their nets again.
-for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_route {*}$route_args
+set pass 0
+while 1 {
+  antenna_rounds
+  extract_at_corners 5_2_antennas_$pass
+  report_electrical antennas_$pass
+  set over [over_limit_nets antennas_$pass]
+  puts "Nets over a slew or capacitance limit after the antenna rounds: [llength $over] $over"
+  if {![llength $over] || [incr pass] > 2} break
+  repair_round strong $over
 }
+
+# A net that the rounds leave over a ratio stays so: on the third pass one net
+# (u_bank0.write_data[11], ratio 353 on Metal2 at a scan input) kept its
+# fault through five rounds and through two routes from its guide, since its
+# diodes were joined above Metal2.
 check_antennas -report_file [report_file 5_2_antennas.rpt]
 
 # ------------------------------------------------------------------------------

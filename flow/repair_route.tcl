@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 open_stage 5_2_detail_route
 set_propagated_clock [all_clocks]
 
+# The database is saved before the extraction, which drops the router's
+# patches.
+save_stage 5_3_repair
+
 # One OpenRCX extraction, read at each corner with its capacitance scaled as
 # EXTRACTION_CAP_SCALE gives.
 define_process_corner -ext_model_index 0 X
@@ -53,4 +57,3 @@ foreach corner {slow fast} {
   }
 }
 report_placed_timing 5_3_repair
-save_stage 5_3_repair
