@@ -124,6 +124,7 @@ help:
 	@echo "targets: cases check-cases bench bench-mutants synth floorplan place"
 	@echo "         ci-flow check-floorplan check-dr5 check-reset-x early ci"
 	@echo "         cts route final check-clock-tree check-tm2 check-scan-shift signoff"
+	@echo "         picture-placed picture-final"
 
 # ------------------------------------------------------------------------------
 # Layout pictures
@@ -134,3 +135,12 @@ picture-placed: place
 	PICTURE_DB=$(FLOW_BUILD)/3_3_detail_place.odb PICTURE_BOXES=build/pictures/placed.boxes \
 	openroad -no_init -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/placed.boxes runs/pictures/placed.png 1000
+
+# The final layout by unit, and the congestion map of the global route.
+.PHONY: picture-final
+picture-final: final
+	mkdir -p build/pictures
+	PICTURE_DB=$(FLOW_BUILD)/6_final.odb PICTURE_BOXES=build/pictures/final.boxes \
+	openroad -no_init -exit scripts/dump_placement.tcl
+	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final.boxes runs/pictures/final.png 1000
+	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route.png

@@ -105,8 +105,11 @@ set cell_area  0.0
 set macro_area 0.0
 set cells      {}
 set macros     {}
+# Fill cells (CORE SPACER) are no part of the utilization, so the check reads
+# a filled layout as it reads a placed one.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

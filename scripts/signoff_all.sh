@@ -26,7 +26,7 @@ check signoff            signoff run signoff/overlay_engine.toml -j "${NUM_CORES
 check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=build/flow/6_final.v
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
-check floorplan          make --no-print-directory check-floorplan
+check floorplan          make --no-print-directory check-floorplan CHECK_DB=build/flow/6_final.odb
 check clock-tree         make --no-print-directory check-clock-tree
 check tm2                make --no-print-directory check-tm2
 
