@@ -51,7 +51,7 @@ with the test or run that covers each.
      - 550,000 um2 for 31,000 cells leaves 9.7 um2 for each cell after the 4,600 scan flops, so the planned core would be at 57.7% against 52%
      - medium
      - the core is sized bottom up at about 1,970 x 1,410 um and set again from the measured area at RTL freeze
-     - ``make check-floorplan`` at every placement in CI (53% placed, 57.2% final, run record first_pass); the outline is set again at RTL freeze
+     - ``make check-floorplan`` at every placement in CI, and on the final layout in ``make signoff``; 57.2% on the second pass set the outline at RTL freeze (specification, section 8), and the third pass reads 52.4% (run record third_pass)
 
 The clock tree's insertion delay over this die was estimated at about 2.5 ns
 against the limit of 2.7 ns. That is a narrow margin rather than a fault, so

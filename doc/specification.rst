@@ -342,8 +342,8 @@ and SRAMs, after scan, clock tree and repair and before fill, take
 core of 3,064,098 um2, which is 2,071.2 x 1,479.4 um at 1.4:1. On the site
 grid (0.48 x 3.78 um) the core is 4,315 sites wide and 392 rows tall, 2,071.20
 x 1,481.76 um, with the plan's margins of 15.84 and 11.34 um to a die of
-2,102.88 x 1,504.44 um. The measured logic count of the frozen RTL is 34,320
-cells at LANES = 24 (runs/first_pass, signoff's size check; the count of the
-second pass's netlist was not taken apart). The third pass, the first on this
-outline, reads its utilization in runs/third_pass.
+2,102.88 x 1,504.44 um. Signoff's size check counts 34,026 logic cells in the
+synthesized netlist of the frozen RTL at LANES = 24 (buffers and ties aside;
+6,006 registers), and the third pass, the first on this outline, reads its
+utilization in runs/third_pass.
 

@@ -14,4 +14,7 @@ placement run 7           5404ec9  placement      +0.026  0       -0.70   none  
 back end, first route     tree     GDS            +0.188  0       +0.014  0         0     none         backend_notes
 first pass, RTL caadc30   b1742fb  sign-off       -0.536  -1.917  +0.009  0         0     1.593        first_pass
 second pass, RTL 2ba6b42  ee5c2f5  GDS, partial   -0.038  -0.038  -0.038  0         none  1.594        second_pass
+third pass, layout a      tree     sign-off       +0.103  0       +0.028  0         38810 1.607        third_pass
+third pass, layout b      tree     sign-off       +0.104  0       +0.043  0         0     1.607        third_pass
+third pass, layout c      9a0ffbf  sign-off       +0.096  0       +0.025  0         0     1.607        third_pass
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

@@ -12,48 +12,52 @@ through synthesis and by the project's own Tcl stages after it.
 
 ![Final layout, cells colored by unit](runs/pictures/final.png)
 
-The picture shows the routed layout of commit b1742fb with its cells colored
-by unit: lanes orange, mirror feeder green, peak fitter blue, combiner
-magenta, pixel port cyan, bank registers yellow, register port red and
-SRAMs grey. Repair and clock buffers and cells renamed by flat synthesis are
-grey too.
+The picture shows the routed layout of the third pass (layout c, files of
+commit 9a0ffbf) with its cells colored by unit: lanes orange, mirror feeder
+green, peak fitter blue, combiner magenta, pixel port cyan, bank registers
+yellow, register port red and SRAMs grey. Repair and clock buffers and cells
+renamed by flat synthesis are grey too.
 
 ## Targets and measured results
 
 The targets of the specification against the measured results are listed
-below. Each figure names its run (a record in `runs/`) and the commit that
-built it.
+below. Each figure names its run (a record in `runs/`) and the commit whose
+files built it. The third pass was built from the files of commit 9a0ffbf;
+the commits after it change only the own checks' scripts, documents, run
+records and `signoff/pending`, none of which a build stage reads.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at 7.30 ns, slow corner, 5% OCV | >= 0 ns | -0.038 ns, 1 endpoint (open); -0.536 ns in the first pass | second_pass, ee5c2f5 |
-| Setup, shift mode at 40 ns, slow | >= 0 ns | +3.869 ns | first_pass, b1742fb |
-| Hold, every mode and corner | >= 0 ns | -0.038 ns, 1 endpoint at fast (open); +0.009 ns in the first pass | second_pass, ee5c2f5 |
-| Placed setup, slow, ideal clocks | >= -0.37 ns (milestone) | -0.035 ns | placement (report-modes), caadc30 |
-| Clock insertion delay | <= 2.7 ns | 2.537 ns (slow) | second_pass, ee5c2f5 |
-| Clock skew, registers and SRAM clock pins | <= 0.6 ns | 0.589 ns (slow); 0.539 ns in the first pass | second_pass, ee5c2f5 |
-| Static IR drop per rail | <= 3% | 0.12% (1.5 mV) | first_pass, b1742fb |
-| DRC (kit deck, main and extra rules), LVS | clean | 0 markers, LVS pass | first_pass, b1742fb |
-| Antenna | clean | 1 net (open); clean in the first pass | second_pass, ee5c2f5 |
-| Clock pin slew at typical | <= 150 ps | 186 ps on 2 pins (open) | second_pass, ee5c2f5 |
-| Slew, capacitance, port buffers | within limits | 55 slew and 79 capacitance pins over at slow (open), every port buffered | second_pass, ee5c2f5 |
-| Utilization at 1.4:1 | 52% at RTL freeze | 53% placed, 57.2% final (open) | first_pass, b1742fb |
-| Logic cells | about 31,000 (62,000 ceiling) | 34,320 at LANES = 24 | first_pass, b1742fb |
-| Mean cycles a target, sustained workload | <= 10,500 | 6,453 | bench `+test=workload`, caadc30 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | first_pass, b1742fb |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | first_pass, b1742fb |
-| Scan shift through eight chains | every bit in place | pass, 6,006 flops | second_pass, ee5c2f5 |
-| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | first_pass, b1742fb |
+| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.096 / +2.215 / +2.693 ns, TNS 0 | third_pass, 9a0ffbf |
+| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +3.986 / +5.318 / +6.070 ns, TNS 0 | third_pass, 9a0ffbf |
+| Hold, both modes, slow / typ / fast | >= 0 ns | +0.203 / +0.122 / +0.025 ns | third_pass, 9a0ffbf |
+| Clock insertion delay | <= 2.7 ns | 2.653 ns (slow, own check) | third_pass, 9a0ffbf |
+| Clock skew, registers and SRAM clock pins | <= 0.6 ns | 0.554 ns (slow, own check) | third_pass, 9a0ffbf |
+| Clock pin slew at typical | <= 150 ps | 58.9 ps | third_pass, 9a0ffbf |
+| Static IR drop per rail | <= 3% | 0.108% VDD, 0.107% VSS (1.29 mV) | third_pass, 9a0ffbf |
+| Global route overflow, router violations | 0 | 0, 0 | third_pass, 9a0ffbf |
+| DRC (kit deck, 862 rules), LVS | clean | 0 markers, LVS pass | third_pass, 9a0ffbf |
+| Antenna | clean | 0 nets | third_pass, 9a0ffbf |
+| Slew, capacitance, port buffers | within limits | 0 slew pins; 1 capacitance pin at 300.4 fF against 300 fF (open) | third_pass, 9a0ffbf |
+| Utilization at 1.4:1 | 52% at RTL freeze | 52.4% (core 2,071.20 x 1,481.76 um) | third_pass, 9a0ffbf |
+| Logic cells | about 31,000 (62,000 ceiling) | 34,026 at LANES = 24 | third_pass, 9a0ffbf |
+| Power, sustained workload | none | 56.7 mW | third_pass, 9a0ffbf |
+| Mean cycles a target, sustained workload | <= 10,500 | 6,453 | third_pass, 9a0ffbf |
+| Coverage, lines and branches | >= 90% | 100%, 100% | third_pass, 9a0ffbf |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | third_pass, 9a0ffbf |
+| Scan shift through eight chains, final netlist | every bit in place | pass, 6,006 flops | third_pass, 9a0ffbf |
+| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | third_pass, 9a0ffbf |
 
 ## Status
 
-The design is not signed off. The first pass, built from the files of
-commit b1742fb (RTL of caadc30), went through a whole sign-off run: SIGNOFF
-FAIL with 27 checks passed, slack, electrical and record failing. The second
-pass, built from commit ee5c2f5, ran the timing, electrical, antenna and
-clock checks only. Figures not marked second_pass come from the first pass.
-Every miss of the second pass stands in `signoff/pending`, so those checks
-read OPEN. The own checks pass on both layouts.
+The design is not signed off. The RTL is frozen at commit 2ba6b42, and the
+outline set for 52% from the measured area (specification, section 8). The
+third pass, built from the files of commit 9a0ffbf, went through a whole
+sign-off run: SIGNOFF FAIL with 28 checks passed and one failed, electrical,
+on one pin 0.4 fF over its limit. That pin stands in `signoff/pending`, and
+`signoff run --only electrical` then reads OPEN. The run wrote
+`runs/signoff.csv`. The own checks pass on the final layout. The record is
+`runs/third_pass.rst`.
 
 Closed:
 
@@ -62,26 +66,33 @@ Closed:
   runs, mutants and coverage in CI.
 - Constraints for the modes `func` and `shift`, the flow through placement
   with CI checks, scan stitching by location and the scan shift simulation,
-  clock tree, routing, fill and GDS, and a whole sign-off run.
+  clock tree, routing, repair on the routed wires at the RC corners, antenna
+  repair, fill and GDS, and whole sign-off runs.
+- Timing in both modes at every corner, DRC, LVS, antenna, routing, IR drop,
+  clock tree, utilization.
 - The findings of both design reviews (`doc/design_review.rst`).
+- RTL freeze and the outline.
 
 Open:
 
-- Setup misses by 0.038 ns on one copy load of the mirror feeder and hold by
-  0.038 ns on one SRAM data input at the fast corner (`runs/second_pass.rst`).
-  The combiner path of the first pass (-0.536 ns) is gone.
-- Slew and capacitance on the long bank nets after routing: the flow repairs
-  design rules only before routing. A repair stage on the routed wires
-  (`flow/repair_route.tcl`, target `do-5_3_repair`) fixes them on a copy but
-  its incremental detailed route stops on DRT-1010, so it is not in the chain.
-- One antenna net, and 186 ps of clock slew on two gated clock pins.
-- `runs/signoff.csv` is recorded once timing is met.
-- Utilization is 57.2% on the final layout. RTL freeze, and with it the
-  outline for 52% (about 2,071 x 1,479 um of core at the final area of
-  1.594 mm2), is declared once the layout signs off.
+- One capacitance pin: `u_bank4.read_data[22]` drives 300.4 fF against
+  300 fF at the slow corner. The flow's strong-driver rounds act only on
+  pins that its own read finds over the limit, and that read had this one
+  just under it; a margin there is the fix (`runs/third_pass.rst`, section 4).
 - The ECO revision has not been started.
 
-The logic count is 34,320 at LANES = 24, the lower end of the accepted range,
+Weaknesses known and not fixed:
+
+- Skew (0.554 ns) and insertion delay (2.653 ns) are 46 and 47 ps inside
+  their limits at the slow corner.
+- A routed database read back from disk can't be routed again (DRT-1010 on
+  wires at the SRAM pins), so every repair on the routed wires runs in the
+  routing session (`runs/backend_notes.txt`).
+- The utilization limit of the own floorplan check has no committed bad
+  input; it was seen to fail only on a filled layout (95.9%) before fill
+  cells were left out.
+
+The logic count is 34,026 at LANES = 24, the lower end of the accepted range,
 and about 10% over the planned 31,000; the count at each lane count is in
 `runs/synthesis_lanes.rst`.
 
@@ -100,8 +111,11 @@ simulation on the synthesized netlist, the scan shift simulation, and
 `ci: N passed, N failed`, and takes about 12 minutes on 8 threads.
 
 `make signoff` rebuilds every stage to GDS from the committed files (about
-40 minutes on 8 threads), then runs the whole sign-off and the project's own
-checks on the final layout (`scripts/signoff_all.sh`).
+90 minutes on 8 threads, most of it in detailed routing and its repair
+rounds), then runs the whole sign-off (about 40 minutes, DRC 35 of them) and
+the project's own checks on the final layout (`scripts/signoff_all.sh`).
+`make picture-final` draws `runs/pictures/final.png` and copies the
+congestion map of the global route.
 
 ## Tools
 
