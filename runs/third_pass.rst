@@ -98,9 +98,11 @@ TopMetal2                           0 shapes              none
 =================================== ===================== ======================
 
 The verdict of the whole run was SIGNOFF FAIL with 28 checks passed and one
-failed: electrical, on one pin 0.4 fF over its limit. That pin now stands in
-signoff/pending, and ``signoff run --only electrical`` then reads OPEN
-(build/signoff/third_c_open). The run wrote runs/signoff.csv (``--record``).
+failed: electrical, on one pin 0.4 fF over its limit. The run wrote
+runs/signoff.csv (``--record``). That pin now stands in signoff/pending, and
+a second whole run on the same layout (``-j 6``, build/signoff/third_c_whole)
+reads SIGNOFF OPEN: 29 checks passed, record among them, and electrical
+open.
 The own checks passed: scan shift through all eight chains on the final
 netlist, the clock tree at every corner and mode, TopMetal2, the floorplan
 on the final layout, DR5 and the four-state reset simulation on the

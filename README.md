@@ -54,10 +54,10 @@ The design is not signed off. The RTL is frozen at commit 2ba6b42, and the
 outline set for 52% from the measured area (specification, section 8). The
 third pass, built from the files of commit 9a0ffbf, went through a whole
 sign-off run: SIGNOFF FAIL with 28 checks passed and one failed, electrical,
-on one pin 0.4 fF over its limit. That pin stands in `signoff/pending`, and
-`signoff run --only electrical` then reads OPEN. The run wrote
-`runs/signoff.csv`. The own checks pass on the final layout. The record is
-`runs/third_pass.rst`.
+on one pin 0.4 fF over its limit; that run wrote `runs/signoff.csv`. With
+that pin in `signoff/pending`, a second whole run on the same layout reads
+SIGNOFF OPEN: 29 checks passed (record among them) and electrical open. The
+own checks pass on the final layout. The record is `runs/third_pass.rst`.
 
 Closed:
 
