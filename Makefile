@@ -93,6 +93,10 @@ power-sources: do-2_3_pdn
 	POWER_DB=$(FLOW_BUILD)/2_3_pdn.odb POWER_SOURCES=signoff/power_sources.toml \
 	openroad -no_init -exit scripts/power_sources.tcl
 
+.PHONY: check-electrical-reader
+check-electrical-reader:
+	tclsh scripts/check_electrical_reader.tcl
+
 .PHONY: check-tm2 check-tm2-bad
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2.py $(FINAL_GDS)

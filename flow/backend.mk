@@ -56,6 +56,12 @@ export ROUTE_REPAIR_CAP_MARGIN  = 10
 export ROUTE_REPAIR_SETUP_MARGIN = 0.05
 export ROUTE_REPAIR_HOLD_MARGIN  = 0.05
 
+# A net whose driver is within this many percent of its slew or capacitance
+# limit after the resizer's round, or after the antenna rounds, gets a strong
+# driver (detail_route.tcl): on the third pass a pin that the flow read at
+# 300.4 fF against 300 fF was left alone and failed signoff.
+export ROUTE_STRONG_MARGIN = 5
+
 # Plain fill only, because the kit's decap cells break rule M1.b.
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
@@ -95,13 +101,13 @@ do-5_1_global_route: do-4_cts
 	  $(FLOW_BUILD)/5_1_global_route.odb,$(call openroad_stage,global_route))
 
 do-5_2_detail_route: do-5_1_global_route
-	$(call run_stage,5_2_detail_route,$(STAMPS)/5_1_global_route $(FLOW_DIR)/detail_route.tcl $(BACKEND_COMMON), \
+	$(call run_stage,5_2_detail_route,$(STAMPS)/5_1_global_route $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/electrical.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/5_2_detail_route.odb,$(call openroad_stage,detail_route))
 
 # Design rules and timing repaired on the extracted wires, and the changed nets
 # routed again.
 do-5_3_repair: do-5_2_detail_route
-	$(call run_stage,5_3_repair,$(STAMPS)/5_2_detail_route $(FLOW_DIR)/repair_route.tcl $(BACKEND_COMMON), \
+	$(call run_stage,5_3_repair,$(STAMPS)/5_2_detail_route $(FLOW_DIR)/repair_route.tcl $(FLOW_DIR)/electrical.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/5_3_repair.odb,$(call openroad_stage,repair_route))
 
 # ------------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # detail_route.tcl   Detailed route, repair on the routed wires, antennas
 # ==============================================================================
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 
 set ::clock_tree_built 1
 open_stage 5_1_global_route
@@ -57,24 +58,19 @@ proc extract_at_corners {name} {
   }
 }
 
-proc violations {file} {
-  set channel [open $file]
-  set count 0
-  while {[gets $channel line] >= 0} {
-    if {[string match *VIOLATED* $line]} { incr count }
-  }
-  close $channel
-  return $count
-}
-
 # Slew, capacitance and fanout by corner, setup and hold. The fanout counts
-# the antenna diodes, which signoff does not.
+# the antenna diodes, which signoff does not. A report that holds as many rows
+# as it was asked for may have left pins out, and the flow stops on it.
 proc report_electrical {tag} {
   foreach corner {slow fast} {
     foreach check {max_slew max_capacitance max_fanout} {
       set file [report_file 5_2_${tag}_${check}_$corner.rpt]
-      report_check_types -$check -violators -scenes $corner -digits 3 > $file
-      puts [format "Electrical %-9s %-4s %-15s %4d violations" $tag $corner $check [violations $file]]
+      report_check_types -$check -max_count $::electrical_rows -scenes $corner -digits 4 > $file
+      set count [violations $file]
+      if {$check ne "max_fanout" && $count >= $::electrical_rows} {
+        error "$file: $count pins over the limit fill the report of $::electrical_rows rows"
+      }
+      puts [format "Electrical %-9s %-4s %-15s %4d violations" $tag $corner $check $count]
     }
   }
   puts "Timing $tag:"
@@ -228,22 +224,22 @@ proc literal {name} {
   return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
 }
 
-# Nets that drive a pin over its slew or capacitance limit, at either corner,
-# from the reports that report_electrical wrote under a tag.
+# Nets that drive a pin over its slew or capacitance limit, or within
+# ROUTE_STRONG_MARGIN percent of it, at either corner, from the reports that
+# report_electrical wrote under a tag. The margin covers the difference
+# between this read, on the routed database before fill, and signoff's.
 proc over_limit_nets {tag} {
   set nets [dict create]
   foreach corner {slow fast} {
     foreach check {max_slew max_capacitance} {
-      set channel [open [report_file 5_2_${tag}_${check}_$corner.rpt]]
-      while {[gets $channel line] >= 0} {
-        if {![string match *VIOLATED* $line]} continue
-        set pin [get_pins -quiet [literal [lindex $line 0]]]
+      set file [report_file 5_2_${tag}_${check}_$corner.rpt]
+      foreach name [rows_over $file $::env(ROUTE_STRONG_MARGIN)] {
+        set pin [get_pins -quiet [literal $name]]
         if {[llength $pin] != 1} {
-          error "the over-limit pin [lindex $line 0] matches [llength $pin] pins"
+          error "the over-limit pin $name matches [llength $pin] pins"
         }
         dict set nets [get_full_name [get_nets -of_objects $pin]] 1
       }
-      close $channel
     }
   }
   return [dict keys $nets]

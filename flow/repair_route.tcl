@@ -6,6 +6,7 @@
 # routed again (DRT-1010). This stage reads the result at the block's RC
 # corners and reports what is left over its limits; it changes nothing.
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 
 set ::clock_tree_built 1
 open_stage 5_2_detail_route
@@ -46,13 +47,8 @@ foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
 foreach corner {slow fast} {
   foreach check {max_slew max_capacitance} {
     set file [report_file 5_3_${check}_$corner.rpt]
-    report_check_types -$check -violators -scenes $corner -digits 3 > $file
-    set channel [open $file]
-    set count 0
-    while {[gets $channel line] >= 0} {
-      if {[string match *VIOLATED* $line]} { incr count }
-    }
-    close $channel
+    report_check_types -$check -max_count $::electrical_rows -scenes $corner -digits 4 > $file
+    set count [violations $file]
     puts [format "Electrical %-4s %-15s %4d violations" $corner $check $count]
   }
 }

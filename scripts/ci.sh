@@ -59,6 +59,7 @@ step signoff-function  signoff_verdict "SIGNOFF PARTIAL" run signoff/overlay_eng
 step reset-x-rtl       make --no-print-directory check-reset-x
 step reset-x-bad       make --no-print-directory check-reset-x-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
+step electrical-reader make --no-print-directory check-electrical-reader
 step flow              make --no-print-directory ci-flow
 step dr5               make --no-print-directory check-dr5
 step reset-x-netlist   make --no-print-directory check-reset-x-netlist

@@ -22,7 +22,7 @@ check() {
   fi
 }
 
-check signoff            signoff run signoff/overlay_engine.toml -j "${NUM_CORES:-8}"
+check signoff            signoff run signoff/overlay_engine.toml -j "${NUM_CORES:-8}" --record
 check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=build/flow/6_final.v
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5

@@ -90,3 +90,12 @@ load_ff = 10
 [[goal]]
 figure = "bench_target_cycles"
 max    = 10500
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Die of 2,102.88 x 1,504.44 um around a core of 2,071.20 x 1,481.76 um, fixed
+# at RTL freeze for 52% utilization at 1.4:1.
+[[goal]]
+figure = "die_area_um2"
+max    = 3163657
