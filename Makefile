@@ -17,6 +17,8 @@ RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Model and cases

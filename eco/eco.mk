@@ -1,0 +1,3 @@
+# ==============================================================================
+# eco.mk   ECO revision on the routed base database
+# ==============================================================================
