@@ -95,6 +95,18 @@ power-sources: do-2_3_pdn
 	POWER_DB=$(FLOW_BUILD)/2_3_pdn.odb POWER_SOURCES=signoff/power_sources.toml \
 	openroad -no_init -exit scripts/power_sources.tcl
 
+# Worst port slack by group under a mode's SDC, at the RC corners
+PORT_SLACK_DB   ?= $(FLOW_BUILD)/6_final.odb
+PORT_SLACK_SPEF ?= $(FLOW_BUILD)/6_final.spef
+PORT_SLACK_SDC  ?= eco/constraints/func.sdc
+PORT_SLACK_DIR  ?= build/port_slack
+.PHONY: port-slack
+port-slack:
+	mkdir -p $(PORT_SLACK_DIR)
+	PORT_SLACK_DB=$(PORT_SLACK_DB) PORT_SLACK_SPEF=$(PORT_SLACK_SPEF) PORT_SLACK_SDC=$(PORT_SLACK_SDC) \
+	PORT_SLACK_DIR=$(PORT_SLACK_DIR) $(OPENROAD) scripts/port_slack.tcl | tee $(PORT_SLACK_DIR)/port_slack.rpt
+	grep -q '^port_slack: 0 groups short' $(PORT_SLACK_DIR)/port_slack.rpt
+
 .PHONY: check-electrical-reader
 check-electrical-reader:
 	tclsh scripts/check_electrical_reader.tcl

@@ -347,3 +347,103 @@ synthesized netlist of the frozen RTL at LANES = 24 (buffers and ties aside;
 6,006 registers), and the third pass, the first on this outline, reads its
 utilization in runs/third_pass.
 
+
+9 ECO revision
+==============
+
+The top's floorplan revision moves the result stream to the north edge and
+tightens two port budgets. Both revisions are delivered. The ECO is a script
+(``eco/eco.tcl``, run by ``make eco``) on the routed base database, so the
+base revision's RTL, constraints and flow stay as they are and ``make``
+still rebuilds the base database.
+
+9.1 Changes
+-----------
+
+The ECO changes and keeps the items listed below.
+
+===================== =========================================================
+Item                  ECO revision
+===================== =========================================================
+res_* pins            35 pins move from the east edge to the west half of the
+                      north edge, in the order of ``eco/north_pins.txt``
+pixel port budget     4.75 ns in and out (65% of 7.30 ns), func mode
+result stream budget  3.65 ns in and out (50%), func mode
+other budgets         unchanged, shift mode unchanged
+frozen                RTL, SRAM placement, clock tree cells and placement,
+                      every other pin, the outline
+disturbance           at most 4% of the base database's instances added,
+                      resized or moved
+===================== =========================================================
+
+9.2 Route of the result bus
+---------------------------
+
+The pins are placed on Metal2 at the north edge between the west side of
+the central gap (x = 800.32 um, the east edge of the west SRAM column) and
+the die center (x = 1,051.44 um), with 20 um kept clear at each end. The
+base floorplan keeps the north end of the gap, beside banks 4 and 5, free of
+cells (a placement blockage 118.78 um tall), so the new buffers of the bus
+are placed there. From the gap the nets run south between banks 0 and 1 to
+the lane strip, and east along the strip to the result slice of the
+combiner at its east end. That is about 290 um down and 1,000 um across.
+
+No flip-flop moves, because each sits on a frozen clock leaf and a move
+would lengthen its leaf wire. The long nets are buffered instead. Only the
+added and resized cells are legalized, with every other cell locked, and
+only the nets whose pins changed are routed again. Neighbours that the
+legalizer shifts count as moved.
+
+9.3 Budgets
+-----------
+
+A port budget counts from the mean clock arrival at the block's registers.
+The time left inside the block for a path at the slow corner is the period
+less the budget and the setup uncertainty, as listed below.
+
+=================== ==================== ===================================
+Path                Base                 ECO
+=================== ==================== ===================================
+pixel, each way     7.30 - 3.65 - 0.22   7.30 - 4.75 - 0.22 = 2.33 ns
+                    = 3.43 ns
+result, each way    7.30 - 2.92 - 0.22   7.30 - 3.65 - 0.22 = 3.43 ns
+                    = 4.16 ns
+=================== ==================== ===================================
+
+A flop whose clock arrives later than the mean gains that difference on its
+input paths and loses it on its output paths. Every pixel signal is
+flop-direct at the west pins, and the base layout of the third pass timed
+under the ECO budgets (``make port-slack``, ``eco/constraints/func.sdc``)
+leaves +0.682 ns on the pixel inputs and +1.390 ns on pix_tready at the slow
+corner. The pixel pins and their registers don't move in the ECO, so that
+margin is what the frozen tree leaves, and the pixel paths need no change.
+
+The result paths lose the length of the new route. res_tready reaches the
+enables of the two-entry slice through one gate, and has +1.009 ns under
+the ECO budget with its pin still on the east edge. About 1,300 um of
+buffered Metal3 and Metal4 at the slow corner adds some 0.8 to 1.0 ns, which
+leaves a small positive margin only if the net is buffered with strong
+drivers from the pin and fans out to the enables at the slice. The output
+paths (+2.183 ns) have room for the same route.
+
+9.4 Disturbance
+---------------
+
+The count's base is the number of instances in the routed base database
+(``build/flow/6_final.odb``). Fill and tap cells are physical only, so the
+limit is applied to the count without them, and the figure with them is
+given beside it. signoff's frozen check reports the instances added, resized
+and moved, and ``make check-disturbance`` fails above 4%.
+
+9.5 Sign-off of the ECO
+-----------------------
+
+``signoff/overlay_engine_eco.toml`` signs off the ECO database with the
+same limits as the base. It includes a file of the ECO budgets ahead of the
+locked limits, because the first matching port entry binds. Its [frozen]
+table starts from the routed base database and keeps the logic, the clock
+tree, the outline and the pins, with the res_* pins excepted. The
+equivalence and RTL checks prove the ECO netlist against the unchanged RTL
+and synthesized netlist. The project's own checks run on the ECO layout too:
+clock tree at every corner and mode, floorplan and pin sides with the
+result stream on the north edge, scan shift, TopMetal2 and disturbance.

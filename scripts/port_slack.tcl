@@ -1,0 +1,66 @@
+# ==============================================================================
+# port_slack.tcl   Worst port slack by group, corner and direction
+# ==============================================================================
+set_thread_count $::env(NUM_CORES)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(PORT_SLACK_DB)
+
+# Parasitics at the RC corners
+foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
+  set scaled [file join $::env(PORT_SLACK_DIR) port_slack.$corner.spef]
+  set input  [open $::env(PORT_SLACK_SPEF)]
+  set output [open $scaled w]
+  set units 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      incr units
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$units != 1} {
+    error "$::env(PORT_SLACK_SPEF) has $units *C_UNIT lines, expected one"
+  }
+  read_spef -corner $corner $scaled
+}
+
+# The port budgets are set against the mean clock arrival, so the SDC is read
+# once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SLACK_SDC)
+set_propagated_clock [all_clocks]
+
+# Worst slack of each group
+set groups {
+  pix_in   {-from {pix_tvalid pix_tdata[*] pix_tlast pix_tuser[*]}}
+  pix_out  {-to   {pix_tready}}
+  res_in   {-from {res_tready}}
+  res_out  {-to   {res_tvalid res_tdata[*] res_tlast}}
+}
+puts [format "%-8s %-5s %-5s %10s  %s" group corner check slack endpoint]
+set failed 0
+foreach {group spec} $groups {
+  lassign $spec direction names
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths $direction [get_ports $names] -path_delay $delay \
+                   -scenes $corner -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        puts "no timed path for $group at $corner ($check)"
+        incr failed
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set startpoint [get_full_name [get_property $path startpoint]]
+      puts [format "%-8s %-5s %-5s %10.3f  %s -> %s" $group $corner $check $slack $startpoint $endpoint]
+      if {$slack < 0} { incr failed }
+    }
+  }
+}
+puts "port_slack: $failed groups short or untimed"
