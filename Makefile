@@ -62,12 +62,19 @@ check-reset-x:
 check-reset-x-netlist: synth
 	scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x_netlist $(SYNTH_NETLIST)
 
-# A copy of the RTL whose input buffer count keeps no reset must fail the check.
+# Copies of the RTL whose input buffer count or write response valid keeps
+# no reset must each fail the check in simulation.
+RESET_X_BAD = reset_x_bad reset_x_bvalid_bad
+
 check-reset-x-bad:
-	rm -rf $(CHECK_BUILD)/reset_x_bad && mkdir -p $(CHECK_BUILD)/reset_x_bad/rtl
-	cp $(RTL_FILES) $(CHECK_BUILD)/reset_x_bad/rtl/
-	patch -s -d $(CHECK_BUILD)/reset_x_bad -p1 < tests/cases/reset_x_bad.patch
-	! scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x_bad/out $(addprefix $(CHECK_BUILD)/reset_x_bad/,$(RTL_FILES))
+	for case in $(RESET_X_BAD); do \
+	  rm -rf $(CHECK_BUILD)/$$case && mkdir -p $(CHECK_BUILD)/$$case/rtl || exit 1; \
+	  cp $(RTL_FILES) $(CHECK_BUILD)/$$case/rtl/ || exit 1; \
+	  patch -s -d $(CHECK_BUILD)/$$case -p1 < tests/cases/$$case.patch || exit 1; \
+	  ! scripts/check_reset_x.sh $(CHECK_BUILD)/$$case/out $(addprefix $(CHECK_BUILD)/$$case/,$(RTL_FILES)) \
+	    > $(CHECK_BUILD)/$$case.log 2>&1 || { echo "$$case: the check passed"; exit 1; }; \
+	  grep -E '^RESET-X FAIL: [0-9]+ unknown or wrong' $(CHECK_BUILD)/$$case.log || exit 1; \
+	done
 
 # Scan shift through every chain, on the stitched netlist
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_stitch.v
@@ -107,6 +114,12 @@ port-slack:
 	PORT_SLACK_DIR=$(PORT_SLACK_DIR) $(OPENROAD) scripts/port_slack.tcl | tee $(PORT_SLACK_DIR)/port_slack.rpt
 	grep -q '^port_slack: 0 groups short' $(PORT_SLACK_DIR)/port_slack.rpt
 
+# A pixel budget of 7.0 ns must fail the port slack check.
+.PHONY: port-slack-bad
+port-slack-bad:
+	! $(MAKE) --no-print-directory port-slack PORT_SLACK_SDC=tests/cases/port_slack_bad/func.sdc \
+	  PORT_SLACK_DIR=build/port_slack_bad
+
 .PHONY: check-electrical-reader
 check-electrical-reader:
 	tclsh scripts/check_electrical_reader.tcl
@@ -122,6 +135,25 @@ check-tm2-bad:
 	$(PYTHON_EXE) tests/cases/tm2_bad/make_gds.py good $(CHECK_BUILD)/tm2_good.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(CHECK_BUILD)/tm2_bad.gds --allow-shapes
 	$(PYTHON_EXE) scripts/check_tm2.py $(CHECK_BUILD)/tm2_good.gds --allow-shapes
+
+# The placed database must pass the floorplan check, and a copy of it filled
+# to 62% must fail on utilization and nothing else. check-floorplan-bad runs
+# this too, so CI sees the limit fail.
+UTILIZATION_BAD = $(CHECK_BUILD)/utilization_bad
+
+.PHONY: check-utilization-bad
+check-floorplan-bad: check-utilization-bad
+check-utilization-bad: place
+	mkdir -p $(UTILIZATION_BAD)
+	FLOORPLAN_DB=$(FLOW_BUILD)/3_3_detail_place.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(UTILIZATION_BAD)/placed.rpt 2>&1
+	UTILIZATION_DB=$(FLOW_BUILD)/3_3_detail_place.odb UTILIZATION_CASE=$(UTILIZATION_BAD)/filled.odb \
+	  UTILIZATION_PERCENT=62 $(OPENROAD) tests/cases/utilization_bad/make_case.tcl \
+	  > $(UTILIZATION_BAD)/make_case.log 2>&1
+	! FLOORPLAN_DB=$(UTILIZATION_BAD)/filled.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(UTILIZATION_BAD)/filled.rpt 2>&1
+	grep '^FAIL  utilization' $(UTILIZATION_BAD)/filled.rpt
+	test "$$(grep -c '^FAIL' $(UTILIZATION_BAD)/filled.rpt)" -eq 1
 
 # ------------------------------------------------------------------------------
 # Sign-off
