@@ -97,3 +97,71 @@ below with its outcome.
      - medium
      - an ROI belongs to the pass open when its first beat is taken; FLUSH closes that pass, and the target is emitted once the ROI has been fitted or dropped
      - bench run ``test=framing`` (FLUSH with an ROI half written)
+
+3 Findings of the ECO review
+============================
+
+The ECO plan (specification, section 9) was reviewed against the
+requirements by working its cases through the third-pass database under the
+ECO budgets. Each finding is listed below with its fix and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The result slice sits low in the strip (out_valid near x 1,882, y 499 um), so the route from the north pins is 1,730 to 2,070 um, not 1,300 um; at 0.8 to 1.0 ns per 1,300 um res_tready ends at -0.13 to -0.42 ns at slow against its +1.009 ns
+     - high
+     - repeaters along the whole route, strong drivers on the long hops, and res_tready's cone sized up (E2); route lengths taken from the database
+     - ``make port-slack`` on the ECO layout (res_in at slow and fast), and signoff's timing on the ECO configuration
+   * - E2
+     - res_tready reaches the slice enables through eight cells (buf_1, nor2b_1, inv_1 at fanout 5 and more), 1.80 ns from pin to D at slow, not through one gate
+     - medium
+     - section 9.3 states the cone as it is built; the ECO may size up its cells, which the frozen logic allows
+     - ``make port-slack`` path report after the ECO
+   * - E3
+     - The budget table leaves out the 5% derate on the clock paths (reference latency 2.328 ns late against captures at 2.08 to 2.10 ns early), which takes 0.23 to 0.25 ns from each window
+     - medium
+     - section 9.3 gives the derate and the clock spread beside each window; the measured slacks already include them
+     - ``make port-slack`` on the base and the ECO layouts
+   * - E4
+     - The blockage that keeps the north end of the gap clear is a hard placement blockage, so the legalizer pushes the planned buffers out of it
+     - medium
+     - the ECO script removes that blockage before it legalizes the new cells
+     - check_placement in the ECO script; the placement picture of the ECO layout
+   * - E5
+     - The router also moves wires of neighbouring nets and clock trunks, and the frozen clock tree check compares cells and places, not wires; the base's fast hold slack is +0.025 ns
+     - medium
+     - the ECO layout gets a full sign-off at every corner and mode, and the ECO script reports the nets it routed again
+     - signoff's timing on the ECO configuration; the own clock tree check at every corner and mode on the ECO layout
+   * - E6
+     - 125,574 of the base's 176,870 instances are fill, so a whole remove_fillers and refill reads as 71% disturbed if fill counts
+     - medium
+     - the count's base excludes fill and decap on both sides (51,296 instances, 4% is 2,051) and the figure with fill is given beside it; fill is removed only where new cells go
+     - ``make check-disturbance`` on the ECO layout and on its bad input
+   * - E7
+     - New hops of 450 to 600 um that end on buf_1 or nor2b_1 inputs break the antenna ratio of 200 (about 181 um of 0.2 um wire into a buf_1)
+     - medium
+     - long hops end on strong buffers, and the ECO script runs antenna repair and routing rounds before fill
+     - signoff's antenna check on the ECO configuration
+   * - E8
+     - The frozen pins check excepts res_*, so nothing compares the placed north-edge order with ``eco/north_pins.txt``
+     - low
+     - the floorplan check compares the placed order with the file for the ECO revision
+     - ``make check-floorplan`` with the ECO setting, and a bad case with two pins swapped
+   * - E9
+     - Section 9.2 says every other cell is locked and also that shifted neighbours count as moved, and it leaves out the 35 port buffers at the east pins (buf_1), which can't drive the new route
+     - low
+     - neighbours are locked, and the port buffers are resized or replaced at the north pins and counted
+     - signoff's frozen figures and ``make check-disturbance``
+   * - E10
+     - Section 4.2 gives a central gap of about 400 um and a strip of about 835 um; the floorplan has 502.24 um (800.32 to 1,302.56) and 906.64 um (298.90 to 1,205.54)
+     - low
+     - section 4.2 gives the floorplan's values
+     - ``make check-floorplan`` on the placed database

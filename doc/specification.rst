@@ -215,14 +215,16 @@ The core is arranged from north to south as shown below.
     south edge: csr_*, scan_*, clocks and resets in the central gap
 
 The SRAMs sit flush with the west and east core edges, which leaves a
-central gap of about 400 um (1,970 - 2 x 784.48). Their pins are all on one
+central gap of 502.24 um (2,071.20 - 2 x 784.48, from x = 800.32 to
+1,302.56 um). Their pins are all on one
 long edge. The inner rows face the lane strip directly. The outer rows face
 the backs of the inner rows across a channel, and their data reach the strip
 through the central gap, because no signal may cross an SRAM (Metal1 to
 Metal4 are blocked over it and TopMetal1 belongs to the grid). The west bank
 of each pair feeds the west half of the row register and the east bank the
 east half. Four rows of SRAM and two channels take 4 x 118.78 + 2 x 50 =
-575 um, which leaves about 835 um of height for the lane strip. The compare
+575 um, which leaves 906.64 um of height for the lane strip (y = 298.90 to
+1,205.54 um). The compare
 tree is pipelined along the strip toward its east end, where the result
 slice sits. The pixel port's registers sit at the west pins. The north end of
 the central gap is kept clear of logic for the result bus that the ECO moves
@@ -381,18 +383,25 @@ disturbance           at most 4% of the base database's instances added,
 
 The pins are placed on Metal2 at the north edge between the west side of
 the central gap (x = 800.32 um, the east edge of the west SRAM column) and
-the die center (x = 1,051.44 um), with 20 um kept clear at each end. The
-base floorplan keeps the north end of the gap, beside banks 4 and 5, free of
-cells (a placement blockage 118.78 um tall), so the new buffers of the bus
-are placed there. From the gap the nets run south between banks 0 and 1 to
-the lane strip, and east along the strip to the result slice of the
-combiner at its east end. That is about 290 um down and 1,000 um across.
+the die center (x = 1,051.44 um), with 20 um kept clear at each end, which
+gives 35 pins at about 6 um pitch. The base floorplan keeps the north end of
+the gap, beside banks 4 and 5, free of cells with a hard placement blockage
+118.78 um tall. The ECO script removes that blockage, so that the first
+buffers of the bus can be placed there. From the gap the nets run south
+between banks 0 and 1 to the lane strip, and east and south along the strip
+to the result slice of the combiner, which sits low at the strip's east end
+(out_valid near x = 1,882, y = 499 um on the third pass). The routes are
+1,730 to 2,070 um long.
 
 No flip-flop moves, because each sits on a frozen clock leaf and a move
-would lengthen its leaf wire. The long nets are buffered instead. Only the
-added and resized cells are legalized, with every other cell locked, and
-only the nets whose pins changed are routed again. Neighbours that the
-legalizer shifts count as moved.
+would lengthen its leaf wire. The long nets are buffered along their whole
+route instead, and every long hop ends on a strong buffer, which also keeps
+the antenna ratio (about 181 um of wire into a buf_1 reaches the limit of
+200). The 35 port buffers at the east pins are resized or replaced at the
+north pins. Only the added and resized cells are legalized, with every
+other cell locked, and fill is removed only where new cells go. The router
+can still move wires of neighbouring nets, so the ECO layout gets a full
+sign-off at every corner and mode.
 
 9.3 Budgets
 -----------
@@ -410,30 +419,36 @@ result, each way    7.30 - 2.92 - 0.22   7.30 - 3.65 - 0.22 = 3.43 ns
                     = 4.16 ns
 =================== ==================== ===================================
 
-A flop whose clock arrives later than the mean gains that difference on its
-input paths and loses it on its output paths. Every pixel signal is
-flop-direct at the west pins, and the base layout of the third pass timed
-under the ECO budgets (``make port-slack``, ``eco/constraints/func.sdc``)
-leaves +0.682 ns on the pixel inputs and +1.390 ns on pix_tready at the slow
-corner. The pixel pins and their registers don't move in the ECO, so that
-margin is what the frozen tree leaves, and the pixel paths need no change.
+The windows hold before the clock's own spread. The clock paths are
+derated by 5% as well, which takes 0.23 to 0.25 ns from each window at the
+third pass's latencies (reference 2.328 ns late, port registers captured at
+2.08 to 2.10 ns early), and a flop whose clock arrives later than the mean
+gains that difference on its input paths and loses it on its output paths.
+The slacks below are read with all of these terms.
+
+Every pixel signal is flop-direct at the west pins. The base layout of the
+third pass timed under the ECO budgets (``make port-slack`` with
+``eco/constraints/func.sdc``) leaves +0.682 ns on the pixel inputs and
++1.390 ns on pix_tready at the slow corner. The pixel pins and their
+registers don't move in the ECO, so the pixel paths need no change.
 
 The result paths lose the length of the new route. res_tready reaches the
-enables of the two-entry slice through one gate, and has +1.009 ns under
-the ECO budget with its pin still on the east edge. About 1,300 um of
-buffered Metal3 and Metal4 at the slow corner adds some 0.8 to 1.0 ns, which
-leaves a small positive margin only if the net is buffered with strong
-drivers from the pin and fans out to the enables at the slice. The output
-paths (+2.183 ns) have room for the same route.
+enables of the two-entry slice through eight cells as built (buf_1,
+nor2b_1, inv_1 at a fanout of 5 and more), 1.80 ns from pin to D at slow,
+and has +1.009 ns under the ECO budget with its pin still on the east edge.
+About 1,900 um of buffered wire adds 0.6 to 0.75 ns with strong repeaters,
+so the ECO also sizes up the cells of that cone. The output paths
+(+2.183 ns) have room for the same route.
 
 9.4 Disturbance
 ---------------
 
 The count's base is the number of instances in the routed base database
-(``build/flow/6_final.odb``). Fill and tap cells are physical only, so the
-limit is applied to the count without them, and the figure with them is
-given beside it. signoff's frozen check reports the instances added, resized
-and moved, and ``make check-disturbance`` fails above 4%.
+(``build/flow/6_final.odb``) without fill and decap cells, which are
+physical only: 51,296 of 176,870 on the third pass, so 4% is 2,051. The
+figure with fill is given beside it (7,074). This kit's flow places no tap
+cells. signoff's frozen check reports the instances added, resized and
+moved, and ``make check-disturbance`` fails above 4%.
 
 9.5 Sign-off of the ECO
 -----------------------
