@@ -9,15 +9,78 @@ Overlay engine: integration notes
 1 Block
 =======
 
-``overlay_engine`` is a flat hard block in IHP SG13G2 with its signal pins on
-Metal2 and Metal3 at the block edge and its supply pins on TopMetal1. It is
-delivered as GDS, LEF, Liberty for the slow and fast corners, the final
-netlist, SPEF and the SDC of each mode. The pins are grouped by edge as the
-specification gives (Overlay target registration engine, section 4.3). The
-north edge has no pins in the base revision, and the west half of it is
-reserved for the result stream of the ECO revision.
+``overlay_engine`` is a flat hard block in IHP SG13G2, 2,102.88 x 1,504.44 um,
+with its signal pins on Metal2 and Metal3 at the block edge and its supply
+pins on TopMetal1. It is delivered in two revisions. The base revision is the
+routed layout of the specification (Overlay target registration engine,
+sections 4 and 5). The ECO revision moves the result stream to the north
+edge and tightens the pixel and result budgets (Overlay target registration
+engine, section 9). Everything else, the clocks, the supply pins and the
+other pins included, is the same in both.
 
-2 Clocks
+Each revision is delivered as GDS, an abstract LEF, Liberty at the slow,
+typical and fast corners, the final netlist, SPEF at each RC corner and an
+SDC for each mode (section 7).
+
+2 Pins
+======
+
+2.1 Base revision
+-----------------
+
+The signal pins of the base revision are placed by edge as listed below.
+Positions are pin centers along the edge, from the block's lower left corner.
+
+======== ============================================ ========= =====================
+Edge     Ports                                        Layer     Span
+======== ============================================ ========= =====================
+west     pix_tvalid, pix_tready, pix_tdata[63:0],     Metal3    y = 722.82 to
+         pix_tlast, pix_tuser[3:0]                              781.62 um
+east     res_tvalid, res_tready, res_tdata[31:0],     Metal3    y = 737.94 to
+         res_tlast                                              766.50 um
+south    csr_* (AXI4-Lite)                            Metal2    x = 820.32 to
+                                                                1,036.32 um
+south    core_clk, core_rst_n, cfg_rst_n, cfg_clk     Metal2    x = 1,042.08 to
+                                                                1,052.64 um
+south    scan_out[7:0], test_mode, scan_en,           Metal2    x = 1,067.04 to
+         scan_in[7:0]                                           1,083.36 um
+north    none
+======== ============================================ ========= =====================
+
+2.2 ECO revision
+----------------
+
+In the ECO revision the 35 res_* pins leave the east edge and are placed on
+Metal2 in the west half of the north edge, on every tenth Metal2 track
+(4.80 um apart) from x = 864.00 to 1,027.20 um. The span lies over the north
+end of the central gap (x = 800.32 to 1,302.56 um), which is kept free of
+logic for the bus, and west of the die center (x = 1,051.44 um). Every other
+pin stays where it is in the base revision, so the ECO's pins by edge are
+those of section 2.1 with the east row moved north.
+
+The order on the north edge is written from the pin order of the
+host-interface block. That order has not been issued, so the ECO's order
+rests on an assumption: the host interface's AXI4-Stream sink lists tvalid,
+tready, tdata[0] to tdata[31] and tlast from west to east along its south
+edge. The north-edge pins follow it, which keeps the control pins together
+at the west end. The order must be checked again once the host interface's
+pin order is issued.
+
+The order and positions of the north-edge pins, from west to east, are given
+in the table below as ``eco/north_pins.txt`` sets them. The positions are
+pin centers and have not yet been read back from an ECO database.
+
+========== =============================== ======================
+Position   Pin                             x (um)
+========== =============================== ======================
+1          res_tvalid                      864.00
+2          res_tready                      868.80
+3 to 34    res_tdata[0] to res_tdata[31]   873.60 to 1,022.40
+           (res_tdata[i] at position i+3)  (873.60 + 4.80 i)
+35         res_tlast                       1,027.20
+========== =============================== ======================
+
+3 Clocks
 ========
 
 core_clk and cfg_clk must come from one source, with cfg_clk divided by two
@@ -33,22 +96,60 @@ Port budgets count from the mean clock arrival at the block's port
 registers. The top balances its neighbors to the block's clock tree, whose
 insertion delay is at most 2.7 ns.
 
-3 Power
+4 Port budgets
+==============
+
+Each budget is the input or output delay that the top may use outside the
+block, in functional mode, and applies to both directions of the interface.
+The budgets of the two revisions are listed below.
+
+=========================== ============ ============ ==========
+Interface                   Clock        Base         ECO
+=========================== ============ ============ ==========
+pixel stream (pix_*)        core_clk     3.65 ns      4.75 ns
+result stream (res_*)       core_clk     2.92 ns      3.65 ns
+AXI4-Lite (csr_*)           cfg_clk      6.6 ns       6.6 ns
+scan_in[6:0], scan_out[6:0] core_clk     3.65 ns      3.65 ns
+scan_en, test_mode          core_clk     3.65 ns      3.65 ns
+scan_in[7], scan_out[7]     cfg_clk      7.30 ns      7.30 ns
+=========================== ============ ============ ==========
+
+In shift mode both clocks run at 40 ns and every port has 20 ns in both
+revisions. Each minimum delay is 0 ns. The resets carry no budget and are
+bounded inside the block to one core_clk period from their ports.
+
+The SDC of the hand-off gives each budget as a number, with ``-reference_pin``
+naming the clock pin of the register nearest the mean clock arrival of its
+clock at the slow, typical and fast corners. That register is part of the
+delivered netlist, so the SDC is read with the netlist and its SPEF.
+
+5 Power
 =======
 
 The block's supply pins are its vertical TopMetal1 stripes, 2.2 um wide,
 VDD and VSS alternating every 37.8 um, so each net repeats every 75.6 um.
-The top is assumed to run horizontal TopMetal2 straps across the block, VDD
-and VSS alternating, each net every 151.2 um, and to feed the block where a
-strap crosses a stripe of its own net. The first VDD strap lies 37.8 um and
-the first VSS strap 113.4 um above the core's lower edge. That gives 260 VDD
-and 234 VSS feed points, which the sign-off's static drop analysis uses as
-its sources (scripts/power_sources.tcl writes them from the grid). The static drop inside the block is at most 3% of the supply on
-each rail. A top that feeds the block more sparsely than assumed adds to that
-drop, because the drops of the two levels add.
+There are 27 VDD and 28 VSS stripes. The top is assumed to run horizontal
+TopMetal2 straps across the block, VDD and VSS alternating, each net every
+151.2 um, and to feed the block where a strap crosses a stripe of its own
+net. The first VDD strap lies 37.8 um and the first VSS strap 113.4 um above
+the core's lower edge (y = 49.14 and 124.74 um). That gives ten straps of
+each net, and 270 VDD and 280 VSS feed points, 550 in all. Sign-off's
+static drop analysis uses them as its sources (``signoff/power_sources.toml``,
+written by ``make power-sources`` from the grid).
 
-4 Resets
-========
+The limit of 3% of the supply on each rail holds from the top's supply to
+every cell, and the drops of the two levels add, so the limit is shared
+between them. With the feed points above, the block's own drop on the third
+pass was 0.108% on VDD and 0.107% on VSS, or 1.29 mV (Run: third pass,
+outline for 52%, repair on the routed wires, signoff, section 2). That
+leaves 2.89% of the supply on each rail for the top's grid up to the feed
+points. A top that feeds the block at fewer points than assumed raises the
+block's share, and the block's drop must then be analysed again with the
+top's real feed points. The ECO revision's drop has not been measured yet
+and is taken from its own sign-off run.
+
+6 Resets and test
+=================
 
 Both resets are asynchronous at the pins, active low and synchronized inside
 the block. Each must stay low for at least four cycles of its own clock
@@ -57,9 +158,66 @@ run while it is low. Either reset can be applied alone. The core reset drops
 the target in flight. The register reset returns the registers to their
 defaults and leaves the core running.
 
-5 Test
-======
-
 In shift mode both clocks run at 40 ns with ``scan_en`` and ``test_mode``
 high. The eight chains start at ``scan_in[7:0]`` and end at
 ``scan_out[7:0]``, and each holds registers of one clock only.
+
+7 Hand-off views
+================
+
+``make handoff`` writes the views of both revisions into
+``build/handoff/base`` and ``build/handoff/eco``. It reads each revision's
+final files and never rebuilds them. The base comes from ``build/flow``,
+the ECO from ``build/eco`` (``make eco``), and the make variable
+``HANDOFF_ECO_SOURCE`` points the ECO's half at another folder. Each
+OpenROAD session runs on one thread, so ``make -j3 handoff`` runs three
+at a time. The views are listed below.
+
+============================ ==================================================
+File                         Content and how it is built
+============================ ==================================================
+overlay_engine.gds           copy of the revision's 6_final.gds
+overlay_engine.lef           write_abstract_lef -bloat_occupied_layers on
+                             6_final.odb, with every pin and one obstruction
+                             over the block on each layer from Metal1 to
+                             TopMetal1
+overlay_engine.v             copy of the revision's 6_final.v
+overlay_engine_slow.spef     the final extraction, capacitance unit x 1.12
+overlay_engine_typ.spef      the final extraction, unscaled
+overlay_engine_fast.spef     the final extraction, capacitance unit x 0.88
+overlay_engine_func.sdc      write_sdc after the func SDC was read on the final
+                             database with the three SPEF
+overlay_engine_shift.sdc     the same for the shift SDC
+overlay_engine_slow.lib      write_timing_model of the func mode, slow corner
+overlay_engine_typ.lib       the same at the typical corner
+overlay_engine_fast.lib      the same at the fast corner
+============================ ==================================================
+
+The scales of the SPEF are the RC corners of the routed repair and of
+sign-off, applied to the one OpenRCX extraction of the final database.
+
+Each Liberty view is written in a session of its own because, with several
+corners loaded, the fast view takes the slow corner's clock-to-output and
+hides hold misses at the top. The model reads the func SDC of the hand-off
+without its ``set_driving_cell`` lines, because write_timing_model would
+count the driving cell into every arc. The clock pins of the model carry the
+block's clock tree as min and max clock tree path arcs, and every arc to or
+from a register includes the tree's latency.
+
+The func SDC of the base revision is ``constraints/func.sdc`` and that of
+the ECO is ``eco/constraints/func.sdc``. Both revisions use
+``constraints/shift.sdc``. The hand-off SDC needs none of these files.
+
+The target checks each revision once its views are written, and fails when a
+view is missing or empty, when a Liberty view is not at its own corner or its
+clock tree delay or clock-to-output does not fall from slow to fast, when a
+SPEF's capacitance
+unit is not its corner's, when an SDC holds a ``source`` or any Tcl beyond
+SDC commands, or when an SDC names an object that the delivered netlist
+lacks. ``make check-handoff-bad`` shows each of these faults failing on a
+copy of the base views.
+
+The base views have been built from the third pass's layout. The ECO's
+database was not yet built when these notes were written, so its half has
+been run only with ``HANDOFF_ECO_SOURCE`` pointed at the base database,
+which checks the flow and the ECO's SDC but not the ECO's layout.
