@@ -286,3 +286,49 @@ changes an output under any input in function mode.
   open. The close then goes to the slot of the previous target, which is
   already closed or free, and the opening of a slot clears its closed flag
   before it is read.
+
+Neither survivor can be caught by the testbench, which sees only the ports.
+With ``scan_en`` high the inverted SCE lets the tree gate follow the fitter's
+busy flag, which is the gate's behaviour in function mode, and the RTL has no
+scan chain that could shift the tree out. The inverted SCE is caught on the
+stitched netlist instead. A copy of that netlist with this one SCE pin
+inverted fails the scan shift simulation, because the tree flops do not shift
+while the fitter is idle. The stray close changes no output in any mode, so
+it remains a survivor of the ``--seed 2`` draw.
+
+7 Own checks
+============
+
+7.1 Four-state reset simulation
+-------------------------------
+
+The four-state reset simulation runs the RTL, or the synthesized netlist, in
+Icarus. Both resets are applied at their minimum length and every data input
+stays unknown. Every valid and ready input (``pix_tvalid``, ``res_tready``
+and the five valid and ready inputs of the register port) is held low from
+the start, because a completed handshake would clear a valid flop that lost
+its reset and hide the unknown value. For 200 core_clk cycles after both
+resets have ended, no control output may be unknown, ``pix_tready`` must be
+high, and ``csr_awready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid``
+and ``res_tvalid`` must be low.
+
+Each patch below removes one reset from a copy of the RTL, and the check must
+fail on each copy with unknown control outputs.
+
+============================== ======================================== ==============
+Patch in ``tests/cases/``      Register without reset                   Output unknown
+============================== ======================================== ==============
+``reset_x_bad.patch``          input buffer fill count (pixel port)     ``pix_tready``
+``reset_x_bvalid_bad.patch``   write response valid (register port)     ``csr_bvalid``
+============================== ======================================== ==============
+
+7.2 Floorplan utilization
+-------------------------
+
+The floorplan check fails a placed database whose standard cells and SRAMs
+cover over 60% of the core. Its bad input is made from the placed database of
+the build by ``tests/cases/utilization_bad/make_case.tcl``, which stacks
+buffers in the lane strip until the utilization reaches 62%. The buffers
+overlap and connect to nothing, so the copy must fail the utilization line
+alone, while the placed database itself must pass. ``check-floorplan-bad``
+runs this case before its small floorplans.

@@ -13,16 +13,16 @@ module reset_x_tb;
   reg  [63:0] pix_tdata = 64'bx;
   reg         pix_tlast = 1'bx;
   reg  [3:0]  pix_tuser = 4'bx;
-  reg         res_tready = 1'b1;
+  reg         res_tready = 1'b0;
   reg         csr_awvalid = 1'b0;
   reg  [7:0]  csr_awaddr = 8'bx;
   reg         csr_wvalid = 1'b0;
   reg  [31:0] csr_wdata = 32'bx;
   reg  [3:0]  csr_wstrb = 4'bx;
-  reg         csr_bready = 1'b1;
+  reg         csr_bready = 1'b0;
   reg         csr_arvalid = 1'b0;
   reg  [7:0]  csr_araddr = 8'bx;
-  reg         csr_rready = 1'b1;
+  reg         csr_rready = 1'b0;
   reg         scan_en = 1'b0;
   reg         test_mode = 1'b0;
   reg  [7:0]  scan_in = 8'bx;
@@ -92,7 +92,9 @@ module reset_x_tb;
 
   // Resets at their minimum lengths
   // Data inputs stay unknown throughout, so any control output that depends
-  // on one without a reset shows up as X.
+  // on one without a reset shows up as X. Every valid and ready input is held
+  // low, because a completed handshake would clear a valid flop that lost its
+  // reset and hide the X.
   initial begin
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -110,17 +112,18 @@ module reset_x_tb;
         if (errors <= 10)
           $display("RESET-X cycle %0d: unknown control output %b%b", cycle, control, rresp_high);
       end
-      if (pix_tready !== 1'b1 || csr_awready !== 1'b0 || res_tvalid !== 1'b0) begin
+      if (pix_tready !== 1'b1 || csr_awready !== 1'b0 || csr_arready !== 1'b0 ||
+          csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0 || res_tvalid !== 1'b0) begin
         errors = errors + 1;
         if (errors <= 10)
-          $display("RESET-X cycle %0d: idle outputs pix_tready %b csr_awready %b res_tvalid %b",
-                   cycle, pix_tready, csr_awready, res_tvalid);
+          $display("RESET-X cycle %0d: idle outputs pix_tready %b csr_awready %b csr_arready %b csr_bvalid %b csr_rvalid %b res_tvalid %b",
+                   cycle, pix_tready, csr_awready, csr_arready, csr_bvalid, csr_rvalid, res_tvalid);
       end
     end
     if (errors == 0)
       $display("RESET-X PASS");
     else
-      $display("RESET-X FAIL: %0d cycles with unknown or wrong control outputs", errors);
+      $display("RESET-X FAIL: %0d unknown or wrong control outputs in 200 cycles", errors);
     $finish;
   end
 
