@@ -84,9 +84,10 @@ SCAN_REPORT  ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 check-scan-shift: do-3_2_stitch
 	scripts/check_scan_shift.sh $(CHECK_BUILD)/scan_shift $(SCAN_NETLIST) $(SCAN_REPORT)
 
-# A cut chain, two crossed chains and a chain that mixes clocks must fail.
+# A cut chain, two crossed chains, a chain that mixes clocks and a clock gate
+# that stays shut in shift must each fail.
 check-scan-shift-bad: do-3_2_stitch
-	for mode in cut swap mix; do \
+	for mode in cut swap mix sce; do \
 	  tclsh tests/cases/scan_bad/break_chain.tcl $$mode $(SCAN_REPORT) \
 	    $(SCAN_NETLIST) $(CHECK_BUILD)/scan_bad_$$mode.v || exit 1; \
 	  ! scripts/check_scan_shift.sh $(CHECK_BUILD)/scan_bad_$$mode $(CHECK_BUILD)/scan_bad_$$mode.v \
@@ -156,13 +157,80 @@ check-utilization-bad: place
 	test "$$(grep -c '^FAIL' $(UTILIZATION_BAD)/filled.rpt)" -eq 1
 
 # ------------------------------------------------------------------------------
+# ECO revision checks
+# ------------------------------------------------------------------------------
+ECO_LAYOUT      ?= build/eco/6_final
+ECO_CONFIG       = signoff/overlay_engine_eco.toml
+ECO_REPORT      ?= build/signoff/overlay_engine_eco/report.json
+BASE_FINAL_DB    = build/flow/6_final.odb
+DISTURBANCE_BAD  = $(CHECK_BUILD)/disturbance_bad
+
+.PHONY: check-disturbance check-disturbance-bad check-sram-placement check-sram-placement-bad
+.PHONY: check-floorplan-eco check-floorplan-eco-bad
+check-disturbance:
+	python3 scripts/check_disturbance.py --report $(ECO_REPORT) --base $(BASE_FINAL_DB)
+
+# A copy of the base with 5% of its cells moved and a report without the
+# frozen figures must both fail. signoff's frozen check fails on the copy too,
+# so its verdict is not read.
+check-disturbance-bad:
+	mkdir -p $(DISTURBANCE_BAD)
+	DISTURB_START=$(BASE_FINAL_DB) DISTURB_OUT=$(DISTURBANCE_BAD)/moved.odb \
+	  $(OPENROAD) tests/cases/disturbance_bad/move_cells.tcl > $(DISTURBANCE_BAD)/moved.log 2>&1
+	-signoff run $(ECO_CONFIG) --only frozen -j $(NUM_CORES) -D odb=$(DISTURBANCE_BAD)/moved.odb \
+	  --out build/signoff/ecocfg_disturbance_bad > $(DISTURBANCE_BAD)/signoff.log 2>&1
+	! python3 scripts/check_disturbance.py --report build/signoff/ecocfg_disturbance_bad/report.json \
+	  --base $(BASE_FINAL_DB) > $(DISTURBANCE_BAD)/moved.rpt 2>&1
+	grep '^FAIL  disturbance .* above 4%' $(DISTURBANCE_BAD)/moved.rpt
+	! python3 scripts/check_disturbance.py --report tests/cases/disturbance_bad/no_figures.json \
+	  --base $(BASE_FINAL_DB) > $(DISTURBANCE_BAD)/no_figures.rpt 2>&1
+	grep '^FAIL  disturbance .* gives no count' $(DISTURBANCE_BAD)/no_figures.rpt
+
+check-sram-placement:
+	SRAM_BASE_DB=$(BASE_FINAL_DB) SRAM_REVISION_DB=$(ECO_LAYOUT).odb \
+	  $(OPENROAD) scripts/check_sram_placement.tcl
+
+# A copy of the base with one SRAM moved by a site must fail.
+check-sram-placement-bad:
+	mkdir -p $(CHECK_BUILD)
+	SRAM_MOVE_START=$(BASE_FINAL_DB) SRAM_MOVE_OUT=$(CHECK_BUILD)/sram_moved.odb \
+	  $(OPENROAD) tests/cases/sram_placement_bad/move_sram.tcl > $(CHECK_BUILD)/sram_moved.log 2>&1
+	! SRAM_BASE_DB=$(BASE_FINAL_DB) SRAM_REVISION_DB=$(CHECK_BUILD)/sram_moved.odb \
+	  $(OPENROAD) scripts/check_sram_placement.tcl > $(CHECK_BUILD)/sram_moved.rpt 2>&1
+	grep '^FAIL  u_bank5.u_sram' $(CHECK_BUILD)/sram_moved.rpt
+
+check-floorplan-eco:
+	mkdir -p $(CHECK_BUILD)
+	FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(ECO_LAYOUT).odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco.rpt 2>&1; \
+	  status=$$?; cat $(CHECK_BUILD)/floorplan_eco.rpt; exit $$status
+
+# The base layout must fail the ECO's pin sides on res_*, and a copy of it
+# with res_* on the west half of the north edge must pass.
+check-floorplan-eco-bad:
+	mkdir -p $(CHECK_BUILD)
+	! FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(BASE_FINAL_DB) FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco_base.rpt 2>&1
+	grep '^FAIL  pins           res_\*: 35 pins, 35 off the north_west edge' $(CHECK_BUILD)/floorplan_eco_base.rpt
+	test "$$(grep -c '^FAIL  ' $(CHECK_BUILD)/floorplan_eco_base.rpt)" -eq 1
+	PINS_START=$(BASE_FINAL_DB) PINS_OUT=$(CHECK_BUILD)/north_pins.odb \
+	  $(OPENROAD) tests/cases/floorplan_eco/move_result_pins.tcl > $(CHECK_BUILD)/north_pins.log 2>&1
+	FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(CHECK_BUILD)/north_pins.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco_north.rpt 2>&1
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-.PHONY: early ci help signoff
-# Rebuilds every stage to GDS from the committed files, then runs the whole
-# sign-off and the project's own checks on the final layout.
-signoff: final
+.PHONY: early ci help signoff release
+# Rebuilds the base and then the ECO on it from the committed files, and runs
+# the whole sign-off and the project's own checks on both layouts. release
+# runs the same against the release bars. The ECO takes the base's final
+# database as it stands, so .WAIT holds it back until final is done under -j.
+signoff: final .WAIT eco
 	bash scripts/signoff_all.sh
+
+release: final .WAIT eco
+	bash scripts/signoff_all.sh --release
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_detail_place.odb --out build/signoff/early
@@ -175,6 +243,7 @@ help:
 	@echo "         ci-flow check-floorplan check-dr5 check-reset-x early ci"
 	@echo "         cts route final check-clock-tree check-tm2 check-scan-shift signoff"
 	@echo "         picture-placed picture-final"
+	@echo "         check-floorplan-eco check-sram-placement check-disturbance release"
 
 # ------------------------------------------------------------------------------
 # Layout pictures

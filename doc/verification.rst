@@ -291,9 +291,11 @@ Neither survivor can be caught by the testbench, which sees only the ports.
 With ``scan_en`` high the inverted SCE lets the tree gate follow the fitter's
 busy flag, which is the gate's behaviour in function mode, and the RTL has no
 scan chain that could shift the tree out. The inverted SCE is caught on the
-stitched netlist instead. A copy of that netlist with this one SCE pin
-inverted fails the scan shift simulation, because the tree flops do not shift
-while the fitter is idle. The stray close changes no output in any mode, so
+stitched netlist instead. ``make check-scan-shift-bad`` ties that one SCE pin
+low in a copy of the stitched netlist (case ``sce`` of
+``tests/cases/scan_bad/break_chain.tcl``), and the scan shift simulation
+fails on it (15 chain checks), because the tree flops do not shift while the
+fitter is idle. The stray close changes no output in any mode, so
 it remains a survivor of the ``--seed 2`` draw.
 
 7 Own checks

@@ -2,14 +2,17 @@
 # ==============================================================================
 # break_chain.tcl   Broken scan chain netlists for the shift check
 # ==============================================================================
-# Usage: tclsh break_chain.tcl cut|swap|mix CHAIN_REPORT NETLIST OUTPUT
+# Usage: tclsh break_chain.tcl cut|swap|mix|sce CHAIN_REPORT NETLIST OUTPUT
 #   cut    ties the scan input of the middle flop of chain 3 low
 #   swap   swaps the scan inputs of two flops at one position of chains 1
 #          and 2, which keeps every length and crosses their patterns
 #   mix    does the same to chains 0 and 7, which puts a cfg_clk flop into
 #          a core_clk chain and a core_clk flop into chain 7
-if {[llength $argv] != 4 || [lindex $argv 0] ni {cut swap mix}} {
-  puts stderr "usage: tclsh break_chain.tcl cut|swap|mix CHAIN_REPORT NETLIST OUTPUT"
+#   sce    ties the SCE pin of the fitter's tree clock gate low, so the gate
+#          follows its functional enable in shift, as the mutant with an
+#          inverted SCE does when the fitter is idle
+if {[llength $argv] != 4 || [lindex $argv 0] ni {cut swap mix sce}} {
+  puts stderr "usage: tclsh break_chain.tcl cut|swap|mix|sce CHAIN_REPORT NETLIST OUTPUT"
   exit 2
 }
 lassign $argv mode report_path netlist_path output_path
@@ -48,6 +51,7 @@ switch $mode {
   cut  { set victims [middle_flops 3] }
   swap { set victims [middle_flops 1 2] }
   mix  { set victims [middle_flops 0 7] }
+  sce  { set victims {u_fitter.u_tree_gate.u_cell} }
 }
 
 # ------------------------------------------------------------------------------
@@ -64,7 +68,8 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   if {[regexp {^\s*\w+\s+\\?(\S+)\s+\(} $line -> name]} {
     set instance [string map {\\ {}} $name]
   }
-  if {$instance in $victims && [regexp {\.SCD\(([^)]*)\)} $line -> net]} {
+  set pin [expr {$mode eq "sce" ? "SCE" : "SCD"}]
+  if {$instance in $victims && [regexp "\\.$pin\\((\[^)\]*)\\)" $line -> net]} {
     dict set found $instance [list $index $net]
   }
 }
@@ -75,6 +80,9 @@ if {[dict size $found] != [llength $victims]} {
 if {$mode eq "cut"} {
   lassign [dict get $found [lindex $victims 0]] index net
   lset lines $index [string map [list ".SCD($net)" ".SCD(1'b0)"] [lindex $lines $index]]
+} elseif {$mode eq "sce"} {
+  lassign [dict get $found [lindex $victims 0]] index net
+  lset lines $index [string map [list ".SCE($net)" ".SCE(1'b0)"] [lindex $lines $index]]
 } else {
   lassign [dict get $found [lindex $victims 0]] first first_net
   lassign [dict get $found [lindex $victims 1]] second second_net
