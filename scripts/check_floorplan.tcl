@@ -3,6 +3,7 @@
 # ==============================================================================
 # Run as: FLOORPLAN_DB=placed.odb FLOW_CONFIG=flow/config.mk
 #         openroad -exit -no_init scripts/check_floorplan.tcl
+# FLOORPLAN_REVISION=eco holds the pins to the ECO revision's sides.
 # A DEF is read with the kit's LEFs in place of a database.
 
 set utilization_limit 60.0
@@ -31,6 +32,15 @@ foreach name {FLOORPLAN_DB FLOW_CONFIG} {
     result inputs 0 "$name must name an existing file"
     finish
   }
+}
+
+set revision base
+if {[info exists ::env(FLOORPLAN_REVISION)] && $::env(FLOORPLAN_REVISION) ne ""} {
+  set revision $::env(FLOORPLAN_REVISION)
+}
+if {$revision ni {base eco}} {
+  result inputs 0 "FLOORPLAN_REVISION is $revision, not base or eco"
+  finish
 }
 
 # ------------------------------------------------------------------------------
@@ -228,11 +238,14 @@ result placement [expr {$unplaced == 0 && [llength $cells] > 0}] "$unplaced of [
 # Pin sides
 # ------------------------------------------------------------------------------
 # Each group must lie wholly on its edge. Clocks and resets sit within 50 um
-# of the south center.
+# of the south center. The ECO revision moves res_* to the west half of the
+# north edge and keeps every other pin.
 set center [expr {($core_left + $core_right) / 2}]
-set groups {
+set die_center [expr {($die_left + $die_right) / 2}]
+set result_edge [expr {$revision eq "eco" ? "north_west" : "east"}]
+set groups [subst {
   pix_*        west
-  res_*        east
+  res_*        $result_edge
   csr_*        south
   scan_*       south
   test_mode    south
@@ -240,7 +253,7 @@ set groups {
   cfg_clk      center
   core_rst_n   center
   cfg_rst_n    center
-}
+}]
 set side_of {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -257,7 +270,7 @@ foreach bterm [$block getBTerms] {
   } elseif {[microns [$box xMax]] >= $die_right - $tolerance} {
     set side east
   } elseif {[microns [$box yMax]] >= $die_top - $tolerance} {
-    set side north
+    set side [expr {$revision eq "eco" && $x < $die_center ? "north_west" : "north"}]
   } elseif {[microns [$box yMin]] <= $die_bottom + $tolerance} {
     set side [expr {abs($x - $center) <= 50.0 ? "center" : "south"}]
   } else {
@@ -279,8 +292,15 @@ foreach {pattern edge} $groups {
     "$pattern: $total pins, [llength $wrong] off the $edge edge [lrange $wrong 0 4]"
 }
 set north {}
-dict for {name side} $side_of { if {$side eq "north"} { lappend north $name } }
-result pins [expr {![llength $north]}] "[llength $north] pins on the north edge [lrange $north 0 4]"
+if {$revision eq "eco"} {
+  dict for {name side} $side_of {
+    if {$side in {north north_west} && ![string match res_* $name]} { lappend north $name }
+  }
+  result pins [expr {![llength $north]}] "[llength $north] pins other than res_* on the north edge [lrange $north 0 4]"
+} else {
+  dict for {name side} $side_of { if {$side eq "north"} { lappend north $name } }
+  result pins [expr {![llength $north]}] "[llength $north] pins on the north edge [lrange $north 0 4]"
+}
 
 # ------------------------------------------------------------------------------
 # Scan

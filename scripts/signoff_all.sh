@@ -7,6 +7,16 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 log_dir=build/signoff_all
+threads=${NUM_CORES:-8}
+eco=build/eco/6_final
+
+release=()
+case "${1:-}" in
+  "")        ;;
+  --release) release=(--release) ;;
+  *)         echo "signoff_all: unknown argument $1"; exit 2 ;;
+esac
+
 mkdir -p "$log_dir"
 failed=()
 
@@ -22,7 +32,10 @@ check() {
   fi
 }
 
-check signoff            signoff run signoff/overlay_engine.toml -j "${NUM_CORES:-8}" --record
+# ------------------------------------------------------------------------------
+# Base revision
+# ------------------------------------------------------------------------------
+check signoff            signoff run signoff/overlay_engine.toml -j "$threads" --record "${release[@]}"
 check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=build/flow/6_final.v
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
@@ -30,7 +43,24 @@ check floorplan          make --no-print-directory check-floorplan CHECK_DB=buil
 check clock-tree         make --no-print-directory check-clock-tree
 check tm2                make --no-print-directory check-tm2
 
+# ------------------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------------------
+# The ECO's figures are recorded under its own name in runs/signoff.csv, since
+# the record check fails on a name without rows. The disturbance check reads
+# the frozen figures of this run, so it comes after it.
+check eco-signoff        signoff run signoff/overlay_engine_eco.toml -j "$threads" --record \
+                           --out build/signoff/overlay_engine_eco "${release[@]}"
+check eco-scan-shift     make --no-print-directory check-scan-shift SCAN_NETLIST=$eco.v
+check eco-floorplan      make --no-print-directory check-floorplan-eco ECO_LAYOUT=$eco
+check eco-sram-placement make --no-print-directory check-sram-placement ECO_LAYOUT=$eco
+check eco-clock-tree     make --no-print-directory check-clock-tree CLOCK_TREE_DB=$eco.odb
+check eco-tm2            make --no-print-directory check-tm2 FINAL_GDS=$eco.gds
+check eco-disturbance    make --no-print-directory check-disturbance \
+                           ECO_REPORT=build/signoff/overlay_engine_eco/report.json
+
 tail -n 1 "$log_dir/signoff.log"
+tail -n 1 "$log_dir/eco-signoff.log"
 if [ ${#failed[@]} -gt 0 ]; then
   echo "signoff_all: failed: ${failed[*]}"
   exit 1
