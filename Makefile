@@ -205,18 +205,26 @@ check-floorplan-eco:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco.rpt 2>&1; \
 	  status=$$?; cat $(CHECK_BUILD)/floorplan_eco.rpt; exit $$status
 
-# The base layout must fail the ECO's pin sides on res_*, and a copy of it
-# with res_* on the west half of the north edge must pass.
+# The base layout must fail the ECO's pin sides and order on res_*, a copy of
+# it with res_* on the west half of the north edge in the listed order must
+# pass, and the same copy read against an order with two pins swapped must
+# fail on the order alone.
 check-floorplan-eco-bad:
 	mkdir -p $(CHECK_BUILD)
 	! FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(BASE_FINAL_DB) FLOW_CONFIG=$(FLOW_DIR)/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco_base.rpt 2>&1
 	grep '^FAIL  pins           res_\*: 35 pins, 35 off the north_west edge' $(CHECK_BUILD)/floorplan_eco_base.rpt
-	test "$$(grep -c '^FAIL  ' $(CHECK_BUILD)/floorplan_eco_base.rpt)" -eq 1
+	grep '^FAIL  pins           north edge order' $(CHECK_BUILD)/floorplan_eco_base.rpt
+	test "$$(grep -c '^FAIL  ' $(CHECK_BUILD)/floorplan_eco_base.rpt)" -eq 2
 	PINS_START=$(BASE_FINAL_DB) PINS_OUT=$(CHECK_BUILD)/north_pins.odb \
 	  $(OPENROAD) tests/cases/floorplan_eco/move_result_pins.tcl > $(CHECK_BUILD)/north_pins.log 2>&1
 	FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(CHECK_BUILD)/north_pins.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco_north.rpt 2>&1
+	! FLOORPLAN_REVISION=eco FLOORPLAN_DB=$(CHECK_BUILD)/north_pins.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  FLOORPLAN_PIN_ORDER=tests/cases/floorplan_eco/swapped_pins.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_eco_swapped.rpt 2>&1
+	grep '^FAIL  pins           north edge order: 35 of 35 res_\* pins listed' $(CHECK_BUILD)/floorplan_eco_swapped.rpt
+	test "$$(grep -c '^FAIL  ' $(CHECK_BUILD)/floorplan_eco_swapped.rpt)" -eq 1
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -227,8 +227,13 @@ if {[dict size $banks] == 8} {
   }
   result keep-out [expr {![llength $in_halo]}] \
     "[llength $in_halo] cells in the SRAM halos ($halo_x x $halo_y um) [lrange $in_halo 0 4]"
-  result keep-out [expr {![llength $in_gap]}] [format "%d cells in the north end of the central gap (%.2f-%.2f um across, above %.2f um) %s" \
-    [llength $in_gap] $gap_left $gap_right $gap_bottom [lrange $in_gap 0 4]]
+  # The ECO revision places the result bus's buffers there.
+  if {$revision eq "eco"} {
+    result keep-out 1 [format "%d cells in the north end of the central gap, released for the result bus" [llength $in_gap]]
+  } else {
+    result keep-out [expr {![llength $in_gap]}] [format "%d cells in the north end of the central gap (%.2f-%.2f um across, above %.2f um) %s" \
+      [llength $in_gap] $gap_left $gap_right $gap_bottom [lrange $in_gap 0 4]]
+  }
 }
 set unplaced 0
 foreach inst $cells { if {![$inst isPlaced]} { incr unplaced } }
@@ -297,6 +302,35 @@ if {$revision eq "eco"} {
     if {$side in {north north_west} && ![string match res_* $name]} { lappend north $name }
   }
   result pins [expr {![llength $north]}] "[llength $north] pins other than res_* on the north edge [lrange $north 0 4]"
+
+  # North edge order, west to east, as eco/north_pins.txt lists it
+  set order_file eco/north_pins.txt
+  if {[info exists ::env(FLOORPLAN_PIN_ORDER)]} { set order_file $::env(FLOORPLAN_PIN_ORDER) }
+  set order {}
+  if {[file exists $order_file]} {
+    set channel [open $order_file]
+    foreach line [split [read $channel] \n] {
+      set line [string trim $line]
+      if {[llength $line] == 1 && [string match res_* $line]} { lappend order $line }
+    }
+    close $channel
+  }
+  set result_pins [llength [lsearch -all [dict keys $side_of] res_*]]
+  set previous -1e9
+  set misplaced {}
+  foreach name $order {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend misplaced "$name:missing"
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    if {$x <= $previous} { lappend misplaced "$name:[format %.2f $x]" }
+    set previous $x
+  }
+  result pins [expr {[llength $order] == $result_pins && $result_pins > 0 && ![llength $misplaced]}] \
+    "north edge order: [llength $order] of $result_pins res_* pins listed in $order_file, [llength $misplaced] out of order [lrange $misplaced 0 4]"
 } else {
   dict for {name side} $side_of { if {$side eq "north"} { lappend north $name } }
   result pins [expr {![llength $north]}] "[llength $north] pins on the north edge [lrange $north 0 4]"

@@ -17,11 +17,15 @@ set width  200
 set height 720
 set pitch  2880
 set x [expr {[$die xMin] + 100000}]
+# West to east in the order of eco/north_pins.txt
 set names {}
-foreach bterm [$block getBTerms] {
-  if {[string match res_* [$bterm getName]]} { lappend names [$bterm getName] }
+set channel [open eco/north_pins.txt]
+foreach line [split [read $channel] \n] {
+  set line [string trim $line]
+  if {[llength $line] == 1 && [string match res_* $line]} { lappend names $line }
 }
-foreach name [lsort -dictionary $names] {
+close $channel
+foreach name $names {
   set bterm [$block findBTerm $name]
   foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
   set pin [odb::dbBPin_create $bterm]
