@@ -133,8 +133,8 @@ covers it.
    * - E4
      - The blockage that keeps the north end of the gap clear is a hard placement blockage, so the legalizer pushes the planned buffers out of it
      - medium
-     - the ECO script removes that blockage before it legalizes the new cells
-     - check_placement in the ECO script; the placement picture of the ECO layout
+     - the blockage stays and keeps the wires' way free; the buffer nearest each pin is placed in the channel below it
+     - check_placement in the ECO script; ``make check-floorplan-eco`` (keep-out and pin order) on the ECO layout
    * - E5
      - The router also moves wires of neighbouring nets and clock trunks, and the frozen clock tree check compares cells and places, not wires; the base's fast hold slack is +0.025 ns
      - medium

@@ -386,12 +386,16 @@ the central gap (x = 800.32 um, the east edge of the west SRAM column) and
 the die center (x = 1,051.44 um), with 20 um kept clear at each end, which
 gives 35 pins at about 6 um pitch. The base floorplan keeps the north end of
 the gap, beside banks 4 and 5, free of cells with a hard placement blockage
-118.78 um tall. The ECO script removes that blockage, so that the first
-buffers of the bus can be placed there. From the gap the nets run south
-between banks 0 and 1 to the lane strip, and east and south along the strip
-to the result slice of the combiner, which sits low at the strip's east end
-(out_valid near x = 1,882, y = 499 um on the third pass). The routes are
-1,730 to 2,070 um long.
+118.78 um tall, so the wires find it empty. The blockage stays, and the
+buffer nearest each pin is placed in the channel below it, between the rows
+of banks 4 and 0. From the gap the nets run south between banks 0 and 1 to
+the lane strip, and east and south along the strip to the result slice of
+the combiner, which sits low at the strip's east end (out_valid near
+x = 1,882, y = 499 um on the third pass). The routes are 1,730 to 2,070 um
+long. The repeaters follow that path: sg13g2_buf_4 at most 300 um apart on
+the outputs, and sg13g2_buf_16 at most 600 um apart on res_tready, whose
+wire is short of RC-limited at these lengths, so fewer and stronger stages
+are faster.
 
 No flip-flop moves, because each sits on a frozen clock leaf and a move
 would lengthen its leaf wire. The long nets are buffered along their whole
