@@ -35,7 +35,27 @@ check() {
 # ------------------------------------------------------------------------------
 # Base revision
 # ------------------------------------------------------------------------------
-check signoff            signoff run signoff/overlay_engine.toml -j "$threads" --record "${release[@]}"
+# The two sign-off runs go side by side, each on half the threads, and are
+# read when the own checks are done.
+half=$(( threads > 1 ? threads / 2 : 1 ))
+signoff run signoff/overlay_engine.toml -j "$half" --record "${release[@]}" \
+  > "$log_dir/signoff.log" 2>&1 &
+base_run=$!
+signoff run signoff/overlay_engine_eco.toml -j "$half" --record \
+  --out build/signoff/overlay_engine_eco "${release[@]}" > "$log_dir/eco-signoff.log" 2>&1 &
+eco_run=$!
+
+collect() {
+  local name=$1 run=$2
+  echo "=== $name"
+  if wait "$run"; then
+    echo "    pass"
+  else
+    echo "    FAIL, see $log_dir/$name.log"
+    failed+=("$name")
+  fi
+}
+
 check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=build/flow/6_final.v
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
@@ -49,8 +69,8 @@ check tm2                make --no-print-directory check-tm2
 # The ECO's figures are recorded under its own name in runs/signoff.csv, since
 # the record check fails on a name without rows. The disturbance check reads
 # the frozen figures of this run, so it comes after it.
-check eco-signoff        signoff run signoff/overlay_engine_eco.toml -j "$threads" --record \
-                           --out build/signoff/overlay_engine_eco "${release[@]}"
+collect signoff "$base_run"
+collect eco-signoff "$eco_run"
 check eco-scan-shift     make --no-print-directory check-scan-shift SCAN_NETLIST=$eco.v
 check eco-floorplan      make --no-print-directory check-floorplan-eco ECO_LAYOUT=$eco
 check eco-sram-placement make --no-print-directory check-sram-placement ECO_LAYOUT=$eco
