@@ -1,3 +1,54 @@
 # ==============================================================================
 # eco.mk   ECO revision on the routed base database
 # ==============================================================================
+# Included after backend.mk, whose stage runner and settings it uses. The ECO
+# reads the base's final database and writes its own views to build/eco.
+
+ECO_DIR     := $(PROJECT_DIR)/eco
+ECO_BUILD    = $(PROJECT_DIR)/build/eco
+ECO_BASE_DB ?= $(FLOW_BUILD)/6_final.odb
+ECO_SDC      = $(ECO_DIR)/constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# ECO settings
+# ------------------------------------------------------------------------------
+# Repeaters on the moved result nets, and the margin held under every slew
+# and capacitance limit on the final read.
+export ECO_REPEATER          = sg13g2_buf_4
+export ECO_REPEATER_DISTANCE = 300
+
+# res_tready fans out to the slice's enables with the least slack of the
+# moved ports (-0.295 ns at slow with buf_4 every 300 um on the third pass).
+# Its wire is not RC-limited at these lengths, so fewer and stronger stages
+# are faster; a hop of 600 um stays under the antenna ratio of a buf_16 input.
+export ECO_INPUT_REPEATER          = sg13g2_buf_16
+export ECO_INPUT_REPEATER_DISTANCE = 600
+export ECO_LIMIT_MARGIN      = 5
+export ECO_STRONG_BUFFER     = sg13g2_buf_8
+
+ECO_INPUTS = $(ECO_BASE_DB) $(ECO_DIR)/eco.tcl $(ECO_DIR)/north_pins.txt $(ECO_SDC) \
+             $(FLOW_DIR)/electrical.tcl $(BACKEND_COMMON)
+
+# ------------------------------------------------------------------------------
+# ECO database and views
+# ------------------------------------------------------------------------------
+# The base database is taken as it stands, so that this target never starts
+# the base flow: run make final first where the base must be rebuilt.
+.PHONY: eco do-eco
+eco: do-eco
+	@mkdir -p $(ECO_BUILD)/logs
+	FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_MODE=func \
+	  $(OPENROAD) $(ECO_DIR)/report.tcl > $(ECO_BUILD)/logs/report_func.log 2>&1 || \
+	  { tail -n 40 $(ECO_BUILD)/logs/report_func.log; exit 1; }
+	FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(PROJECT_DIR)/constraints/shift.sdc ECO_MODE=shift \
+	  $(OPENROAD) $(ECO_DIR)/report.tcl > $(ECO_BUILD)/logs/report_shift.log 2>&1 || \
+	  { tail -n 40 $(ECO_BUILD)/logs/report_shift.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_changes.rpt $(ECO_BUILD)/reports/eco_timing_func.rpt \
+	  $(ECO_BUILD)/reports/eco_timing_shift.rpt
+
+do-eco: STAMPS    = $(ECO_BUILD)/stamps
+do-eco: FLOW_LOGS = $(ECO_BUILD)/logs
+do-eco: $(ECO_BASE_DB) $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
+	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_BUILD)/6_final.gds, \
+	  FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_BASE_DB=$(ECO_BASE_DB) \
+	  ECO_PINS=$(ECO_DIR)/north_pins.txt $(OPENROAD) $(ECO_DIR)/eco.tcl)

@@ -1,0 +1,752 @@
+# ==============================================================================
+# eco.tcl   Result stream moved to the north edge
+# ==============================================================================
+source [file join [file dirname [info script]] .. flow stage.tcl]
+source [file join [file dirname [info script]] .. flow electrical.tcl]
+
+set ::clock_tree_built 1
+read_corners
+read_db $::env(ECO_BASE_DB)
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+# Base instance count
+# ------------------------------------------------------------------------------
+proc instance_kind {master} {
+  if {$master in $::env(FILL_MASTERS)} { return fill }
+  if {[string match *tap* $master]}     { return tap }
+  return cell
+}
+
+array set base_count {fill 0 tap 0 cell 0}
+foreach inst [$block getInsts] {
+  incr base_count([instance_kind [[$inst getMaster] getName]])
+}
+set base_all   [expr {$base_count(fill) + $base_count(tap) + $base_count(cell)}]
+set base_cells $base_count(cell)
+puts "Base: $base_all instances, $base_cells without $base_count(fill) fill and $base_count(tap) tap cells"
+
+# ------------------------------------------------------------------------------
+# North pin order
+# ------------------------------------------------------------------------------
+set pin_order {}
+set pin_settings {}
+set channel [open $::env(ECO_PINS)]
+while {[gets $channel line] >= 0} {
+  set line [string trim [regsub {#.*$} $line {}]]
+  if {$line eq ""} continue
+  if {[llength $line] == 2} {
+    dict set pin_settings {*}$line
+  } else {
+    lappend pin_order $line
+  }
+}
+close $channel
+foreach key {layer first pitch} {
+  if {![dict exists $pin_settings $key]} {
+    error "$::env(ECO_PINS) gives no $key"
+  }
+}
+
+set result_ports [lsort [lmap port [get_ports res_*] {get_full_name $port}]]
+if {![llength $result_ports]} {
+  error "the design has no res_* ports"
+}
+if {[lsort -unique $pin_order] ne $result_ports || [llength $pin_order] != [llength $result_ports]} {
+  error "$::env(ECO_PINS) lists $pin_order, the design has $result_ports"
+}
+
+# The span must lie over the clear north end of the central gap and in the
+# west half of the edge, with the floorplan's margin of 20 um at the gap side.
+set gap NULL
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMax] == [$core yMax]} {
+    set gap $box
+  }
+}
+if {$gap eq "NULL"} {
+  error "no placement blockage holds the north end of the central gap"
+}
+set pin_layer [$tech findLayer [dict get $pin_settings layer]]
+if {$pin_layer eq "NULL" || [$pin_layer getDirection] ne "VERTICAL"} {
+  error "pin layer [dict get $pin_settings layer] is missing or not vertical"
+}
+set tracks [$block findTrackGrid $pin_layer]
+if {$tracks eq "NULL"} {
+  error "[$pin_layer getName] has no tracks"
+}
+set track_x [$tracks getGridX]
+set pin_margin 20.0
+set west_limit [expr {[um [$gap xMin]] + $pin_margin}]
+set east_limit [expr {[um [$die xMax]] / 2.0}]
+
+set pin_x {}
+set index 0
+foreach name $pin_order {
+  set x [expr {[dict get $pin_settings first] + $index * [dict get $pin_settings pitch]}]
+  if {$x < $west_limit || $x > $east_limit} {
+    error "$name at x = $x um lies outside $west_limit to $east_limit um"
+  }
+  if {[lsearch -exact -integer $track_x [expr {round($x * $dbu)}]] < 0} {
+    error "$name at x = $x um is off the [$pin_layer getName] tracks"
+  }
+  dict set pin_x $name $x
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# State of the base
+# ------------------------------------------------------------------------------
+# Antenna diodes are left out of a net's pins, so that a net whose diodes are
+# put back reads as unchanged.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc pin_boxes {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc record_state {} {
+  global block before pins_before
+  array unset before
+  array unset pins_before
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [list [net_pins $net] [concat {*}[lmap bterm [$net getBTerms] {pin_boxes $bterm}]]]
+  }
+}
+
+# Clock tree cells and registers, which must neither move nor change.
+set frozen {}
+foreach inst [all_registers] {
+  dict set frozen [get_full_name $inst] register
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set frozen [[$iterm getInst] getName] clock
+    }
+  }
+}
+if {![dict size $frozen]} {
+  error "found no registers or clock tree cells"
+}
+set_dont_touch [all_registers]
+
+# Registers are found by their dont_touch flag, because OpenSTA and odb
+# escape bus indices in instance names differently.
+proc is_frozen {inst} {
+  return [expr {[$inst isDoNotTouch] || [dict exists $::frozen [$inst getName]]}]
+}
+
+remove_fillers
+record_state
+array set base_state [array get before]
+
+# ------------------------------------------------------------------------------
+# Routing set-up
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_args [list -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
+                     -output_drc           [report_file eco_route_drc.rpt] \
+                     -drc_report_iter_step 5 \
+                     -verbose 1]
+
+proc router_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
+# Only new and resized cells move in legalization.
+proc legalize_changes {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The wires of every net whose pins, pin shapes, cells or masters changed
+# are destroyed, and the nets routed again.
+proc route_changes {tag} {
+  global block before pins_before route_args
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set state [list [net_pins $net] [concat {*}[lmap bterm [$net getBTerms] {pin_boxes $bterm}]]]
+    set redo [expr {![info exists pins_before($name)] || $pins_before($name) ne $state}]
+    foreach iterm [$net getITerms] {
+      if {$redo} break
+      set inst [$iterm getInst]
+      set key  [$inst getName]
+      set redo [expr {![info exists before($key)]
+                      || $before($key) ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    }
+    if {$redo} {
+      incr changed
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "Nets routed again after $tag: $changed"
+  global_route -end_incremental -congestion_report_file [report_file eco_congestion_$tag.rpt]
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  puts [format "Detailed route after %s: %d violations, %.1f min" $tag [router_markers] \
+          [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# ------------------------------------------------------------------------------
+# Result pins
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+
+# Each pin keeps its shape, turned onto the vertical layer.
+set die_top [um [$die yMax]]
+foreach name $pin_order {
+  set bterm [$block findBTerm $name]
+  set boxes [pin_boxes $bterm]
+  if {[llength $boxes] != 1} {
+    error "$name has [llength $boxes] pin shapes, expected one"
+  }
+  lassign [lindex $boxes 0] layer x_min y_min x_max y_max
+  set width [um [expr {min($x_max - $x_min, $y_max - $y_min)}]]
+  set depth [um [expr {max($x_max - $x_min, $y_max - $y_min)}]]
+  place_pin -pin_name $name -layer [$pin_layer getName] -location [list [dict get $pin_x $name] $die_top] \
+    -pin_size [list $width $depth] -force_to_die_boundary
+  lassign [lindex [pin_boxes $bterm] 0] layer x_min y_min x_max y_max
+  if {[llength [pin_boxes $bterm]] != 1 || $layer ne [$pin_layer getName] || $y_max != [$die yMax]} {
+    error "$name was not placed on the north edge: [pin_boxes $bterm]"
+  }
+}
+puts "Result pins on the north edge: [llength $pin_order], x [dict get $pin_x [lindex $pin_order 0]] to [dict get $pin_x [lindex $pin_order end]] um"
+
+# ------------------------------------------------------------------------------
+# Repeater chains
+# ------------------------------------------------------------------------------
+# The wires run from the result slice west along the lane strip, then north
+# through the central gap. A chain of repeaters follows that path, its last
+# stage in the channel below the north SRAM row, because the blockage keeps
+# the north end of the gap free of cells. The resizer's own buffering follows
+# a Steiner tree across the SRAMs, so the chains are placed here.
+set repeater_master [[ord::get_db] findMaster $::env(ECO_REPEATER)]
+if {$repeater_master eq "NULL"} {
+  error "no master $::env(ECO_REPEATER)"
+}
+set repeater_distance $::env(ECO_REPEATER_DISTANCE)
+
+set row_top 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$gap yMin] && [$box yMax] > $row_top} {
+    set row_top [$box yMax]
+  }
+}
+if {!$row_top} {
+  error "no SRAM row below the north end of the gap"
+}
+set channel_y [um [expr {($row_top + [$gap yMin]) / 2}]]
+
+proc new_net {name} {
+  global block
+  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+    error "$name exists in the base"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc new_repeater {name input output point {master ""}} {
+  global block repeater_master dbu
+  if {[$block findInst $name] ne "NULL"} {
+    error "$name exists in the base"
+  }
+  set cell [expr {$master eq "" ? $repeater_master : [[ord::get_db] findMaster $master]}]
+  set inst [odb::dbInst_create $block $cell $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  lassign $point x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Points every repeater_distance or less along the path from the cells on the
+# port's net to the channel below the pin.
+proc chain_points {net x_pin repeater_distance} {
+  global channel_y
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {![llength $xs]} {
+    error "[$net getName] has no cell pins"
+  }
+  set x_cell [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y_cell [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set across [expr {abs($x_pin - $x_cell)}]
+  set length [expr {$across + abs($channel_y - $y_cell)}]
+  set count  [expr {max(1, int(ceil($length / $repeater_distance)))}]
+  set points {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / $count}]
+    if {$along <= $across} {
+      set x [expr {$x_cell + ($x_pin > $x_cell ? $along : -$along)}]
+      set y $y_cell
+    } else {
+      set x $x_pin
+      set y [expr {$y_cell + ($channel_y > $y_cell ? 1 : -1) * ($along - $across)}]
+    }
+    lappend points [list $x $y]
+  }
+  return $points
+}
+
+# An output's chain starts at its driver and ends at the pin, an input's starts
+# at the pin and ends on the net of its loads.
+set repeaters 0
+foreach name $pin_order {
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "$name is not connected"
+  }
+  set stem   eco_[string map {[ _ ] {}} $name]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set points [chain_points $net [dict get $pin_x $name] $repeater_distance]
+    set source $net
+    set index 0
+    foreach point $points {
+      set output [new_net ${stem}_[incr index]_net]
+      new_repeater ${stem}_$index $source $output $point
+      set source $output
+    }
+    $bterm disconnect
+    $bterm connect $source
+  } else {
+    set points [chain_points $net [dict get $pin_x $name] $::env(ECO_INPUT_REPEATER_DISTANCE)]
+    set source [new_net ${stem}_net]
+    $bterm disconnect
+    $bterm connect $source
+    set index [llength $points]
+    foreach point [lreverse $points] {
+      set output [expr {$index == 1 ? $net : [new_net ${stem}_${index}_net]}]
+      new_repeater ${stem}_$index $source $output $point $::env(ECO_INPUT_REPEATER)
+      set source $output
+      incr index -1
+    }
+  }
+  incr repeaters [llength $points]
+}
+puts "Repeaters: $repeaters on [llength $pin_order] nets, $::env(ECO_REPEATER) at most $repeater_distance um apart on outputs, $::env(ECO_INPUT_REPEATER) at most $::env(ECO_INPUT_REPEATER_DISTANCE) um apart on res_tready"
+global_connect
+
+legalize_changes
+route_changes pins
+
+# ------------------------------------------------------------------------------
+# Extraction at the RC corners
+# ------------------------------------------------------------------------------
+# One OpenRCX extraction in a session of its own on a copy of the database,
+# because extract_parasitics drops the router's patches, read at each corner
+# with its capacitance scaled as EXTRACTION_CAP_SCALE gives.
+proc scale_spef {spef corner scale} {
+  set scaled [file rootname $spef].$corner.spef
+  set input  [open $spef]
+  set output [open $scaled w]
+  set units 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      incr units
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$units != 1} {
+    error "$spef has $units *C_UNIT lines, expected one"
+  }
+  return $scaled
+}
+
+proc extract_at_corners {name} {
+  set database [file join $::build_dir $name.odb]
+  set spef     [file join $::build_dir $name.spef]
+  set script   [file join $::build_dir $name.extract.tcl]
+  write_db $database
+  set channel [open $script w]
+  puts $channel [list read_db $database]
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $channel [list write_spef $spef]
+  close $channel
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $script \
+    > [file join $::build_dir $name.extract.log] 2>@1
+  file delete $database
+  foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
+    read_spef -corner $corner [scale_spef $spef $corner $scale]
+  }
+}
+
+# Pins over their slew or capacitance limit, or within ECO_LIMIT_MARGIN
+# percent of it, at either corner; setup and hold; the port groups.
+set port_groups [list \
+  pixel_in   [list -from [get_ports {pix_tvalid pix_tlast pix_tuser[*] pix_tdata[*]}]] \
+  pixel_out  [list -to   [get_ports pix_tready]] \
+  result_in  [list -from [get_ports res_tready]] \
+  result_out [list -to   [get_ports {res_tvalid res_tlast res_tdata[*]}]]]
+
+proc read_results {tag} {
+  set faults 0
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      set file [report_file eco_${tag}_${check}_$corner.rpt]
+      report_check_types -$check -max_count $::electrical_rows -scenes $corner -digits 4 > $file
+      set over [llength [rows_over $file $::env(ECO_LIMIT_MARGIN)]]
+      if {$over >= $::electrical_rows} {
+        error "$file: $over pins fill the report of $::electrical_rows rows"
+      }
+      puts [format "Electrical %-8s %-4s %-15s %4d within %s%% of the limit or over" \
+              $tag $corner $check $over $::env(ECO_LIMIT_MARGIN)]
+      incr faults $over
+    }
+  }
+  foreach corner {slow fast} {
+    foreach {side delay} {setup max hold min} {
+      set worst [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
+      if {![llength $worst]} {
+        error "no timed $side path at $corner"
+      }
+      set slack [get_property [lindex $worst 0] slack]
+      puts [format "Timing     %-8s %-4s %-5s %8.3f ns" $tag $corner $side $slack]
+      if {$slack < 0} {
+        incr faults
+      }
+    }
+    foreach {group selection} $::port_groups {
+      set paths [find_timing_paths {*}$selection -path_delay max -corner $corner -sort_by_slack]
+      if {![llength $paths]} {
+        error "the port group $group has no timed path"
+      }
+      puts [format "Ports      %-8s %-4s %-10s %8.3f ns  %s" $tag $corner $group \
+              [get_property [lindex $paths 0] slack] \
+              [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    }
+  }
+  return $faults
+}
+
+extract_at_corners eco_routed
+set faults [read_results routed]
+
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+# The resizer can't be used here: it builds its trees from the stored global
+# routes, which the base flow's repair rounds left stale on the nets that they
+# changed (RSZ-0074, "found route to 1 pins, expected 2", on a net that the
+# ECO never touched). Cells are therefore sized and added by hand.
+
+# The strongest master of a cell's own family that may be used.
+proc strongest {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    return $master
+  }
+  set best $master
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $drive
+          && $name ni $::env(DONT_USE_CELLS)} {
+        set drive $other
+        set best $name
+      }
+    }
+  }
+  return $best
+}
+
+proc resize {inst master} {
+  if {[is_frozen $inst]} {
+    error "[$inst getName] is frozen and can't be resized"
+  }
+  set old [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  puts "Resized [$inst getName] from $old to $master"
+}
+
+# A net over a limit, or within the margin of it, gets a strong buffer beside
+# its driver where the driver is a register, since registers stay as they are;
+# another driver is sized up to the strongest of its family.
+set strong_index 0
+proc strengthen {net} {
+  global block frozen strong_index
+  set name [$net getName]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "$name has no driving cell"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![is_frozen $inst]} {
+    if {[strongest $master] eq $master} {
+      puts "Strong driver: $name is driven by $master, the strongest of its family"
+    } else {
+      resize $inst [strongest $master]
+    }
+    return
+  }
+  # Loads on registers are marked dont_touch against resizing, which also
+  # bars odb from moving their pins, so the mark is lifted for the move.
+  set output [new_net eco_strong_[incr strong_index]_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $load setDoNotTouch $held
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  lassign [$inst getLocation] x y
+  new_repeater eco_strong_$strong_index $net $output [list [um $x] [um $y]] $::env(ECO_STRONG_BUFFER)
+  puts "Strong driver: eco_strong_$strong_index on $name beside [$inst getName]"
+}
+
+# Every cell on the worst failing path of a port group, other than a register,
+# a clock tree cell or an SRAM, is sized up to the strongest of its family.
+proc upsize_path {path} {
+  global frozen block
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[is_frozen $inst] || [[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[strongest $master] ne $master} {
+      resize $inst [strongest $master]
+    }
+  }
+}
+
+proc over_limit_nets {tag} {
+  set nets {}
+  foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      foreach name [rows_over [report_file eco_${tag}_${check}_$corner.rpt] $::env(ECO_LIMIT_MARGIN)] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+        if {[llength $pin] != 1} {
+          error "the pin $name matches [llength $pin] pins"
+        }
+        lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set tag routed
+for {set round 1} {$faults && $round <= 3} {incr round} {
+  record_state
+  global_route -start_incremental
+  foreach net [over_limit_nets $tag] {
+    strengthen $net
+  }
+  foreach {group selection} $port_groups {
+    set paths [find_timing_paths {*}$selection -path_delay max -corner slow -sort_by_slack]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0} {
+      upsize_path [lindex $paths 0]
+    }
+  }
+  global_connect
+  legalize_changes
+  set tag repair_$round
+  route_changes $tag
+  extract_at_corners eco_$tag
+  set faults [read_results $tag]
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file [report_file eco_antennas.rpt]]
+puts "Antenna nets: $antenna_nets, router violations: [router_markers]"
+
+# ------------------------------------------------------------------------------
+# Changes against the base
+# ------------------------------------------------------------------------------
+proc master_kind {master} {
+  return [regsub {_[0-9]+$} [regsub {^sg13g2_} $master {}] {}]
+}
+
+set added   [dict create]
+set resized [dict create]
+set moved   [dict create]
+set frozen_changed {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[instance_kind $master] eq "fill"} continue
+  if {![info exists base_state($name)]} {
+    dict incr added [master_kind $master]
+    continue
+  }
+  lassign $base_state($name) old_master old_location
+  if {$old_master ne $master} {
+    dict incr resized [master_kind $master]
+  } elseif {$old_location ne [$inst getLocation]} {
+    dict incr moved [master_kind $master]
+  } else {
+    continue
+  }
+  if {[is_frozen $inst]} {
+    lappend frozen_changed $name
+  }
+}
+set removed 0
+foreach name [array names base_state] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+set touched [expr {[tcl::mathop::+ 0 {*}[dict values $added]] + [tcl::mathop::+ 0 {*}[dict values $resized]]
+                   + [tcl::mathop::+ 0 {*}[dict values $moved]] + $removed}]
+set report [open [report_file eco_changes.rpt] w]
+puts $report [format "%-28s %8d" "base instances" $base_all]
+puts $report [format "%-28s %8d" "base fill cells" $base_count(fill)]
+puts $report [format "%-28s %8d" "base tap cells" $base_count(tap)]
+puts $report [format "%-28s %8d" "base without fill and taps" $base_cells]
+puts $report ""
+foreach {change counts} [list added $added resized $resized moved $moved] {
+  dict for {kind count} $counts {
+    puts $report [format "%-8s %-19s %8d" $change $kind $count]
+  }
+}
+puts $report [format "%-28s %8d" "removed" $removed]
+puts $report ""
+puts $report [format "%-28s %8d  %5.2f%% of %d, %5.2f%% of %d" "touched" $touched \
+                [expr {100.0 * $touched / $base_cells}] $base_cells \
+                [expr {100.0 * $touched / $base_all}] $base_all]
+puts $report [format "%-28s %8d" "router violations" [router_markers]]
+puts $report [format "%-28s %8d" "antenna nets" $antenna_nets]
+close $report
+set channel [open [report_file eco_changes.rpt]]
+puts [read $channel]
+close $channel
+
+if {[llength $frozen_changed]} {
+  error "frozen cells changed: [join [lrange $frozen_changed 0 19] {, }]"
+}
+if {$touched > 0.04 * $base_cells} {
+  error "$touched instances touched, over 4% of $base_cells"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and final views
+# ------------------------------------------------------------------------------
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+global_connect
+
+set final [file join $::build_dir 6_final]
+save_stage 6_final
+write_def $final.def
+write_verilog $final.v -remove_cells $::env(FILL_MASTERS)
+write_sdc -no_timestamp $final.sdc
+
+# The views are written ahead of extraction, which drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final.spef
+foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
+  scale_spef $final.spef $corner $scale
+}
+
+# KLayout finds the LEF files of its technology relative to the DEF's folder.
+set technology [file join $::build_dir klayout.lyt]
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $::env(KLAYOUT_TECH) --output $technology \
+  --lef-files $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
+  --reference-dir $::build_dir --map-files $::env(PLATFORM_DIR)/sg13g2.map
+
+exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$final.def \
+  -rd in_files=$::env(GDS_INPUTS) -rd seal_file= -rd out_file=$final.gds \
+  -rd tech_file=$technology -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
