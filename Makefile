@@ -271,3 +271,11 @@ picture-final: final
 	openroad -no_init -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final.boxes runs/pictures/final.png 1000
 	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route.png
+
+# The ECO layout, its repeaters and strong buffers in black
+.PHONY: picture-eco
+picture-eco:
+	mkdir -p build/pictures
+	PICTURE_DB=build/eco/6_final.odb PICTURE_BOXES=build/pictures/final_eco.boxes \
+	openroad -no_init -exit scripts/dump_placement.tcl
+	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final_eco.boxes runs/pictures/final_eco.png 1000

@@ -363,8 +363,24 @@ proc chain_points {net x_pin repeater_distance} {
   return $points
 }
 
-# An output's chain starts at its driver and ends at the pin, an input's starts
-# at the pin and ends on the net of its loads.
+# Every cell pin of a net, diodes included, moves to another net. The ports
+# keep their nets, because write_verilog names a port's net after the port,
+# and a port moved to a new net would leave the old net wired to it as well.
+# Register pins are marked dont_touch against resizing, which also bars odb
+# from moving them, so the mark is lifted for the move.
+proc move_iterms {from to} {
+  foreach iterm [$from getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $to
+    $inst setDoNotTouch $held
+  }
+}
+
+# An output's chain runs from its driver, moved to a new net, to the port's
+# net. An input's runs from the port's net to a new net that takes its loads.
 set repeaters 0
 foreach name $pin_order {
   set bterm [$block findBTerm $name]
@@ -373,25 +389,25 @@ foreach name $pin_order {
     error "$name is not connected"
   }
   set stem   eco_[string map {[ _ ] {}} $name]
+  set cells  [new_net ${stem}_0_net]
   if {[$bterm getIoType] eq "OUTPUT"} {
     set points [chain_points $net [dict get $pin_x $name] $repeater_distance]
-    set source $net
+    move_iterms $net $cells
+    set source $cells
     set index 0
     foreach point $points {
-      set output [new_net ${stem}_[incr index]_net]
+      incr index
+      set output [expr {$index == [llength $points] ? $net : [new_net ${stem}_${index}_net]}]
       new_repeater ${stem}_$index $source $output $point
       set source $output
     }
-    $bterm disconnect
-    $bterm connect $source
   } else {
     set points [chain_points $net [dict get $pin_x $name] $::env(ECO_INPUT_REPEATER_DISTANCE)]
-    set source [new_net ${stem}_net]
-    $bterm disconnect
-    $bterm connect $source
+    move_iterms $net $cells
+    set source $net
     set index [llength $points]
     foreach point [lreverse $points] {
-      set output [expr {$index == 1 ? $net : [new_net ${stem}_${index}_net]}]
+      set output [expr {$index == 1 ? $cells : [new_net ${stem}_${index}_net]}]
       new_repeater ${stem}_$index $source $output $point $::env(ECO_INPUT_REPEATER)
       set source $output
       incr index -1
@@ -563,25 +579,16 @@ proc strengthen {net} {
     }
     return
   }
-  # Loads on registers are marked dont_touch against resizing, which also
-  # bars odb from moving their pins, so the mark is lifted for the move.
-  set output [new_net eco_strong_[incr strong_index]_net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load [$iterm getInst]
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $output
-      $load setDoNotTouch $held
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $output
-  }
+  # The driver moves to a new net and the buffer drives the old one, which
+  # keeps a port's net named after the port.
+  set input [new_net eco_strong_[incr strong_index]_net]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $driver disconnect
+  $driver connect $input
+  $inst setDoNotTouch $held
   lassign [$inst getLocation] x y
-  new_repeater eco_strong_$strong_index $net $output [list [um $x] [um $y]] $::env(ECO_STRONG_BUFFER)
+  new_repeater eco_strong_$strong_index $input $net [list [um $x] [um $y]] $::env(ECO_STRONG_BUFFER)
   puts "Strong driver: eco_strong_$strong_index on $name beside [$inst getName]"
 }
 

@@ -20,6 +20,7 @@ UNITS = [
     ("pixel",     "u_pixel_port.",       "#00b0b0"),
     ("sequencer", "u_sequencer.",        "#806040"),
     ("csr",       "u_csr.",              "#d04060"),
+    ("eco",       "eco_",                "#000000"),
     ("other",     "",                    "#808080"),
 ]
 

@@ -9,8 +9,9 @@ include = ["signoff/overlay_engine_eco_budgets.limits.toml",
 design  = "design.json"
 
 [vars]
-odb = "build/eco/6_final.odb"
-gds = "build/eco/6_final.gds"
+odb  = "build/eco/6_final.odb"
+gds  = "build/eco/6_final.gds"
+base = "build/flow/6_final.odb"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
@@ -25,7 +26,7 @@ gds   = "$gds"
 # would have to name every cell that the ECO moves, so the own check
 # scripts/check_sram_placement.tcl compares the SRAMs with the base.
 [frozen]
-start  = "build/flow/6_final.odb"
+start  = "$base"
 keep   = ["ports", "logic", "clock_tree", "outline", "pins"]
 except = ["res_*"]
 reason = "the ECO on the routed base moves the result stream's pins to the north edge and keeps the RTL, the clock tree, the outline and every other pin"
