@@ -1,15 +1,15 @@
 name,figure,value
 overlay_engine,bench_target_cycles,6453
-overlay_engine,cell_area_um2,861793
+overlay_engine,cell_area_um2,862074
 overlay_engine,core_area_um2,3.06902e+06
 overlay_engine,die_area_um2,3.16366e+06
 overlay_engine,excepted_endpoints,520
 overlay_engine,exceptions,6
-overlay_engine,hold_slack_ns,0.024529
+overlay_engine,hold_slack_ns,0.040957
 overlay_engine,max_delays_ns,7.3
 overlay_engine,period_ns,7.3
-overlay_engine,power_mw,56.7432
-overlay_engine,setup_slack_ns,0.096114
+overlay_engine,power_mw,56.7367
+overlay_engine,setup_slack_ns,0.100309
 overlay_engine,synth_cells,42957
 overlay_engine,timed_endpoints,25634
-overlay_engine,wire_length_um,2.97079e+06
+overlay_engine,wire_length_um,2.96688e+06
