@@ -10,7 +10,9 @@ log_dir=build/signoff_all
 threads=${NUM_CORES:-8}
 eco=build/eco/6_final
 
-release=()
+# A release run compares its figures with the record, which an ordinary run
+# writes, so only the ordinary run records.
+release=(--record)
 case "${1:-}" in
   "")        ;;
   --release) release=(--release) ;;
@@ -38,10 +40,10 @@ check() {
 # The two sign-off runs go side by side, each on half the threads, and are
 # read when the own checks are done.
 half=$(( threads > 1 ? threads / 2 : 1 ))
-signoff run signoff/overlay_engine.toml -j "$half" --record "${release[@]}" \
+signoff run signoff/overlay_engine.toml -j "$half" "${release[@]}" \
   > "$log_dir/signoff.log" 2>&1 &
 base_run=$!
-signoff run signoff/overlay_engine_eco.toml -j "$half" --record \
+signoff run signoff/overlay_engine_eco.toml -j "$half" \
   --out build/signoff/overlay_engine_eco "${release[@]}" > "$log_dir/eco-signoff.log" 2>&1 &
 eco_run=$!
 
