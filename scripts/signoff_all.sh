@@ -12,10 +12,10 @@ eco=build/eco/6_final
 
 # A release run compares its figures with the record, which an ordinary run
 # writes, so only the ordinary run records.
-release=(--record)
+run_flags=(--record)
 case "${1:-}" in
   "")        ;;
-  --release) release=(--release) ;;
+  --release) run_flags=(--release) ;;
   *)         echo "signoff_all: unknown argument $1"; exit 2 ;;
 esac
 
@@ -40,11 +40,11 @@ check() {
 # The two sign-off runs go side by side, each on half the threads, and are
 # read when the own checks are done.
 half=$(( threads > 1 ? threads / 2 : 1 ))
-signoff run signoff/overlay_engine.toml -j "$half" "${release[@]}" \
+signoff run signoff/overlay_engine.toml -j "$half" "${run_flags[@]}" \
   > "$log_dir/signoff.log" 2>&1 &
 base_run=$!
 signoff run signoff/overlay_engine_eco.toml -j "$half" \
-  --out build/signoff/overlay_engine_eco "${release[@]}" > "$log_dir/eco-signoff.log" 2>&1 &
+  --out build/signoff/overlay_engine_eco "${run_flags[@]}" > "$log_dir/eco-signoff.log" 2>&1 &
 eco_run=$!
 
 collect() {
