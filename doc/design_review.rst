@@ -143,7 +143,7 @@ covers it.
    * - E6
      - 125,574 of the base's 176,870 instances are fill, so a whole remove_fillers and refill reads as 71% disturbed if fill counts
      - medium
-     - the count's base excludes fill and decap on both sides (51,296 instances, 4% is 2,051) and the figure with fill is given beside it; fill is removed only where new cells go
+     - the count's base excludes fill and decap on both sides (51,319 instances on the release base, 4% is 2,052) and the figure with fill is given beside it
      - ``make check-disturbance`` on the ECO layout and on its bad input
    * - E7
      - New hops of 450 to 600 um that end on buf_1 or nor2b_1 inputs break the antenna ratio of 200 (about 181 um of 0.2 um wire into a buf_1)
@@ -158,7 +158,7 @@ covers it.
    * - E9
      - Section 9.2 says every other cell is locked and also that shifted neighbours count as moved, and it leaves out the 35 port buffers at the east pins (buf_1), which can't drive the new route
      - low
-     - neighbours are locked, and the port buffers are resized or replaced at the north pins and counted
+     - neighbours are locked; the port buffers stay and drive the first repeater of their chain, within 300 um, and the ECO's read finds no pin within 5% of a slew or capacitance limit
      - signoff's frozen figures and ``make check-disturbance``
    * - E10
      - Section 4.2 gives a central gap of about 400 um and a strip of about 835 um; the floorplan has 502.24 um (800.32 to 1,302.56) and 906.64 um (298.90 to 1,205.54)

@@ -68,7 +68,8 @@ pin order is issued.
 
 The order and positions of the north-edge pins, from west to east, are given
 in the table below as ``eco/north_pins.txt`` sets them. The positions are
-pin centers and have not yet been read back from an ECO database.
+pin centers, read back from the ECO database of release 1.0, where every
+pin center lies at y = 1,504.08 um and each pin reaches the north die edge.
 
 ========== =============================== ======================
 Position   Pin                             x (um)

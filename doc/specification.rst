@@ -401,9 +401,11 @@ No flip-flop moves, because each sits on a frozen clock leaf and a move
 would lengthen its leaf wire. The long nets are buffered along their whole
 route instead, and every long hop ends on a strong buffer, which also keeps
 the antenna ratio (about 181 um of wire into a buf_1 reaches the limit of
-200). The 35 port buffers at the east pins are resized or replaced at the
-north pins. Only the added and resized cells are legalized, with every
-other cell locked, and fill is removed only where new cells go. The router
+200). The 35 port buffers (sg13g2_buf_1) stay where they are and drive the
+first repeater of each chain, which is within 300 um of them. Only the
+added and resized cells are legalized, with every other cell locked. The
+fill is taken out before the edit and placed again after it, and is left
+out of the count (section 9.4). The router
 can still move wires of neighbouring nets, so the ECO layout gets a full
 sign-off at every corner and mode.
 
@@ -449,9 +451,11 @@ so the ECO also sizes up the cells of that cone. The output paths
 
 The count's base is the number of instances in the routed base database
 (``build/flow/6_final.odb``) without fill and decap cells, which are
-physical only: 51,296 of 176,870 on the third pass, so 4% is 2,051. The
-figure with fill is given beside it (7,074). This kit's flow places no tap
-cells. signoff's frozen check reports the instances added, resized and
+physical only: 51,319 of 176,863 on the base of release 1.0, so 4% is
+2,052. The figure with fill is given beside it (4% is 7,074). This kit's
+flow places no tap cells. The ECO of release 1.0 added 214 buffers and
+resized, moved or removed nothing (0.42% of the base without fill, 0.12%
+with it; runs/eco). signoff's frozen check reports the instances added, resized and
 moved, and ``make check-disturbance`` fails above 4%.
 
 9.5 Sign-off of the ECO

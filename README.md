@@ -10,112 +10,65 @@ clock. It is one flat block in IHP SG13G2 at 137 MHz with eight
 RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, built by OpenROAD-flow-scripts
 through synthesis and by the project's own Tcl stages after it.
 
-![Final layout, cells colored by unit](runs/pictures/final.png)
+It is delivered in two revisions. The base revision has the result stream
+on the east edge. The ECO revision (`eco/eco.tcl`, run on the routed base
+database) moves the result stream to the west half of the north edge and
+tightens the pixel and result budgets to 4.75 and 3.65 ns.
 
-The picture shows the routed layout of the third pass (layout c, files of
-commit 9a0ffbf) with its cells colored by unit: lanes orange, mirror feeder
-green, peak fitter blue, combiner magenta, pixel port cyan, bank registers
-yellow, register port red and SRAMs grey. Repair and clock buffers and cells
-renamed by flat synthesis are grey too.
+| Base revision | ECO revision |
+|---|---|
+| ![Base layout](runs/pictures/final.png) | ![ECO layout](runs/pictures/final_eco.png) |
+
+The pictures show the routed layouts of release 1.0 with their cells
+colored by unit: lanes orange, mirror feeder green, peak fitter blue,
+combiner magenta, pixel port cyan, bank registers yellow, register port red
+and SRAMs grey. In the ECO revision the result pins sit at the top of the
+central gap and its repeaters are black. Repair and clock buffers and cells
+renamed by flat synthesis are grey.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. RELEASE_STATUS
 
 ## Targets and measured results
 
-The targets of the specification against the measured results are listed
-below. Each figure names its run (a record in `runs/`) and the commit whose
-files built it. The third pass was built from the files of commit 9a0ffbf;
-the commits after it change only the own checks' scripts, documents, run
-records and `signoff/pending`, none of which a build stage reads.
+The targets of the specification against the measured results of both
+revisions are listed below. The base figures come from the clean rebuild
+(runs/closure.rst), whose layout release 1.0 keeps, and the ECO figures from
+the ECO of release 1.0 (runs/eco.rst).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.096 / +2.215 / +2.693 ns, TNS 0 | third_pass, 9a0ffbf |
-| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +3.986 / +5.318 / +6.070 ns, TNS 0 | third_pass, 9a0ffbf |
-| Hold, both modes, slow / typ / fast | >= 0 ns | +0.203 / +0.122 / +0.025 ns | third_pass, 9a0ffbf |
-| Clock insertion delay | <= 2.7 ns | 2.653 ns (slow, own check) | third_pass, 9a0ffbf |
-| Clock skew, registers and SRAM clock pins | <= 0.6 ns | 0.554 ns (slow, own check) | third_pass, 9a0ffbf |
-| Clock pin slew at typical | <= 150 ps | 58.9 ps | third_pass, 9a0ffbf |
-| Static IR drop per rail | <= 3% | 0.108% VDD, 0.107% VSS (1.29 mV) | third_pass, 9a0ffbf |
-| Global route overflow, router violations | 0 | 0, 0 | third_pass, 9a0ffbf |
-| DRC (kit deck, 862 rules), LVS | clean | 0 markers, LVS pass | third_pass, 9a0ffbf |
-| Antenna | clean | 0 nets | third_pass, 9a0ffbf |
-| Slew, capacitance, port buffers | within limits | 0 slew pins; 1 capacitance pin at 300.4 fF against 300 fF (open) | third_pass, 9a0ffbf |
-| Utilization at 1.4:1 | 52% at RTL freeze | 52.4% (core 2,071.20 x 1,481.76 um) | third_pass, 9a0ffbf |
-| Logic cells | about 31,000 (62,000 ceiling) | 34,026 at LANES = 24 | third_pass, 9a0ffbf |
-| Power, sustained workload | none | 56.7 mW | third_pass, 9a0ffbf |
-| Mean cycles a target, sustained workload | <= 10,500 | 6,453 | third_pass, 9a0ffbf |
-| Coverage, lines and branches | >= 90% | 100%, 100% | third_pass, 9a0ffbf |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | third_pass, 9a0ffbf |
-| Scan shift through eight chains, final netlist | every bit in place | pass, 6,006 flops | third_pass, 9a0ffbf |
-| TopMetal2 | nothing drawn, TM2.bR | 0 shapes | third_pass, 9a0ffbf |
+ECO_TABLE
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 2ba6b42, and the
-outline set for 52% from the measured area (specification, section 8). The
-third pass, built from the files of commit 9a0ffbf, went through a whole
-sign-off run: SIGNOFF FAIL with 28 checks passed and one failed, electrical,
-on one pin 0.4 fF over its limit; that run wrote `runs/signoff.csv`. With
-that pin in `signoff/pending`, a second whole run on the same layout reads
-SIGNOFF OPEN: 29 checks passed (record among them) and electrical open. The
-own checks pass on the final layout. The record is `runs/third_pass.rst`.
-
-Closed:
-
-- Specification (`doc/`), reference model and generated cases, full-size RTL
-  with LANES = 24 set from the first synthesis, self-checking bench of eleven
-  runs, mutants and coverage in CI.
-- Constraints for the modes `func` and `shift`, the flow through placement
-  with CI checks, scan stitching by location and the scan shift simulation,
-  clock tree, routing, repair on the routed wires at the RC corners, antenna
-  repair, fill and GDS, and whole sign-off runs.
-- Timing in both modes at every corner, DRC, LVS, antenna, routing, IR drop,
-  clock tree, utilization.
-- The findings of both design reviews (`doc/design_review.rst`).
-- RTL freeze and the outline.
-
-Open:
-
-- One capacitance pin: `u_bank4.read_data[22]` drives 300.4 fF against
-  300 fF at the slow corner. The flow's strong-driver rounds act only on
-  pins that its own read finds over the limit, and that read had this one
-  just under it; a margin there is the fix (`runs/third_pass.rst`, section 4).
-- The ECO revision has not been started.
-
-Weaknesses known and not fixed:
-
-- Skew (0.554 ns) and insertion delay (2.653 ns) are 46 and 47 ps inside
-  their limits at the slow corner.
-- A routed database read back from disk can't be routed again (DRT-1010 on
-  wires at the SRAM pins), so every repair on the routed wires runs in the
-  routing session (`runs/backend_notes.txt`).
-- The utilization limit of the own floorplan check has no committed bad
-  input; it was seen to fail only on a filled layout (95.9%) before fill
-  cells were left out.
-
-The logic count is 34,026 at LANES = 24, the lower end of the accepted range,
-and about 10% over the planned 31,000; the count at each lane count is in
-`runs/synthesis_lanes.rst`.
+STATUS_TEXT
 
 ## Test command
 
 CI runs `bash .ci/run`, which calls `make ci` (scripts/ci.sh). It runs, in
-order: the case generator's check, the model's self-check,
-`signoff run signoff/overlay_engine.toml --only lock,design,bench,mutants`,
-the four-state reset simulation on the RTL and on its bad input, the DR5
-check's bad input, the flow through global placement and scan stitching
-(`make ci-flow`, which fails on an unconstrained endpoint, an SDC name that
-matches nothing, an illegal macro or an unconnected supply, and holds the
-placed database to the floorplan), the DR5 check and the four-state reset
-simulation on the synthesized netlist, the scan shift simulation, and
-`signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`, and takes about 12 minutes on 8 threads.
+order: the tools' presence, the case generator's check, the model's
+self-check, `signoff run signoff/overlay_engine.toml --only
+lock,design,bench,mutants`, the four-state reset simulation on the RTL and
+on its two bad inputs, the DR5 check's bad input, the electrical report
+reader on its good and bad tables, the flow through global placement and
+scan stitching (`make ci-flow`, which fails on an unconstrained endpoint, an
+SDC name that matches nothing, an illegal macro or an unconnected supply,
+and holds the placed database to the floorplan), the DR5 check and the
+four-state reset simulation on the synthesized netlist, the floorplan
+check's bad inputs (utilization among them), the TopMetal2 check's bad
+input, the scan shift simulation, and `signoff run --early` on the placed
+database. It ends with a line `ci: N passed, N failed`, and took about 13
+minutes on 8 threads in a dry run on a clean clone with an empty HOME.
 
-`make signoff` rebuilds every stage to GDS from the committed files (about
-90 minutes on 8 threads, most of it in detailed routing and its repair
-rounds), then runs the whole sign-off (about 40 minutes, DRC 35 of them) and
-the project's own checks on the final layout (`scripts/signoff_all.sh`).
-`make picture-final` draws `runs/pictures/final.png` and copies the
-congestion map of the global route.
+`make signoff` rebuilds the base from the committed files (about 75 minutes
+on 8 threads from an empty build folder, most of it in detailed routing),
+then the ECO on it (about 10 minutes), then runs both sign-off
+configurations side by side (about 40 minutes, DRC most of it) and the own
+checks on both layouts (`scripts/signoff_all.sh`). `make release` runs the
+same with `signoff run --release`, which compares the figures with
+`runs/signoff.csv` that `make signoff` writes. `make handoff` writes the
+hand-off views of both revisions (doc/integration.rst, section 7).
+`make picture-final` and `make picture-eco` draw the layout pictures.
 
 ## Tools
 
@@ -142,7 +95,8 @@ stage is rebuilt from the committed files by `make`.
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated bench cases and bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func` and `shift` and of the flow |
-| `flow/` | flow settings and stage scripts |
+| `flow/` | flow settings, stage scripts and hand-off views |
+| `eco/` | ECO script, north-edge pin order and the ECO's func SDC |
 | `scripts/` | own checks and the CI script |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both revisions, the ECO budgets and the locked limits |
 | `runs/` | run table and records |
