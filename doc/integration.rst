@@ -218,7 +218,19 @@ SDC commands, or when an SDC names an object that the delivered netlist
 lacks. ``make check-handoff-bad`` shows each of these faults failing on a
 copy of the base views.
 
-The base views have been built from the third pass's layout. The ECO's
-database was not yet built when these notes were written, so its half has
-been run only with ``HANDOFF_ECO_SOURCE`` pointed at the base database,
-which checks the flow and the ECO's SDC but not the ECO's layout.
+The views of both revisions were built by ``make -j3 handoff`` from the
+layouts of release 1.0, and the check passed on each (``HANDOFF PASS: 11
+views``).
+
+The hand-off of the ECO revision names three more items, listed below.
+
+====================== ==========================================================
+Item                   ECO revision of release 1.0
+====================== ==========================================================
+ECO script             ``eco/eco.tcl``, run by ``make eco`` on the routed base
+                       database ``build/flow/6_final.odb``
+north-edge pin order   ``eco/north_pins.txt`` (section 2.2)
+instances touched      214 buffers added, none resized, moved or removed: 0.42%
+                       of the base's 51,319 instances without fill, 0.12% of
+                       176,863 with it
+====================== ==========================================================
