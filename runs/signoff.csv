@@ -13,3 +13,17 @@ overlay_engine,setup_slack_ns,0.100309
 overlay_engine,synth_cells,42957
 overlay_engine,timed_endpoints,25634
 overlay_engine,wire_length_um,2.96688e+06
+overlay_engine_eco,bench_target_cycles,6453
+overlay_engine_eco,cell_area_um2,865304
+overlay_engine_eco,core_area_um2,3.06902e+06
+overlay_engine_eco,die_area_um2,3.16366e+06
+overlay_engine_eco,excepted_endpoints,520
+overlay_engine_eco,exceptions,6
+overlay_engine_eco,hold_slack_ns,0.035297
+overlay_engine_eco,max_delays_ns,7.3
+overlay_engine_eco,period_ns,7.3
+overlay_engine_eco,power_mw,56.7911
+overlay_engine_eco,setup_slack_ns,0.075184
+overlay_engine_eco,synth_cells,42957
+overlay_engine_eco,timed_endpoints,25634
+overlay_engine_eco,wire_length_um,3.0301e+06
