@@ -140,14 +140,13 @@ written by ``make power-sources`` from the grid).
 
 The limit of 3% of the supply on each rail holds from the top's supply to
 every cell, and the drops of the two levels add, so the limit is shared
-between them. With the feed points above, the block's own drop on the third
-pass was 0.108% on VDD and 0.107% on VSS, or 1.29 mV (Run: third pass,
-outline for 52%, repair on the routed wires, signoff, section 2). That
-leaves 2.89% of the supply on each rail for the top's grid up to the feed
-points. A top that feeds the block at fewer points than assumed raises the
-block's share, and the block's drop must then be analysed again with the
-top's real feed points. The ECO revision's drop has not been measured yet
-and is taken from its own sign-off run.
+between them. With the feed points above, the block's own drop in
+release 1.0 is 0.108% on VDD and 0.107% on VSS (1.29 mV) in the base
+revision and 0.108% on each rail in the ECO revision (runs/closure.rst and
+runs/eco.rst). That leaves 2.89% of the supply on each rail for the top's
+grid up to the feed points. A top that feeds the block at fewer points than
+assumed raises the block's share, and the block's drop must then be
+analysed again with the top's real feed points.
 
 6 Resets and test
 =================

@@ -262,14 +262,14 @@ reset run, whose results are not compared.
 ======================
 
 The sign-off command measures coverage and mutants on the RTL over all
-eleven runs. The table below gives the last figures, with mutants from the
-default draw and from ``--seed 2``.
+eleven runs. The table below gives the figures of the sign-off runs of
+release 1.0, with mutants from the default draw and from ``--seed 2``.
 
 ============================== ================= ==========
 Measure                        Result            Bar
 ============================== ================= ==========
-lines                          430 of 430        90%
-branches                       211 of 211        90%
+lines                          450 of 450        90%
+branches                       221 of 221        90%
 mutants over all modules       29 and 29 of 30   26 of 30
 mutants in control logic       20 and 20 of 20   14 of 20
 ============================== ================= ==========

@@ -56,7 +56,94 @@ The tool's own lines of the failed sign-off trial::
 3 Release run
 =============
 
-RELEASE_FIGURES
+``make release NUM_CORES=8`` on commit bf3afdc kept the base stages of
+the clean rebuild (runs/closure.rst), ran the ECO on its final database
+(about 8 minutes), both sign-off configurations side by side with
+``--release`` (about 35 minutes) and the own checks on both layouts. The
+ECO's verdict and the own checks::
+
+    RELEASE_VERDICTS
+
+The same layout went through ``make signoff`` on commit 2215869 before it,
+which wrote the ECO's record in runs/signoff.csv. That run failed only the
+exceptions check of the ECO, on two case analyses of
+``eco/constraints/func.sdc`` without a written reason, which were added.
+
+3.1 Changes
+-----------
+
+The ECO's changes against the base, from its own count and from signoff's
+frozen check, are listed below.
+
+=================================== ============================================
+Figure                              Value
+=================================== ============================================
+instances added                     214 sg13g2_buf_4 and sg13g2_buf_16 repeaters
+instances resized, moved, removed   0, 0, 0
+touched, without fill               214 of 51,319 (0.42%), limit 4% (2,052)
+touched, with fill                  214 of 176,863 (0.12%)
+nets routed again (signoff)         315
+frozen logic, clock tree, pins,     0 changes each, res_* pins excepted
+outline, ports
+SRAM placement (own check)          8 of 8 unchanged
+router violations, antenna nets     0, 0
+=================================== ============================================
+
+3.2 Port slack before and after
+-------------------------------
+
+The worst slack of each port group under the ECO budgets at the slow
+corner, on the base (pins on the east edge, ``make port-slack``) and on the
+ECO layout (``eco/report.tcl``), is listed below in ns.
+
+============ ============ ============ ============ ============
+Group        Base, setup  ECO, setup   Base, hold   ECO, hold
+============ ============ ============ ============ ============
+pixel in     +0.682       +0.679       +0.563       +0.565
+pix_tready   +1.394       +1.397       +0.740       +0.738
+res_tready   +1.019       +0.407       +0.728       +1.258
+result out   +2.184       +0.424       +0.461       +1.515
+============ ============ ============ ============ ============
+
+The result stream lost 0.61 ns on res_tready and 1.76 ns on its outputs to
+the route of about 1,900 um, and kept 0.41 ns and 0.42 ns. At the fast
+corner every group has more than 1.69 ns of setup slack and more than
+0.19 ns of hold slack.
+
+3.3 Figures
+-----------
+
+The figures of the ECO's sign-off and own checks are listed below. TNS is
+zero in every mode and corner.
+
+=================================== =========================== ==============
+Figure                              Value                       Limit
+=================================== =========================== ==============
+setup, func, slow / typ / fast      +0.075 / +1.330 / +1.695 ns 0
+setup, shift, slow / typ / fast     +3.990 / +5.320 / +6.074 ns 0
+hold, both modes, slow / typ / fast +0.187 / +0.113 / +0.035 ns 0
+DRC, kit deck (862 rules)           0 markers                   0
+LVS                                 pass (176,977 instances,    pass
+                                    51,770 nets, 228 ports)
+antenna                             0 nets                      0
+slew, capacitance, fanout           0 pins over                 0
+static IR drop, VDD / VSS           0.108% / 0.108% (1.29 mV)   3%
+clock insertion, slow (own check)   2.674 ns                    2.7 ns
+clock skew, slow (own check)        0.555 ns                    0.6 ns
+port skew, slow                     0.163 ns                    0.5 ns
+equivalence                         76 outputs and 6,006        proved
+                                    registers proved equal to
+                                    the synthesized netlist
+utilization (own check, no fill)    52.5%                       60%
+power, workload                     56.8 mW                     none
+scan shift, final netlist           8 chains, 6,006 flops, pass every bit
+=================================== =========================== ==============
+
+The worst setup path at slow is inside the base logic, as in the base
+revision (u_sequencer.read_start[0] to a pixel register of the mirror
+feeder, +0.075 ns against +0.100 ns on the base). The worst hold path at
+fast is the SRAM data input of bank 5, +0.035 ns against +0.041 ns.
+
 
 4 Weaknesses and what was not run
 =================================

@@ -18,4 +18,5 @@ third pass, layout a      tree     sign-off       +0.103  0       +0.028  0     
 third pass, layout b      tree     sign-off       +0.104  0       +0.043  0         0     1.607        third_pass
 third pass, layout c      9a0ffbf  sign-off       +0.096  0       +0.025  0         0     1.607        third_pass
 clean rebuild, base       3c254b9  sign-off       +0.100  0       +0.041  0         0     1.608        closure
+ECO, release 1.0          bf3afdc  sign-off       +0.075  0       +0.035  none      0     1.611        eco
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

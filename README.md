@@ -28,7 +28,15 @@ renamed by flat synthesis are grey.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. RELEASE_STATUS
+Release 1.0 is commit bf3afdc. One `make release NUM_CORES=8` on that
+commit gave SIGNOFF PASS for both configurations, `overlay_engine` and
+`overlay_engine_eco`, with `signoff run --release`, and every own check
+passed on both layouts (runs/eco.rst, section 3). signoff/pending is empty.
+The run kept the base stages of the clean rebuild of commit 3c254b9, which
+had started from an empty build folder (runs/closure.rst), because make
+found their inputs unchanged by content. The ECO, both sign-off runs and
+the own checks ran on bf3afdc. The commits after it change only documents
+and run records.
 
 ## Targets and measured results
 
@@ -37,11 +45,87 @@ revisions are listed below. The base figures come from the clean rebuild
 (runs/closure.rst), whose layout release 1.0 keeps, and the ECO figures from
 the ECO of release 1.0 (runs/eco.rst).
 
-ECO_TABLE
+| Target | Limit | Base revision | ECO revision |
+|---|---|---|---|
+| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.100 / +2.231 / +2.703 ns, TNS 0 | +0.075 / +1.330 / +1.695 ns, TNS 0 |
+| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +3.990 / +5.320 / +6.074 ns, TNS 0 | +3.990 / +5.320 / +6.074 ns, TNS 0 |
+| Hold, both modes, slow / typ / fast | >= 0 ns | +0.206 / +0.125 / +0.041 ns | +0.187 / +0.113 / +0.035 ns |
+| Pixel port budget, in and out (func) | 3.65 ns base, 4.75 ns ECO | met (sign-off); under 4.75 ns: in +0.682, out +1.394 ns at slow | in +0.679, out +1.397 ns at slow |
+| Result stream budget, in and out (func) | 2.92 ns base, 3.65 ns ECO | met (sign-off); under 3.65 ns: in +1.019, out +2.184 ns at slow | in +0.407, out +0.424 ns at slow |
+| Clock insertion delay (own check, slow) | <= 2.7 ns | 2.654 ns | 2.674 ns |
+| Clock skew, registers and SRAM clock pins (own check, slow) | <= 0.6 ns | 0.555 ns | 0.555 ns |
+| Clock pin slew at typical | <= 150 ps | 59.4 ps | 59.4 ps |
+| Static IR drop per rail | <= 3% | 0.108% VDD, 0.107% VSS | 0.108% VDD, 0.108% VSS |
+| Global route overflow, router violations | 0 | 0, 0 | not reported by the incremental global route, 0 |
+| DRC (kit deck, 862 rules), LVS | clean | 0 markers, pass | 0 markers, pass |
+| Antenna | clean | 0 nets | 0 nets |
+| Slew, capacitance, fanout | within limits | 0 pins over (worst capacitance 284.7 fF of 300) | 0 pins over (worst 285 fF of 300) |
+| Utilization at 1.4:1 (own check, no fill) | 52% planned, <= 60% | 52.4% | 52.5% |
+| Die area | <= 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 |
+| Instances touched by the ECO | <= 4% | none | 214 added (0.42% of 51,319 without fill, 0.12% of 176,863 with it) |
+| Frozen logic, clock tree, pins, outline | unchanged | none | 0 changes (res_* pins excepted) |
+| Equivalence to the synthesized netlist | proved | 76 outputs, 6,006 registers | 76 outputs, 6,006 registers |
+| Logic cells | about 31,000 (62,000 ceiling) | 34,026 at LANES = 24 | the same netlist |
+| Power, sustained workload | none | 56.7 mW | 56.8 mW |
+| Mean cycles a target, sustained workload | <= 10,500 | 6,453 | 6,453 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% (the same RTL and bench) |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | 96.7% (29 of 30), 100% |
+| Scan shift through eight chains, final netlist | every bit in place | pass, 6,006 flops | pass, 6,006 flops |
+| TopMetal2 | nothing drawn | 0 shapes | 0 shapes |
 
 ## Status
 
-STATUS_TEXT
+Both revisions are signed off. Closed:
+
+- Specification (`doc/`), reference model and generated cases, full-size RTL
+  with LANES = 24, self-checking bench, mutants and coverage in CI.
+- Constraints for the modes `func` and `shift`, the flow from synthesis to
+  GDS with repair on the routed wires at the RC corners, the clock tree,
+  antenna repair and fill.
+- The base revision on a clean rebuild: SIGNOFF PASS and every own check
+  (runs/closure.rst).
+- The ECO revision: result stream on the north edge, ECO budgets met,
+  214 instances added, SIGNOFF PASS with its [frozen] table and every own
+  check (runs/eco.rst). Routing a database read back from disk is settled
+  (runs/eco_router.rst).
+- Hand-off views of both revisions (`make handoff`), and the integration
+  notes for both (doc/integration.rst).
+- The findings of the three design reviews, the last on the ECO plan
+  (doc/design_review.rst).
+
+Open, and not part of the sign-off:
+
+- The north-edge pin order rests on an assumed host interface order, which
+  must be checked once that block's order is issued (`eco/north_pins.txt`).
+
+Weaknesses known and not fixed:
+
+- The ECO's router rerouted wires of clock nets beside the changed nets (9
+  clock nets on the third pass's trial), and insertion delay rose from
+  2.654 to 2.674 ns, 26 ps inside the limit. signoff's frozen clock tree
+  check compares cells, places and sinks, not wires; the own clock tree
+  check sees it.
+- Skew is 0.555 ns against 0.6 ns in both revisions, and hold at the fast
+  corner is +0.041 ns (base) and +0.035 ns (ECO).
+- The resizer can't repair a database read back from disk (RSZ-0074 on a
+  net that the ECO never touched), so the ECO sizes and buffers by hand.
+- The log of the ECO holds one line `[ERROR STA-0341] incomplete command at
+  end of file.` after its first detailed route, which stopped nothing; its
+  source was not traced.
+- The comments in `flow/detail_route.tcl` and `flow/repair_route.tcl` still
+  give a database read back from disk as the reason why repair runs in the
+  routing session; the cause is extraction in the routing session
+  (runs/eco_router.rst). They were left, since editing them would rebuild
+  the base from its detailed route.
+- The hand-off SDC names internal clock pins with `-reference_pin`, so it is
+  read with the netlist, and the Liberty views are written for the func mode
+  only.
+- One mutant (a stray target_close on a slot already closed or free)
+  changes no output and survives; DRC density was not checked.
+
+The logic count is 34,026 at LANES = 24, the lower end of the accepted range,
+and about 10% over the planned 31,000; the count at each lane count is in
+`runs/synthesis_lanes.rst`.
 
 ## Test command
 
@@ -57,7 +141,7 @@ and holds the placed database to the floorplan), the DR5 check and the
 four-state reset simulation on the synthesized netlist, the floorplan
 check's bad inputs (utilization among them), the TopMetal2 check's bad
 input, the scan shift simulation, and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, N failed`, and took about 13
+database. It ends with a line `ci: N passed, N failed`, and took about 9
 minutes on 8 threads in a dry run on a clean clone with an empty HOME.
 
 `make signoff` rebuilds the base from the committed files (about 75 minutes
