@@ -122,6 +122,11 @@ Weaknesses known and not fixed:
   only.
 - One mutant (a stray target_close on a slot already closed or free)
   changes no output and survives; DRC density was not checked.
+- The scaling of the extraction to the RC corners is written out in four
+  scripts (`flow/detail_route.tcl`, `flow/repair_route.tcl`, `eco/eco.tcl`,
+  `scripts/port_slack.tcl`), and the ECO repeats the extraction session and
+  the GDS step of the base flow. Sharing one copy would change the base
+  flow's files and rebuild the base, so it waits for the next revision.
 
 The logic count is 34,026 at LANES = 24, the lower end of the accepted range,
 and about 10% over the planned 31,000; the count at each lane count is in
