@@ -57,15 +57,19 @@ The tool's own lines of the failed sign-off trial::
 =============
 
 ``make release NUM_CORES=8`` on commit bf3afdc kept the base stages of
-the clean rebuild (runs/closure.rst), ran the ECO on its final database
-(about 8 minutes), both sign-off configurations side by side with
-``--release`` (about 35 minutes) and the own checks on both layouts. The
-ECO's verdict and the own checks::
+the clean rebuild (runs/closure.rst), ran the ECO on its final database,
+both sign-off configurations side by side with ``--release``, which
+compares the figures with runs/signoff.csv, and the own checks on both
+layouts, in 23 minutes. Its verdicts::
 
-    RELEASE_VERDICTS
+    SIGNOFF PASS overlay_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS overlay_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  disturbance 214 instances touched, within 4% of 51,319 (2,052)
+    signoff_all: every check passed
 
-The same layout went through ``make signoff`` on commit 2215869 before it,
-which wrote the ECO's record in runs/signoff.csv. That run failed only the
+The same layouts went through ``make signoff`` on commit 2215869 before it,
+which wrote the record of both configurations in runs/signoff.csv. Every
+figure of the release run equals that run's. That run failed only the
 exceptions check of the ECO, on two case analyses of
 ``eco/constraints/func.sdc`` without a written reason, which were added.
 
