@@ -28,9 +28,10 @@ renamed by flat synthesis are grey.
 
 ## Release 1.0
 
-Release 1.0 is commit bf3afdc. One `make release NUM_CORES=8` on that
-commit gave SIGNOFF PASS for both configurations, `overlay_engine` and
-`overlay_engine_eco`, with `signoff run --release`, and every own check
+Release 1.0 is commit bf3afdc (tag release-1.0). One `make release
+NUM_CORES=8` on that commit gave SIGNOFF PASS for both configurations,
+`overlay_engine` and `overlay_engine_eco`, with `signoff run --release`
+(30 and 31 checks passed), and every own check
 passed on both layouts (runs/eco.rst, section 3). signoff/pending is empty.
 The run kept the base stages of the clean rebuild of commit 3c254b9, which
 had started from an empty build folder (runs/closure.rst), because make
