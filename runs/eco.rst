@@ -161,8 +161,9 @@ fast is the SRAM data input of bank 5, +0.035 ns against +0.041 ns.
   stopped with RSZ-0074 on a net that the ECO never touched, most likely on
   guides that the base's routed repair rounds left stale. The script sizes
   and buffers by hand instead.
-- The log of the clean rebuild's trial holds one line
+- The log of the clean rebuild's trial (4 threads) held one line
   ``[ERROR STA-0341] incomplete command at end of file.`` after the first
-  detailed route, which stopped nothing; its source was not traced.
+  detailed route, which stopped nothing. The release run's log (8 threads)
+  has none, and the source was not traced.
 - The north-edge order rests on an assumed host interface order
   (``eco/north_pins.txt``).

@@ -110,9 +110,10 @@ Weaknesses known and not fixed:
   corner is +0.041 ns (base) and +0.035 ns (ECO).
 - The resizer can't repair a database read back from disk (RSZ-0074 on a
   net that the ECO never touched), so the ECO sizes and buffers by hand.
-- The log of the ECO holds one line `[ERROR STA-0341] incomplete command at
-  end of file.` after its first detailed route, which stopped nothing; its
-  source was not traced.
+- The log of one ECO trial (on the clean rebuild's base, 4 threads) held
+  one line `[ERROR STA-0341] incomplete command at end of file.` after its
+  first detailed route, which stopped nothing. The release run's log has
+  none, and the source was not traced.
 - The comments in `flow/detail_route.tcl` and `flow/repair_route.tcl` still
   give a database read back from disk as the reason why repair runs in the
   routing session; the cause is extraction in the routing session
