@@ -37,7 +37,8 @@
       "+test=csr +seed=5",
       "+test=peaks +seed=6",
       "+test=reset +seed=1",
-      "+test=reset +seed=2"
+      "+test=reset +seed=2",
+      "+test=backpressure +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

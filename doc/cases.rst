@@ -44,6 +44,9 @@ Code        Item
 0x62        wait until ``value`` result words have been received in all
 0x63        hold ``res_tready`` low for the next ``value`` cycles, while the
             following items go on
+0x64        hold ``res_tready`` low at the next rising edge of core_clk at which
+            ``res_tvalid`` is high, for that edge alone, while the following
+            items go on
 0x7F        end of the case: wait for every expected word, then 200 more cycles
             in which no word may arrive
 =========== =====================================================================

@@ -286,6 +286,8 @@ Bit   Name            Meaning
 0     BUSY            a slot is held, a pair is not free or the slice holds a word
 1     OPEN            a target is open
 2     INPUT_EMPTY     every beat accepted at the pins has been taken by the writer
+3     BACKPRESSURE    sticky, ``res_tvalid`` was high and ``res_tready`` low at a
+                      rising edge of ``core_clk``
 4     DROPPED         sticky, an ROI was dropped
 5     MISSING         sticky, a target was emitted with a missing ROI
 6     FIT             sticky, a fitted ROI had its FIT bit set
@@ -338,6 +340,9 @@ write and read of one register taken in one cycle   the read returns the value b
 read of STATUS as the core changes it               the value before or after the change, never a mix
 FLUSH and CLEAR in one write                        both act in the same core cycle
 CLEAR as a target is emitted                        order free; the target is counted after or cleared
+CLEAR in a cycle with res_tvalid high and           BACKPRESSURE is cleared and set again by the
+res_tready low                                      stalled edge, as the other sticky bits are by
+                                                    their events
 request during cfg reset, or in the first cycles    waits with its valid high; taken once the reset
 after it ends                                       has ended internally (section 6)
 =================================================== ===================================================

@@ -19,6 +19,12 @@ arrives, and a target is emitted as soon as it has closed and none of its
 ROIs is still being written. Nothing in the results depends on time, so one
 pass over a stimulus gives every result word and every register value.
 
+STATUS.BACKPRESSURE is the one field that depends on the timing of the result
+stream. The model has no clock, so a stall is an event of the stimulus
+(``result_stall``), given for a rising edge of core_clk with ``res_tvalid``
+high and ``res_tready`` low. It sets the sticky bit, which CLEAR and a core
+reset clear and a cfg reset leaves as it is, like the other sticky bits.
+
 Each beat is written to the bank pair of its ROI type, beat ``b`` of row
 ``r`` to the west bank at ``4r + b`` for ``b`` below 4 and to the east bank
 at ``4r + b - 4`` otherwise. The model also keeps the ROI as 64 rows of
@@ -42,6 +48,7 @@ centers, overlay and TIS                            3.1
 lane scores                                         4.1
 peak, lowest lane on a tie, fraction, FIT           4.2
 register map, fields, reset values                  5
+STATUS.BACKPRESSURE set by a result stall            5
 responses, range checks, strobes, addresses         5.1
 what each reset clears and keeps                    6
 search range of LANES                               7
@@ -73,7 +80,9 @@ The self-check covers the fraction against exact rational rounding at
 edge lane and on a tie, a synthetic target whose eight centers must lie
 within a pixel of the drawn ones (they come within 0.2 pixel), every
 response code of the register port, the framing drops, the wrap of TARGETS,
-DROPS and the sequence number, CLEAR, and each reset alone and together.
+DROPS and the sequence number, CLEAR, each reset alone and together, and
+BACKPRESSURE (clear after words without a stall, set by one stall, kept by a
+cfg reset, cleared by CLEAR and by a core reset).
 
 3 Synthetic targets
 ===================
@@ -117,9 +126,10 @@ workload  6       504   back-to-back synthetic targets, ROIs in random order wit
 random    3       252   random pixels, random legal WINDOW and SEARCH_START written before each
                         target, for random back-pressure
 dr1       4       337   SEARCH_START 12 with WINDOW 12, then 52 - LANES with WINDOW 8, twice, at
-                        full rate; each ROI gives another center under the other settings
+                        full rate; each ROI gives another center under the other settings;
+                        STATUS at the end, with BACKPRESSURE 0
 dr3       5       421   ``res_tready`` held low for 32,000 cycles while five targets stream
-dr4       4       261   fourth 180 degree ROI dropped; third 180 degree ROI dropped and no fourth,
+dr4       4       262   fourth 180 degree ROI dropped; third 180 degree ROI dropped and no fourth,
                         closed by FLUSH; a 0 degree pass of three ROIs, then a whole target
 framing   271     255   stray beats, first beat mid-ROI, changed type bits, early and missing
                         ``pix_tlast``, every row of the pass table, a 180 degree ROI with no open
@@ -179,6 +189,14 @@ are kept by the generator, which stops if one is broken.
 * Every write of CONTROL that sets FLUSH or CLEAR is followed by an idle of
   16 cycles before the next beat.
 * CLEAR is written only with no target open, after items 0x62 and 0x61.
+* The bench plays the random, dr4, framing, csr and peaks cases with its own
+  random ``res_tready`` pattern, so any word may stall in them. In these
+  cases STATUS is read only where BACKPRESSURE is certain: before the first
+  word after reset or CLEAR (0), or after a held word (1). A held word is
+  the first word after item 0x62 for every word so far and item 0x64, and
+  the model takes one stall as it is emitted. The other cases run with
+  ``res_tready`` high, and the dr1 case reads STATUS at its end with
+  BACKPRESSURE 0.
 * Settings meant for a target are written before its first beat, and
   settings meant only for later targets at least 512 beats after it.
 
@@ -236,6 +254,9 @@ model's self-check covers them instead or the bench must.
 
 * There is no item for a reset, so every reset behaviour is checked only by
   the model's self-check, and the bench applies resets itself.
+* A case cannot give the bench's random stalls, so BACKPRESSURE in a case
+  shows the held words alone. Whether a single random stall sets it, and
+  whether a cfg reset keeps it, is checked by the bench's backpressure run.
 * The wrap of TARGETS and DROPS at 65,536 would need files of several
   megabytes. The cases wrap only the 8-bit sequence number.
 * Expected words carry no mask, so every word of a case must be fully

@@ -25,8 +25,9 @@ hold the values that the next rising edge takes. The checks therefore also
 hold on a netlist without delays.
 
 Most runs play one case from ``tests/cases/`` as the bench test case files
-document describes. The reset run builds its own directed targets, whose
-result words follow from the specification's formulas alone (section 3.2).
+document describes. The reset and backpressure runs build their own directed
+targets, whose result words follow from the specification's formulas alone
+(section 4.1).
 A run ends with ``BENCH PASS`` when no check failed, and with ``BENCH FAIL``
 otherwise.
 
@@ -112,11 +113,22 @@ Run                                  Case      Gaps   What it checks            
                                                       section 4, then a case       5.2
 ``+test=reset +seed=2``              short     own    as above with other random   6, 2.6,   DR5
                                                       states and reset order       5.2
+``+test=backpressure +seed=7``       none      own    STATUS.BACKPRESSURE set,     3, 5, 6   none
+                                                      held and cleared (section
+                                                      3.4)
 ==================================== ========= ====== ============================ ========= =======
 
 Findings DR6 (outline area) and the timing half of DR2 (the ``res_tready``
 path to the slice enables) are covered by the placement checks and by static
 timing, not by the testbench.
+
+Every STATUS read of a case is compared under the case's mask, which
+includes BACKPRESSURE. In the runs with gaps a random stall may set it, so
+each case played there starts with a held word (item 0x64), whose single
+stalled edge sets the bit whatever the random pattern does, and holds a word
+again after each CLEAR. The model then gives 1 after a held word and 0 before
+the first word after reset or CLEAR. The dr1 run keeps ``res_tready`` high
+and reads STATUS at its end with BACKPRESSURE 0.
 
 3.2 Throughput figure
 ---------------------
@@ -162,6 +174,42 @@ fails if either bound is never reached in a state, so the sweep always
 straddles the cycle in which the two requests meet. At LANES 24 each state
 gives 16 steps of each order, 10 of them fixed by the first bound and 12 by
 the second.
+
+3.4 Result backpressure
+-----------------------
+
+The bench counts the stalled edges at the result port, those at which
+``res_tvalid`` is high and ``res_tready`` low. From the count it derives the
+value that STATUS.BACKPRESSURE must have: 1 after a stall since the last
+CLEAR or core reset, 0 with none, and unknown after a CLEAR that was in
+flight during a stall or lost to a cfg reset, until the next stall. The
+backpressure run sends directed targets of ROIs 0 and 1, closed by FLUSH,
+and checks the bit at the steps below. Each step also compares the read
+with the derived value.
+
+==================================== ==================================================
+Step                                 Outcome checked
+==================================== ==================================================
+power-on reset                       BACKPRESSURE 0, every sticky bit and mask clear
+two targets with ``res_tready`` low  no stalled edge counted, BACKPRESSURE 0
+only while ``res_tvalid`` is low
+a target with ``res_tready`` low at  exactly one stalled edge counted, BACKPRESSURE 1
+the first word's edge alone
+2,000 idle cycles, then a target     BACKPRESSURE still 1
+without a stall
+cfg reset of 4 cfg_clk cycles        WINDOW back to 12, BACKPRESSURE still 1
+CLEAR                                BACKPRESSURE 0, every sticky bit and mask clear;
+                                     still 0 after 1,000 idle cycles and after a
+                                     target without a stall
+one stalled edge, then a core reset  BACKPRESSURE 1 before the reset, then 0 with every
+of 4 core_clk cycles                 sticky bit and mask clear; still 0 after a
+                                     target without a stall
+==================================== ==================================================
+
+The reset runs check the bit as well. After a cfg reset in random traffic
+the bit must equal the derived value where that is known. In the cfg reset
+sweep the bit is kept across the reset and cleared exactly when a FLUSH with
+CLEAR acted. After every core reset it reads 0.
 
 4 Reset run
 ===========
@@ -220,14 +268,16 @@ both resets together              a read held through the cfg reset returns the 
 random start state, three times   random traffic with framing errors, register writes,
                                   FLUSH and CLEAR, then a reset at a random cycle (core,
                                   cfg or both, 4 to 12 cycles long); registers, counters
-                                  and STATUS as the reset leaves them; a directed target is
-                                  correct afterwards
+                                  and STATUS as the reset leaves them, BACKPRESSURE as
+                                  the stalls give it (section 3.4); a directed target
+                                  is correct afterwards
 cfg reset across a FLUSH          at each of seven cfg_clk offsets of a FLUSH (or FLUSH
                                   with CLEAR) and a STATUS read: the flushed target is
                                   emitted exactly once with the settings it took, and
                                   always when the write was answered; CLEAR acted exactly
-                                  when FLUSH did and restarted TARGETS; a STATUS read
-                                  that is answered is consistent
+                                  when FLUSH did and restarted TARGETS; BACKPRESSURE kept
+                                  by the cfg reset and cleared only by an acting CLEAR;
+                                  a STATUS read that is answered is consistent
 cfg reset at a target's opening   at each of sixteen core_clk offsets from 8 cycles before
                                   to 7 cycles after a target's first beat is offered: the
                                   target takes either the written settings or the
@@ -253,29 +303,38 @@ acts twice still fails.
 The testbench holds ``scan_en`` and ``scan_in`` at 0, and raises
 ``test_mode`` only in the test mode step of the reset run. Scan shift is left
 to the scan shift simulation. The coincidence of CLEAR with the emission of a
-target (section 5.2) has a free outcome and is not checked. A FLUSH with a
-first beat in the input buffer is avoided in every case, and is met on
-purpose only in the FLUSH sweep (section 3.3) and in the random traffic of the
-reset run, whose results are not compared.
+target (section 5.2) has a free outcome and is not checked. The outcome of a
+CLEAR in the same cycle as a stalled edge is not stated in the interface
+specification, so the bench takes BACKPRESSURE as unknown after it. A FLUSH
+with a first beat in the input buffer is avoided in every case, and is met on
+purpose only in the FLUSH sweep (section 3.3) and in the random traffic of
+the reset run, whose results are not compared.
 
 6 Coverage and mutants
 ======================
 
 The sign-off command measures coverage and mutants on the RTL over all
-eleven runs. The table below gives the figures of the sign-off runs of
-release 1.0, with mutants from the default draw and from ``--seed 2``.
+runs. The table below gives the figures of the sign-off runs of release 1.0
+(eleven runs) and of the runs made with STATUS.BACKPRESSURE (twelve runs),
+with mutants from the default draw and from ``--seed 2``. The later figures
+come from ``signoff run signoff/overlay_engine.toml -j 3`` with ``--only
+lock,design,bench,coverage`` (folder ``build/signoff/fe_cov``) and ``--only
+lock,design,bench,mutants`` (folders ``build/signoff/fe_mut`` and, with
+``--seed 2``, ``build/signoff/fe_mut_seed2``). The run with ``--only
+lock,design,bench`` (``build/signoff/fe_bench``) passed all twelve runs.
 
-============================== ================= ==========
-Measure                        Result            Bar
-============================== ================= ==========
-lines                          450 of 450        90%
-branches                       221 of 221        90%
-mutants over all modules       29 and 29 of 30   26 of 30
-mutants in control logic       20 and 20 of 20   14 of 20
-============================== ================= ==========
+============================== ================= ================= ==========
+Measure                        Release 1.0       BACKPRESSURE      Bar
+============================== ================= ================= ==========
+lines                          450 of 450        452 of 452        90%
+branches                       221 of 221        221 of 221        90%
+mutants over all modules       29 and 29 of 30   29 and 29 of 30   26 of 30
+mutants in control logic       20 and 20 of 20   20 and 20 of 20   14 of 20
+============================== ================= ================= ==========
 
-No coverage exclusion is needed. Each draw leaves one survivor, and neither
-changes an output under any input in function mode.
+No coverage exclusion is needed. Each draw leaves one survivor, the same in
+both columns, and neither changes an output under any input in function
+mode.
 
 * The SCE pin of the fitter's tree clock gate inverted. The gate then stays
   open and the compare tree also loads while the fitter is idle. The tree is
@@ -297,6 +356,20 @@ low in a copy of the stitched netlist (case ``sce`` of
 fails on it (15 chain checks), because the tree flops do not shift while the
 fitter is idle. The stray close changes no output in any mode, so
 it remains a survivor of the ``--seed 2`` draw.
+
+Neither draw places a mutant on the BACKPRESSURE register or on its place in
+the STATUS read. The checks of section 3.4 were therefore run once against
+three altered copies of the RTL, kept outside the repository, with the bench
+built by Verilator directly. Each copy fails as listed below, and the
+unaltered RTL passes both runs in the same setup.
+
+================================== ================================ ==================
+Copy of the RTL                    Runs                             Errors
+================================== ================================ ==================
+BACKPRESSURE never set             backpressure, csr                10, 4
+BACKPRESSURE not cleared by CLEAR  backpressure, csr, reset seed 1  7, 2, 7
+set by ``res_tready`` low alone    backpressure, csr                11, 5
+================================== ================================ ==================
 
 7 Own checks
 ============

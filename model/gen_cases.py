@@ -29,6 +29,7 @@ IDLE = 0x60
 WAIT_INPUT_EMPTY = 0x61
 WAIT_WORDS = 0x62
 HOLD_READY = 0x63
+HOLD_WORD = 0x64
 END = 0x7F
 
 FIRST = 0x8
@@ -38,6 +39,9 @@ ALL_BITS = 0xFFFFFFFF
 # Core cycles of idle after a CONTROL strobe, so that the core has acted on
 # it before the next beat whatever the bench's own delays.
 STROBE_GAP = 16
+
+# Cases that the bench plays with its own random res_tready pattern
+RANDOM_READY = {"random", "dr4", "framing", "csr", "peaks"}
 
 
 def fail(message):
@@ -58,6 +62,12 @@ class Case:
         self.start_max = 52 - lanes
         self.start_mid = (12 + self.start_max) // 2
 
+        # Result stalls as the model sees them
+        self.random_ready = name in RANDOM_READY
+        self.words_seen = 0
+        self.held_word = None
+        self.backpressure_unknown = False
+
     # Items
 
     def item(self, code, address=0, aux=0, value=0):
@@ -66,9 +76,13 @@ class Case:
     def beat(self, data, user, last=False):
         self.items.append(((user | (LAST if last else 0)) << 72) | data)
         self.engine.pixel_beat(data, user, 1 if last else 0)
+        self.new_words()
 
     def write(self, address, value, strobes=0xF):
+        if address == CONTROL and value in (CLEAR, CLEAR | FLUSH) and strobes == 0xF:
+            self.backpressure_unknown = False
         response = self.engine.csr_write(address, value & ALL_BITS, strobes)
+        self.new_words()
         if strobes == 0xF:
             self.item(WRITE | response, address, 0, value)
         else:
@@ -85,6 +99,29 @@ class Case:
 
     def hold_ready(self, cycles):
         self.item(HOLD_READY, value=cycles)
+        self.backpressure_unknown = True
+
+    # Result stalls
+
+    def hold_word(self):
+        """Stall the next word for one edge, once every word so far has left."""
+        if self.held_word is not None:
+            fail(f"{self.name}: a word is already held")
+        self.item(WAIT_WORDS, value=len(self.engine.words))
+        self.item(HOLD_WORD)
+        self.held_word = len(self.engine.words)
+
+    def new_words(self):
+        # Under the bench's random res_tready a word may or may not stall,
+        # so BACKPRESSURE is known only before the first word after a clear
+        # or once a held word has left.
+        for index in range(self.words_seen, len(self.engine.words)):
+            if index == self.held_word:
+                self.engine.result_stall()
+                self.held_word = None
+            elif self.random_ready:
+                self.backpressure_unknown = True
+        self.words_seen = len(self.engine.words)
 
     def settle(self):
         # INPUT_EMPTY is awaited only between ROIs, where every reading of
@@ -102,6 +139,8 @@ class Case:
 
     def status(self):
         self.settle()
+        if self.backpressure_unknown and not self.engine.sticky & model.STICKY_BACKPRESSURE:
+            fail(f"{self.name}: STATUS.BACKPRESSURE read after words that may or may not have stalled")
         return self.read(STATUS, self.engine.status_settled_mask())
 
     def counters(self):
@@ -177,6 +216,8 @@ class Case:
     # Output
 
     def end(self):
+        if self.held_word is not None:
+            fail(f"{self.name}: held word {self.held_word} never emitted")
         self.item(END)
 
     def write_files(self, directory):
@@ -243,6 +284,9 @@ def case_dr1(case):
         case.settings(own[1], own[0])
         images, truth = telling_target(case, base, own, other)
         case.target(images, truth)
+
+    # res_tready never falls in this run, so BACKPRESSURE stays clear
+    case.status()
     case.end()
 
 
@@ -258,6 +302,7 @@ def case_dr3(case):
 
 def case_dr4(case):
     case.settings(12, case.start_mid)
+    case.hold_word()
 
     # A dropped fourth 180 degree ROI still closes its target, and FLUSH then
     # finds none open.
@@ -288,6 +333,7 @@ def case_dr4(case):
 
 def case_framing(case):
     case.settings(12, case.start_mid)
+    case.hold_word()
 
     # Stray beats while idle
     case.stray(3)
@@ -420,6 +466,7 @@ def case_csr(case):
     case.clear(FLUSH | CLEAR)
     case.status()
     case.read(TARGETS)
+    case.hold_word()
 
     # Settings written in the middle of a target
     (low, low_base), (high, high_base) = low_and_high(case)
@@ -450,6 +497,7 @@ def case_csr(case):
     case.clear()
     case.status()
     case.counters()
+    case.hold_word()
 
     # A target after CLEAR, read while open
     images, _ = case.target_images()
@@ -469,6 +517,7 @@ def case_peaks(case):
     rng = case.rng
     last_lane = lanes - 1
     low = 12
+    case.hold_word()
 
     def fraction_roi(middle_lane, left, middle, right):
         candidate = low + middle_lane

@@ -39,6 +39,7 @@ CLEAR = 0x2
 BUSY = 1 << 0
 OPEN = 1 << 1
 INPUT_EMPTY = 1 << 2
+STICKY_BACKPRESSURE = 1 << 3
 STICKY_DROPPED = 1 << 4
 STICKY_MISSING = 1 << 5
 STICKY_FIT = 1 << 6
@@ -348,6 +349,12 @@ class OverlayEngine:
         if missing:
             self.sticky |= STICKY_MISSING
 
+    # Result stream
+
+    def result_stall(self):
+        """A rising edge of core_clk with res_tvalid high and res_tready low."""
+        self.sticky |= STICKY_BACKPRESSURE
+
     # Register port
 
     def config_word(self):
@@ -585,6 +592,29 @@ def check_framing_and_counters(lanes):
     check(engine.status_word() == INPUT_EMPTY, "CLEAR")
 
 
+def check_backpressure(lanes):
+    engine = OverlayEngine(lanes)
+    image = [[(x * 3 + row * 7) & 0xFF for x in range(PIXELS)] for row in range(ROWS)]
+    send_roi(engine, image, 0)
+    engine.csr_write(CONTROL, FLUSH)
+    check(len(engine.words) == 5, "one target emitted")
+    check(not engine.status_word() & STICKY_BACKPRESSURE, "words alone leave BACKPRESSURE clear")
+
+    engine.result_stall()
+    send_roi(engine, image, 1)
+    engine.csr_write(CONTROL, FLUSH)
+    check(engine.status_word() & STICKY_BACKPRESSURE, "BACKPRESSURE held after the stall")
+
+    engine.reset_cfg()
+    check(engine.status_word() & STICKY_BACKPRESSURE, "cfg reset keeps BACKPRESSURE")
+    engine.csr_write(CONTROL, CLEAR)
+    check(engine.status_word() == INPUT_EMPTY, "CLEAR clears BACKPRESSURE")
+
+    engine.result_stall()
+    engine.reset_core()
+    check(engine.status_word() == INPUT_EMPTY, "core reset clears BACKPRESSURE")
+
+
 def check_resets(lanes):
     engine = OverlayEngine(lanes)
     image = [[(x * 5 + row * 3) & 0xFF for x in range(PIXELS)] for row in range(ROWS)]
@@ -625,6 +655,7 @@ def main():
         checks.append((f"registers at LANES {lanes}", lambda lanes=lanes: check_registers(lanes)))
         checks.append((f"framing at LANES {lanes}", lambda lanes=lanes: check_framing_and_counters(lanes)))
         checks.append((f"resets at LANES {lanes}", lambda lanes=lanes: check_resets(lanes)))
+        checks.append((f"backpressure at LANES {lanes}", lambda lanes=lanes: check_backpressure(lanes)))
 
     failed = 0
     for name, function in checks:

@@ -35,6 +35,7 @@ module overlay_combiner (
     output reg         status_missing,
     output reg         status_fit,
     output reg         status_stray,
+    output reg         status_backpressure,
     output reg  [7:0]  last_missing,
     output reg  [7:0]  last_dropped,
     output reg  [15:0] targets,
@@ -307,6 +308,7 @@ module overlay_combiner (
             status_missing <= 1'b0;
             status_fit     <= 1'b0;
             status_stray   <= 1'b0;
+            status_backpressure <= 1'b0;
             last_missing   <= 8'd0;
             last_dropped   <= 8'd0;
             targets        <= 16'd0;
@@ -317,6 +319,7 @@ module overlay_combiner (
             status_missing <= (status_missing & ~clear_edge) | (release_slot & (|missing));
             status_fit     <= (status_fit & ~clear_edge) | (fit_valid & fit_flag);
             status_stray   <= (status_stray & ~clear_edge) | stray;
+            status_backpressure <= (status_backpressure & ~clear_edge) | (out_valid & ~res_tready);
             // CLEAR also restarts both counters, and an event in the same cycle counts after it
             targets        <= (clear_edge ? 16'd0 : targets) + {15'd0, release_slot};
             drops          <= (clear_edge ? 16'd0 : drops) + {15'd0, roi_drop};

@@ -83,11 +83,12 @@ module overlay_engine #(
     wire        status_missing;
     wire        status_fit;
     wire        status_stray;
+    wire        status_backpressure;
     wire [7:0]  last_missing;
     wire [7:0]  last_dropped;
 
     assign status = {8'd0, last_dropped, last_missing, status_stray, status_fit, status_missing, status_dropped,
-                     1'b0, input_empty, status_open, status_busy};
+                     status_backpressure, input_empty, status_open, status_busy};
 
     csr #(
         .LANES (LANES)
@@ -409,6 +410,7 @@ module overlay_engine #(
         .status_missing (status_missing),
         .status_fit     (status_fit),
         .status_stray   (status_stray),
+        .status_backpressure (status_backpressure),
         .last_missing   (last_missing),
         .last_dropped   (last_dropped),
         .targets        (targets),

@@ -26,13 +26,14 @@ module overlay_engine_tb;
   localparam bit [1:0] SLVERR = 2'b10;
   localparam bit [1:0] DECERR = 2'b11;
 
-  localparam int STATUS_BUSY        = 0;
-  localparam int STATUS_OPEN        = 1;
-  localparam int STATUS_INPUT_EMPTY = 2;
-  localparam int STATUS_STRAY       = 7;
+  localparam int STATUS_BUSY         = 0;
+  localparam int STATUS_OPEN         = 1;
+  localparam int STATUS_INPUT_EMPTY  = 2;
+  localparam int STATUS_BACKPRESSURE = 3;
+  localparam int STATUS_STRAY        = 7;
 
   // Sticky bits and the two masks, which only CLEAR and core reset change
-  localparam bit [31:0] STATUS_HELD = 32'h00FF_FFF0;
+  localparam bit [31:0] STATUS_HELD = 32'h00FF_FFF8;
 
   localparam int WORDS_FILE    = 0;
   localparam int WORDS_QUEUE   = 1;
@@ -41,6 +42,7 @@ module overlay_engine_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_MIXED  = 1;
   localparam int READY_SINGLE = 2;
+  localparam int READY_IDLE   = 3;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -151,6 +153,13 @@ module overlay_engine_tb;
   logic [31:0] res_prev_data;
   logic        res_prev_last;
   bit          res_prev_checked;
+  bit          hold_word;
+
+  // Stalled edges at the result port, and their count when STATUS.BACKPRESSURE
+  // was last cleared
+  longint      res_stalls;
+  longint      stall_mark;
+  bit          stall_mark_known;
 
   // Pixel port
   longint pix_beats;
@@ -357,6 +366,15 @@ module overlay_engine_tb;
                        res_prev_last, res_prev_data, res_tlast, res_tdata));
     end
     res_prev_checked = !settling;
+
+    // Stalls and the clear of BACKPRESSURE by core reset
+    if (res_tvalid === 1'b1 && res_tready === 1'b0)
+      res_stalls = res_stalls + 1;
+    if (!core_rst_n) begin
+      stall_mark = res_stalls;
+      stall_mark_known = 1;
+    end
+
     res_prev_valid = res_tvalid;
     res_prev_ready = res_tready;
     res_prev_data = res_tdata;
@@ -427,6 +445,9 @@ module overlay_engine_tb;
     if (ready_hold > 0) begin
       res_tready = 1'b0;
       ready_hold = ready_hold - 1;
+    end else if (hold_word && res_tvalid === 1'b1) begin
+      res_tready = 1'b0;
+      hold_word = 0;
     end else begin
       case (ready_mode)
         READY_MIXED: begin
@@ -448,6 +469,8 @@ module overlay_engine_tb;
             ready_was_low = 1'b0;
           end
         end
+        READY_IDLE:
+          res_tready = (res_tvalid === 1'b1) ? 1'b1 : 1'($urandom_range(0, 1));
         default:
           res_tready = 1'b1;
       endcase
@@ -485,9 +508,11 @@ module overlay_engine_tb;
     bit aw_taken;
     bit w_taken;
     bit b_taken;
+    longint stalls_before;
     while (write_busy)
       core_tick();
     write_busy = 1;
+    stalls_before = res_stalls;
     lost = 0;
     response = 2'bxx;
     cfg_tick();
@@ -529,6 +554,15 @@ module overlay_engine_tb;
     end
     csr_bready = 1'b0;
     write_outstanding = 0;
+
+    // A stall while a CLEAR is in flight, or a CLEAR that got no response,
+    // leaves BACKPRESSURE unknown until the next stall.
+    if (address == ADDR_CONTROL && strobes == 4'hF && data[1] && data[31:2] == 0 &&
+        (lost || response == OKAY)) begin
+      stall_mark = res_stalls;
+      stall_mark_known = !lost && res_stalls == stalls_before;
+    end
+
     if (!lost && response == OKAY) begin
       if (address == ADDR_WINDOW)
         shadow_window = data;
@@ -651,6 +685,21 @@ module overlay_engine_tb;
     end
   endtask
 
+  // BACKPRESSURE from the stalls seen at the pins: 1, 0, or -1 when unknown
+  function automatic int backpressure_seen;
+    if (res_stalls > stall_mark)
+      return 1;
+    return stall_mark_known ? 0 : -1;
+  endfunction
+
+  task automatic check_backpressure(input string label, input logic [31:0] status);
+    int expected;
+    expected = backpressure_seen();
+    if (expected >= 0 && status[STATUS_BACKPRESSURE] !== expected[0])
+      fail($sformatf("%s: STATUS %08x, BACKPRESSURE expected %0d after %0d stalled edges",
+                     label, status, expected, res_stalls));
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -757,6 +806,8 @@ module overlay_engine_tb;
           core_tick();
       end else if (code == 8'h63) begin
         ready_hold = value;
+      end else if (code == 8'h64) begin
+        hold_word = 1;
       end else if (code == 8'h7F) begin
         while (words_received < expect_count)
           core_tick();
@@ -1207,6 +1258,7 @@ module overlay_engine_tb;
   task automatic reset_random_state(input int which);
     logic [159:0] expected;
     logic [31:0] targets;
+    logic [31:0] status;
     int length;
 
     words_mode = WORDS_DISCARD;
@@ -1240,6 +1292,8 @@ module overlay_engine_tb;
       read_expect(ADDR_SEARCH_START, shadow_search, 32'hFFFF_FFFF);
       flush_now();
       wait_idle();
+      read_value(ADDR_STATUS, status);
+      check_backpressure("cfg reset in random traffic", status);
     end else begin
       core_ticks(100);
       read_expect(ADDR_TARGETS, 0, 32'hFFFF_FFFF);
@@ -1281,9 +1335,11 @@ module overlay_engine_tb;
     logic [159:0] cleared;
     int emitted;
     int acted;
+    int held;
 
     pattern_alternate();
     acted = 0;
+    held = 0;
     for (int offset = 0; offset < 7; offset++) begin
       write_expect(ADDR_WINDOW, 7, OKAY);
       write_expect(ADDR_SEARCH_START, search_max, OKAY);
@@ -1308,8 +1364,12 @@ module overlay_engine_tb;
       join
       if (!write_missed && write_response !== OKAY)
         fail($sformatf("cfg sweep %0d: FLUSH response %b", offset, write_response));
+      check_backpressure($sformatf("cfg sweep %0d, before the FLUSH", offset), previous);
+      held = held + previous[STATUS_BACKPRESSURE];
       if (!read_missed && (read_response !== OKAY || during[23:16] !== 8'h00 ||
-                           during[31:24] !== 8'h00 || during[3] !== 1'b0))
+                           during[31:24] !== 8'h00 ||
+                           (during[STATUS_BACKPRESSURE] !== previous[STATUS_BACKPRESSURE] &&
+                            !(command == 32'h3 && during[STATUS_BACKPRESSURE] === 1'b0))))
         fail($sformatf("cfg sweep %0d: STATUS read %08x response %b", offset, during,
                        read_response));
       core_ticks(1500);
@@ -1320,7 +1380,8 @@ module overlay_engine_tb;
       if (emitted == 5) begin
         if (after[STATUS_OPEN])
           fail($sformatf("cfg sweep %0d: target emitted but STATUS.OPEN set", offset));
-        if (after[STATUS_STRAY] !== (command == 32'h1))
+        if (after[STATUS_STRAY] !== (command == 32'h1) ||
+            after[STATUS_BACKPRESSURE] !== (command == 32'h1 && previous[STATUS_BACKPRESSURE]))
           fail($sformatf("cfg sweep %0d: FLUSH acted, STATUS %08x after command %0d",
                          offset, after, command));
         if (command == 32'h3) begin
@@ -1330,7 +1391,8 @@ module overlay_engine_tb;
         check_target($sformatf("cfg sweep %0d, command acted", offset), expected, expected);
         acted = acted + 1;
       end else if (emitted == 0) begin
-        if (!after[STATUS_OPEN] || !after[STATUS_STRAY])
+        if (!after[STATUS_OPEN] || !after[STATUS_STRAY] ||
+            after[STATUS_BACKPRESSURE] !== previous[STATUS_BACKPRESSURE])
           fail($sformatf("cfg sweep %0d: FLUSH lost but STATUS %08x", offset, after));
         write_expect(ADDR_CONTROL, 32'h1, OKAY);
         check_target($sformatf("cfg sweep %0d, command lost", offset), expected, expected);
@@ -1342,7 +1404,8 @@ module overlay_engine_tb;
       read_expect(ADDR_SEARCH_START, 12, 32'hFFFF_FFFF);
       read_expect(ADDR_TARGETS, targets_seen, 32'hFFFF_FFFF);
     end
-    $display("cfg reset across a FLUSH: acted at %0d of 7 offsets", acted);
+    $display("cfg reset across a FLUSH: acted at %0d of 7 offsets, BACKPRESSURE set before %0d",
+             acted, held);
   endtask
 
   // A cfg reset at each core_clk cycle around the opening of a target. The
@@ -1683,6 +1746,96 @@ module overlay_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Result backpressure
+  // --------------------------------------------------------------------------
+  // Targets of ROIs 0 and 1 with the default pattern, closed by FLUSH
+  task automatic backpressure_target(input string label);
+    logic [159:0] expected;
+    expected = target_words(8'h03, 12, 12, targets_seen);
+    send_rois(8'h03);
+    flush_now();
+    check_target(label, expected, expected);
+    wait_idle();
+  endtask
+
+  task automatic expect_backpressure(input string label, input bit value,
+                                     input bit all_cleared);
+    logic [31:0] status;
+    read_value(ADDR_STATUS, status);
+    if (status[STATUS_BACKPRESSURE] !== value)
+      fail($sformatf("%s: STATUS %08x, BACKPRESSURE expected %0d", label, status, value));
+    if (all_cleared && (status & STATUS_HELD) !== 0)
+      fail($sformatf("%s: STATUS %08x, sticky bits and masks expected clear", label, status));
+    check_backpressure(label, status);
+  endtask
+
+  task automatic run_backpressure;
+    longint stalls;
+    logic [31:0] data;
+
+    words_mode = WORDS_QUEUE;
+    targets_seen = 0;
+    pattern_default();
+    expect_backpressure("after power-on reset", 0, 1);
+
+    // res_tready falls only while res_tvalid is low
+    ready_mode = READY_IDLE;
+    backpressure_target("target with res_tready low between words");
+    backpressure_target("second target with res_tready low between words");
+    if (res_stalls != 0)
+      fail($sformatf("bench: %0d stalled edges with res_tready low between words", res_stalls));
+    expect_backpressure("no stalled edge", 0, 0);
+
+    // Exactly one stalled edge
+    ready_mode = READY_ALWAYS;
+    stalls = res_stalls;
+    hold_word = 1;
+    backpressure_target("target with one stalled edge");
+    if (res_stalls != stalls + 1)
+      fail($sformatf("bench: %0d stalled edges, not one", res_stalls - stalls));
+    expect_backpressure("after one stalled edge", 1, 0);
+
+    ready_mode = READY_IDLE;
+    core_ticks(2000);
+    expect_backpressure("2000 idle cycles after the stall", 1, 0);
+    backpressure_target("target after the stall");
+    expect_backpressure("a target after the stall", 1, 0);
+
+    // cfg reset keeps it
+    write_expect(ADDR_WINDOW, 5, OKAY);
+    cfg_tick();
+    cfg_reset_pulse(4);
+    read_value(ADDR_WINDOW, data);
+    if (data !== 12)
+      fail($sformatf("cfg reset not seen: WINDOW %08x", data));
+    expect_backpressure("after a cfg reset", 1, 0);
+
+    // CLEAR clears it, and words without a stall leave it clear
+    write_expect(ADDR_CONTROL, 32'h2, OKAY);
+    targets_seen = 0;
+    expect_backpressure("after CLEAR", 0, 1);
+    core_ticks(1000);
+    expect_backpressure("1000 idle cycles after CLEAR", 0, 0);
+    backpressure_target("target after CLEAR");
+    expect_backpressure("a target after CLEAR", 0, 0);
+
+    // core reset clears it
+    ready_mode = READY_ALWAYS;
+    hold_word = 1;
+    backpressure_target("target with one stalled edge before a core reset");
+    expect_backpressure("second stalled edge", 1, 0);
+    core_tick();
+    core_reset_pulse(4);
+    core_ticks(8);
+    targets_seen = 0;
+    expect_backpressure("after a core reset", 0, 1);
+    ready_mode = READY_IDLE;
+    backpressure_target("target after a core reset");
+    expect_backpressure("a target after a core reset", 0, 0);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
   task automatic report_target_cycles;
@@ -1737,6 +1890,10 @@ module overlay_engine_tb;
     xcheck_on = 0;
     cfg_resets_seen = 0;
     res_prev_checked = 0;
+    hold_word = 0;
+    res_stalls = 0;
+    stall_mark = 0;
+    stall_mark_known = 1;
     random_stop = 0;
     random_pixels_running = 0;
     random_csr_running = 0;
@@ -1792,6 +1949,8 @@ module overlay_engine_tb;
       end
       "reset":
         run_resets();
+      "backpressure":
+        run_backpressure();
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
