@@ -167,39 +167,63 @@ high. The eight chains start at ``scan_in[7:0]`` and end at
 
 ``make handoff`` writes the views of both revisions into
 ``build/handoff/base`` and ``build/handoff/eco``. It reads each revision's
-final files and never rebuilds them. The base comes from ``build/flow``,
-the ECO from ``build/eco`` (``make eco``), and the make variable
-``HANDOFF_ECO_SOURCE`` points the ECO's half at another folder. Each
-OpenROAD session runs on one thread, so ``make -j3 handoff`` runs three
-at a time. The views are listed below.
+final files and never rebuilds them. The base comes from ``build/flow`` and
+the ECO from ``build/eco`` (``make eco``). The make variables
+``HANDOFF_BASE_SOURCE`` and ``HANDOFF_ECO_SOURCE`` point either half at
+another folder, and ``HANDOFF_BUILD`` moves the output. Each OpenROAD
+session runs on one thread, so ``make -j3 handoff`` runs three at a time.
+The views are listed below.
 
-============================ ==================================================
-File                         Content and how it is built
-============================ ==================================================
-overlay_engine.gds           copy of the revision's 6_final.gds
-overlay_engine.lef           write_abstract_lef -bloat_occupied_layers on
-                             6_final.odb, with every pin and one obstruction
-                             over the block on each layer from Metal1 to
-                             TopMetal1
-overlay_engine.v             copy of the revision's 6_final.v
-overlay_engine_slow.spef     the final extraction, capacitance unit x 1.12
-overlay_engine_typ.spef      the final extraction, unscaled
-overlay_engine_fast.spef     the final extraction, capacitance unit x 0.88
-overlay_engine_func.sdc      write_sdc after the func SDC was read on the final
-                             database with the three SPEF
-overlay_engine_shift.sdc     the same for the shift SDC
-overlay_engine_slow.lib      write_timing_model of the func mode, slow corner
-overlay_engine_typ.lib       the same at the typical corner
-overlay_engine_fast.lib      the same at the fast corner
-============================ ==================================================
+================================ ==============================================
+File                             Content and how it is built
+================================ ==============================================
+overlay_engine.gds               copy of the revision's 6_final.gds
+overlay_engine.lef               write_abstract_lef -bloat_occupied_layers on
+                                 6_final.odb, with every pin and one
+                                 obstruction over the block on each layer
+                                 from Metal1 to TopMetal1
+overlay_engine.v                 copy of the revision's 6_final.v
+overlay_engine_slow.spef         the final extraction, capacitance unit x 1.12
+overlay_engine_typ.spef          the final extraction, unscaled
+overlay_engine_fast.spef         the final extraction, capacitance unit x 0.88
+overlay_engine_func.sdc          write_sdc after the func SDC was read on the
+                                 final database with the three SPEF
+overlay_engine_shift.sdc         the same for the shift SDC
+overlay_engine_slow.lib          write_timing_model of the func mode, slow
+                                 corner, library ``overlay_engine_slow``
+overlay_engine_typ.lib           the same at the typical corner
+overlay_engine_fast.lib          the same at the fast corner
+overlay_engine_shift_slow.lib    write_timing_model of the shift mode, slow
+                                 corner, library ``overlay_engine_shift_slow``
+overlay_engine_shift_typ.lib     the same at the typical corner
+overlay_engine_shift_fast.lib    the same at the fast corner
+================================ ==============================================
 
 The scales of the SPEF are the RC corners of the routed repair and of
 sign-off, applied to the one OpenRCX extraction of the final database.
 
+The func models keep the file and library names of release 1.0, and the
+shift models carry the mode in both. Every model holds the cell
+``overlay_engine``, so the top's netlist links to either. The top times
+functional operation with ``overlay_engine_<corner>.lib`` and scan shift
+with ``overlay_engine_shift_<corner>.lib``, each under its own constraints
+(both clocks at 40 ns and ``scan_en`` and ``test_mode`` high in shift, as in
+section 6). Exactly one of the two libraries must be loaded for a corner,
+because both define the same cell.
+
+The two modes differ in the arcs below. Scan-enabled flip-flops take their
+clock-to-output arcs with the scan enable high, which moves the ports'
+clock-to-output by under 1 ps. With ``test_mode`` high the resets bypass
+their synchronizers and reach the reset pin of every register, so the
+setup arc of each reset port is the recovery of the farthest register. In
+the base revision at the slow corner the arc of ``core_rst_n`` is
++0.769 ns in shift against -1.537 ns in func. A Liberty model holds no
+clock period, so the 40 ns shift clocks come from the top's constraints.
+
 Each Liberty view is written in a session of its own because, with several
 corners loaded, the fast view takes the slow corner's clock-to-output and
-hides hold misses at the top. The model reads the func SDC of the hand-off
-without its ``set_driving_cell`` lines, because write_timing_model would
+hides hold misses at the top. Each model reads the hand-off SDC of its mode
+without the ``set_driving_cell`` lines, because write_timing_model would
 count the driving cell into every arc. The clock pins of the model carry the
 block's clock tree as min and max clock tree path arcs, and every arc to or
 from a register includes the tree's latency.
@@ -208,18 +232,32 @@ The func SDC of the base revision is ``constraints/func.sdc`` and that of
 the ECO is ``eco/constraints/func.sdc``. Both revisions use
 ``constraints/shift.sdc``. The hand-off SDC needs none of these files.
 
-The target checks each revision once its views are written, and fails when a
-view is missing or empty, when a Liberty view is not at its own corner or its
-clock tree delay or clock-to-output does not fall from slow to fast, when a
-SPEF's capacitance
-unit is not its corner's, when an SDC holds a ``source`` or any Tcl beyond
-SDC commands, or when an SDC names an object that the delivered netlist
-lacks. ``make check-handoff-bad`` shows each of these faults failing on a
-copy of the base views.
+The target checks each revision once its views are written. It fails when
+any of the following holds:
 
-The views of both revisions were built by ``make -j3 handoff`` from the
-layouts of release 1.0, and the check passed on each (``HANDOFF PASS: 11
-views``).
+- a view is missing or empty,
+- a Liberty view is not at its own corner, does not carry its own library
+  name, or has a clock tree delay or mode output (``res_tvalid`` in func,
+  ``scan_out[0]`` in shift) whose clock-to-output does not fall from slow to
+  fast,
+- a Liberty view lacks a clock tree on ``core_clk`` or ``cfg_clk``, a setup
+  or hold arc on a ``scan_in`` port or a clock-to-output arc on a
+  ``scan_out`` port from the clock of its chain (``core_clk`` for chains 0
+  to 6 and ``cfg_clk`` for chain 7),
+- the setup arc of a reset port in a shift view is not above the func
+  view's at the same corner, which marks a view written with func
+  constraints,
+- a SPEF's capacitance unit is not its corner's,
+- an SDC holds a ``source`` or any Tcl beyond SDC commands, or names an
+  object that the delivered netlist lacks.
+
+``make check-handoff-bad`` shows each of these faults failing on a copy of
+the base views.
+
+The views of both revisions were built from the layouts of release 1.0 by
+``make -j6 handoff`` with ``HANDOFF_BUILD`` set to a build folder of its
+own, and the check passed on each (``HANDOFF PASS: 14 views``). The
+figures above come from that run.
 
 The hand-off of the ECO revision names three more items, listed below.
 

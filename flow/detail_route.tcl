@@ -18,46 +18,6 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 # Extraction and reports
 # ------------------------------------------------------------------------------
-# One OpenRCX extraction, read at each corner with its capacitance scaled as
-# EXTRACTION_CAP_SCALE gives (the block's RC corners). The extraction runs in
-# a session of its own on a copy of the database, because extract_parasitics
-# drops the router's patches: on the third pass, extracting in this session
-# left 9,030 Metal2 minimum-area faults in the final layout.
-proc extract_at_corners {name} {
-  set database [file join $::build_dir $name.odb]
-  set spef     [file join $::build_dir $name.spef]
-  set script   [file join $::build_dir $name.extract.tcl]
-  write_db $database
-  set channel [open $script w]
-  puts $channel [list read_db $database]
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-  puts $channel [list write_spef $spef]
-  close $channel
-  exec openroad -no_init -exit -threads $::env(NUM_CORES) $script \
-    > [file join $::build_dir $name.extract.log] 2>@1
-  file delete $database
-  foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
-    set scaled [file join $::build_dir $name.$corner.spef]
-    set input  [open $spef]
-    set output [open $scaled w]
-    set units 0
-    while {[gets $input line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
-        incr units
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
-    if {$units != 1} {
-      error "$spef has $units *C_UNIT lines, expected one"
-    }
-    read_spef -corner $corner $scaled
-  }
-}
-
 # Slew, capacitance and fanout by corner, setup and hold. The fanout counts
 # the antenna diodes, which signoff does not. A report that holds as many rows
 # as it was asked for may have left pins out, and the flow stops on it.
@@ -350,11 +310,10 @@ detailed_route {*}$route_args
 # ------------------------------------------------------------------------------
 # Repair on the routed wires
 # ------------------------------------------------------------------------------
-# The wires are extracted and repaired in the session that routed them. A
-# routed database read back from disk could not be routed again: the router
-# misread the extended end points of the wires at the SRAM pins (DRT-1010 on
-# 51 nets of the second pass), and with those nets' wires removed its first
-# pass ended with 265,281 violations.
+# The wires are extracted in child sessions and repaired here. An extraction
+# in the routing session rewrites the stored wires in place, and the router
+# then stops on the diagonals it makes at the pin edges (DRT-1010 on 51 nets
+# of the second pass, runs/eco_router.rst).
 extract_at_corners 5_2_routed
 report_electrical routed
 repair_round resizer

@@ -2,26 +2,33 @@
 # handoff.mk   Hand-off views of both revisions
 # ==============================================================================
 # The views are written from each revision's final files, which no rule here
-# rebuilds. The base comes from build/flow and the ECO from build/eco (make
-# eco), or from the folder that HANDOFF_ECO_SOURCE names.
+# rebuilds. The base comes from build/functional_eco (make functional-eco)
+# and the ECO from build/eco (make eco), or from the folders that
+# HANDOFF_BASE_SOURCE and HANDOFF_ECO_SOURCE name.
 
-HANDOFF_BUILD      = $(PROJECT_DIR)/build/handoff
-HANDOFF_LOGS       = $(HANDOFF_BUILD)/logs
-HANDOFF_WORK       = $(HANDOFF_BUILD)/work
-HANDOFF_THREADS   ?= 1
-HANDOFF_ECO_SOURCE ?= $(PROJECT_DIR)/build/eco
+HANDOFF_BUILD       ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_LOGS         = $(HANDOFF_BUILD)/logs
+HANDOFF_WORK         = $(HANDOFF_BUILD)/work
+HANDOFF_THREADS     ?= 1
+HANDOFF_BASE_SOURCE ?= $(PROJECT_DIR)/build/functional_eco
+HANDOFF_ECO_SOURCE  ?= $(PROJECT_DIR)/build/eco
 
 HANDOFF_REVISIONS = base eco
 HANDOFF_CORNERS   = slow typ fast
 HANDOFF_MODES     = func shift
 
-HANDOFF_SOURCE_base = $(FLOW_BUILD)
+HANDOFF_SOURCE_base = $(HANDOFF_BASE_SOURCE)
 HANDOFF_SOURCE_eco  = $(HANDOFF_ECO_SOURCE)
 
 HANDOFF_SDC_base_func  = $(PROJECT_DIR)/constraints/func.sdc
 HANDOFF_SDC_base_shift = $(PROJECT_DIR)/constraints/shift.sdc
 HANDOFF_SDC_eco_func   = $(PROJECT_DIR)/eco/constraints/func.sdc
 HANDOFF_SDC_eco_shift  = $(PROJECT_DIR)/constraints/shift.sdc
+
+# Timing models by mode. The func models keep the names of release 1.0, and
+# the shift models carry the mode in file and library name.
+HANDOFF_MODEL_func  = overlay_engine
+HANDOFF_MODEL_shift = overlay_engine_shift
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -36,7 +43,7 @@ HANDOFF_LIBS_fast = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(SRAM_LIB_COPIES)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 HANDOFF_ALL_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner)))
 
-# The RC corners of the routed repair, typical unscaled
+# Capacitance scales that check_handoff expects, typical unscaled
 HANDOFF_CAP_SCALE = typ 1.0 $(EXTRACTION_CAP_SCALE)
 
 HANDOFF_SESSION = NUM_CORES=$(HANDOFF_THREADS) openroad -no_init -exit -threads $(HANDOFF_THREADS)
@@ -56,8 +63,10 @@ handoff_log = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOG
 # $(call handoff_revision,REVISION)
 define handoff_revision
 HANDOFF_VIEWS_$(1) = $(addprefix $(HANDOFF_BUILD)/$(1)/overlay_engine, .gds .v .lef \
-                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) \
-                       $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+                       $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+                       $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                       $(HANDOFF_BUILD)/$(1)/$(HANDOFF_MODEL_$(mode))_$(corner).lib))
 
 $(HANDOFF_BUILD)/$(1)/overlay_engine.gds: $(HANDOFF_SOURCE_$(1))/6_final.gds
 	@mkdir -p $$(@D)
@@ -73,26 +82,19 @@ $(HANDOFF_BUILD)/$(1)/overlay_engine.lef: $(HANDOFF_SOURCE_$(1))/6_final.odb $(F
 	  $(HANDOFF_SESSION) $(FLOW_DIR)/handoff_lef.tcl)
 
 # One extraction, its capacitance unit scaled for each RC corner
-$(HANDOFF_BUILD)/$(1)/overlay_engine_%.spef: $(HANDOFF_SOURCE_$(1))/6_final.spef $(FLOW_DIR)/handoff.mk
+$(HANDOFF_BUILD)/$(1)/overlay_engine_%.spef: $(HANDOFF_SOURCE_$(1))/6_final.spef $(FLOW_DIR)/electrical.tcl
 	@mkdir -p $$(@D)
-	awk -v corner=$$* -v scales='$(HANDOFF_CAP_SCALE)' ' \
-	  BEGIN { count = split(scales, word, " "); \
-	          for (i = 1; i < count; i += 2) if (word[i] == corner) scale = word[i + 1]; \
-	          if (scale == "") exit 1 } \
-	  /^\*C_UNIT / { $$$$2 = $$$$2 * scale; units++ } \
-	  { print } \
-	  END { exit units != 1 }' $$< > $$@.part
-	mv $$@.part $$@
+	tclsh $(FLOW_DIR)/electrical.tcl $$< $$* $$@
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 
-# The timing model reads the func SDC without its driving cells.
-$(HANDOFF_WORK)/$(1)/model.sdc: $(HANDOFF_BUILD)/$(1)/overlay_engine_func.sdc
+# The timing models read the mode's SDC without its driving cells.
+$(HANDOFF_WORK)/$(1)/model_%.sdc: $(HANDOFF_BUILD)/$(1)/overlay_engine_%.sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell ' $$< > $$@
 	! grep -q 'set_driving_cell' $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(1),$(corner)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(1),$(mode),$(corner))))
 
 .PHONY: handoff-$(1)
 handoff-$(1): $$(HANDOFF_VIEWS_$(1))
@@ -114,16 +116,16 @@ $(HANDOFF_BUILD)/$(1)/overlay_engine_$(2).sdc: $(HANDOFF_SOURCE_$(1))/6_final.od
 
 endef
 
-# $(call handoff_liberty,REVISION,CORNER)
+# $(call handoff_liberty,REVISION,MODE,CORNER)
 define handoff_liberty
-$(HANDOFF_BUILD)/$(1)/overlay_engine_$(2).lib: $(HANDOFF_SOURCE_$(1))/6_final.odb $(HANDOFF_WORK)/$(1)/model.sdc \
-    $(HANDOFF_BUILD)/$(1)/overlay_engine_$(2).spef $(HANDOFF_LIBS_$(2)) \
+$(HANDOFF_BUILD)/$(1)/$(HANDOFF_MODEL_$(2))_$(3).lib: $(HANDOFF_SOURCE_$(1))/6_final.odb \
+    $(HANDOFF_WORK)/$(1)/model_$(2).sdc $(HANDOFF_BUILD)/$(1)/overlay_engine_$(3).spef $(HANDOFF_LIBS_$(3)) \
     $(FLOW_DIR)/handoff_views.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF_LOGS)
 	rm -f $$@
-	$$(call handoff_log,$(1)_lib_$(2),HANDOFF_DB=$$< HANDOFF_DIR=$$(@D) HANDOFF_CORNER=$(2) \
-	  SDC_FILE=$(HANDOFF_WORK)/$(1)/model.sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
-	  $(HANDOFF_SESSION) $(FLOW_DIR)/handoff_views.tcl)
+	$$(call handoff_log,$(1)_lib_$(2)_$(3),HANDOFF_DB=$$< HANDOFF_DIR=$$(@D) HANDOFF_CORNER=$(3) \
+	  HANDOFF_MODEL=$(HANDOFF_MODEL_$(2))_$(3) SDC_FILE=$(HANDOFF_WORK)/$(1)/model_$(2).sdc \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" $(HANDOFF_SESSION) $(FLOW_DIR)/handoff_views.tcl)
 	test -s $$@
 
 endef
@@ -134,9 +136,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 # Hand-off
 # ------------------------------------------------------------------------------
 # Each revision's views are checked once written: every file present and not
-# empty, each Liberty at its own corner, each SPEF at its own scale, each SDC
-# free of Tcl beyond SDC and every name in it found on the netlist. Run with
-# make -j3 for three sessions at a time.
+# empty, each Liberty at its own corner and mode, each SPEF at its own scale,
+# each SDC free of Tcl beyond SDC and every name in it found on the netlist.
+# Run with make -j3 for three sessions at a time.
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -155,7 +157,8 @@ check-handoff-bad: handoff-base
 	    base/*)  ln -s $(HANDOFF_BUILD)/$$replacement $$folder/$$view ;; \
 	    *.tcl)   $(call handoff_log,bad_$$name,HANDOFF_DB=$(HANDOFF_SOURCE_base)/6_final.odb \
 	               HANDOFF_DIR=$(HANDOFF_BUILD)/base HANDOFF_OUT=$$folder/$$view \
-	               SDC_FILE=$(HANDOFF_WORK)/base/model.sdc \
+	               SDC_FILE=$(HANDOFF_WORK)/base/model_func.sdc \
+	               SHIFT_SDC_FILE=$(HANDOFF_WORK)/base/model_shift.sdc \
 	               HANDOFF_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(HANDOFF_LIBS_$(corner))})" \
 	               $(HANDOFF_SESSION) $(HANDOFF_BAD_CASES)/$$replacement) ;; \
 	    *)       cp $(HANDOFF_BAD_CASES)/$$replacement $$folder/$$view ;; \

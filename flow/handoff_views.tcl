@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff_views.tcl   Liberty timing model of one corner
+# handoff_views.tcl   Liberty timing model of one mode and corner
 # ==============================================================================
 source [file join [file dirname [info script]] stage.tcl]
 
@@ -13,9 +13,13 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 read_spef [file join $::env(HANDOFF_DIR) overlay_engine_$corner.spef]
 
-# SDC_FILE is the hand-off's func SDC without its driving cells, because
-# write_timing_model would count the driver into every arc of the model.
+# SDC_FILE is the hand-off's SDC of the mode without its driving cells,
+# because write_timing_model would count the driver into every arc of the
+# model.
 read_flow_constraints
 
-write_timing_model -library_name overlay_engine_$corner -cell_name overlay_engine \
-  [file join $::env(HANDOFF_DIR) overlay_engine_$corner.lib]
+# HANDOFF_MODEL names both the library and its file. The cell keeps the
+# block's name in every mode, so that the top's netlist links to either.
+set model $::env(HANDOFF_MODEL)
+write_timing_model -library_name $model -cell_name overlay_engine \
+  [file join $::env(HANDOFF_DIR) $model.lib]

@@ -1,10 +1,11 @@
 # ==============================================================================
 # repair_route.tcl   The routed and repaired database read at the RC corners
 # ==============================================================================
-# The repair on the routed wires runs in detail_route.tcl, in the session that
-# routed them, because a routed database read back from disk could not be
-# routed again (DRT-1010). This stage reads the result at the block's RC
-# corners and reports what is left over its limits; it changes nothing.
+# The repair on the routed wires runs in detail_route.tcl. This stage reads
+# the result at the block's RC corners and reports what is left over its
+# limits; it changes nothing. Its extraction runs after the database is
+# saved, because extract_parasitics rewrites the stored wires (DRT-1010 in a
+# later route, runs/eco_router.rst).
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
 
@@ -16,31 +17,12 @@ set_propagated_clock [all_clocks]
 # patches.
 save_stage 5_3_repair
 
-# One OpenRCX extraction, read at each corner with its capacitance scaled as
-# EXTRACTION_CAP_SCALE gives.
+# One OpenRCX extraction, read at the RC corners
 define_process_corner -ext_model_index 0 X
 set spef [file join $::build_dir 5_3_repair.spef]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
-  set scaled [file join $::build_dir 5_3_repair.$corner.spef]
-  set input  [open $spef]
-  set output [open $scaled w]
-  set units 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-      set line "*C_UNIT [expr {$value * $scale}] $unit"
-      incr units
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  if {$units != 1} {
-    error "$spef has $units *C_UNIT lines, expected one"
-  }
-  read_spef -corner $corner $scaled
-}
+read_spef_at_corners $spef [file join $::build_dir 5_3_repair]
 
 # Slew and capacitance by corner; the fanout is left to signoff, because the
 # antenna diodes count in OpenSTA's.

@@ -25,12 +25,19 @@ proc read_text {path} {
 # ------------------------------------------------------------------------------
 # Every view present
 # ------------------------------------------------------------------------------
+# The func models keep the names of release 1.0, and the shift models carry
+# the mode in file and library name.
+set models {func overlay_engine shift overlay_engine_shift}
+
 set views {overlay_engine.gds overlay_engine.v overlay_engine.lef}
 foreach corner $corners {
-  lappend views overlay_engine_$corner.spef overlay_engine_$corner.lib
+  lappend views overlay_engine_$corner.spef
 }
 foreach mode $modes {
   lappend views overlay_engine_$mode.sdc
+  foreach corner $corners {
+    lappend views [dict get $models $mode]_$corner.lib
+  }
 }
 
 set present {}
@@ -42,7 +49,7 @@ foreach view $views {
     fail "$view is empty"
   } else {
     lappend present $view
-    puts [format "view  %-28s %12d bytes" $view [file size $path]]
+    puts [format "view  %-30s %12d bytes" $view [file size $path]]
   }
 }
 
@@ -67,14 +74,22 @@ if {"overlay_engine.lef" in $present} {
 }
 
 # ------------------------------------------------------------------------------
-# Liberty of each corner
+# Liberty of each mode and corner
 # ------------------------------------------------------------------------------
 # Voltage and temperature of the kit's libraries at each corner. A view
 # written with the slow corner loaded too carries the slow corner's
 # conditions and clock-to-output, so both the clock tree's delay and the
-# clock-to-output of res_tvalid must fall from slow to fast.
+# clock-to-output of the mode's own output must fall from slow to fast.
 set conditions {slow {1.08 125} typ {1.2 25} fast {1.32 -40}}
+set mode_output {func res_tvalid shift scan_out[0]}
 set delays {}
+set reset_setup {}
+
+# Chains 0 to 6 shift on core_clk and chain 7 on cfg_clk.
+set chain_clocks {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  dict set chain_clocks $chain [expr {$chain < 7 ? "core_clk" : "cfg_clk"}]
+}
 
 proc pin_group {text pin} {
   set start [string first "pin(\"$pin\")" $text]
@@ -85,44 +100,111 @@ proc pin_group {text pin} {
   return [string range $text $start [expr {$next < 0 ? "end" : $next}]]
 }
 
-foreach corner $corners {
-  set view overlay_engine_$corner.lib
-  if {$view ni $present} continue
-  set text [read_text [file join $folder $view]]
-  lassign [dict get $conditions $corner] voltage temperature
-  if {![regexp -line "^library \\(overlay_engine_$corner\\)" $text]} {
-    fail "$view is not the library overlay_engine_$corner"
+proc pin_arcs {text pin} {
+  set arcs {}
+  foreach {match related type} [regexp -all -inline \
+      {related_pin\s*:\s*"([^"]+)";\s*timing_type\s*:\s*(\w+);} [pin_group $text $pin]] {
+    lappend arcs "$related $type"
   }
-  if {![regexp {cell \("overlay_engine"\)} $text]} {
-    fail "$view has no cell overlay_engine"
-  }
-  if {![regexp -line {nom_voltage\s*:\s*(\S+);} $text -> found_voltage] || $found_voltage != $voltage} {
-    fail "$view: nominal voltage [expr {[info exists found_voltage] ? $found_voltage : {none}}], expected $voltage"
-  }
-  if {![regexp -line {nom_temperature\s*:\s*(\S+);} $text -> found_temperature] || $found_temperature != $temperature} {
-    fail "$view: nominal temperature [expr {[info exists found_temperature] ? $found_temperature : {none}}], expected $temperature"
-  }
-  unset -nocomplain found_voltage found_temperature
+  return $arcs
+}
 
-  set tree_pattern   {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-  set output_pattern {rising_edge;\s*cell_rise\(\w+\)\s*\{\s*index_1\([^)]*\);\s*values\("([0-9.]+)}
-  if {![regexp $tree_pattern [pin_group $text core_clk] -> tree]} {
-    fail "$view has no clock tree delay on core_clk"
-  } elseif {![regexp $output_pattern [pin_group $text res_tvalid] -> output]} {
-    fail "$view has no clock-to-output arc on res_tvalid"
-  } else {
-    dict set delays $corner [list $tree $output]
-    puts [format "lib   %-24s %4s V %4s C, core_clk tree %.3f ns, res_tvalid clock-to-output %.3f ns" \
-            $view $voltage $temperature $tree $output]
+foreach mode $modes {
+  foreach corner $corners {
+    set library [dict get $models $mode]_$corner
+    set view $library.lib
+    if {$view ni $present} continue
+    set text [read_text [file join $folder $view]]
+    lassign [dict get $conditions $corner] voltage temperature
+    if {![regexp -line "^library \\($library\\)" $text]} {
+      fail "$view is not the library $library"
+    }
+    if {![regexp {cell \("overlay_engine"\)} $text]} {
+      fail "$view has no cell overlay_engine"
+    }
+    if {![regexp -line {nom_voltage\s*:\s*(\S+);} $text -> found_voltage] || $found_voltage != $voltage} {
+      fail "$view: nominal voltage [expr {[info exists found_voltage] ? $found_voltage : {none}}], expected $voltage"
+    }
+    if {![regexp -line {nom_temperature\s*:\s*(\S+);} $text -> found_temperature] || $found_temperature != $temperature} {
+      fail "$view: nominal temperature [expr {[info exists found_temperature] ? $found_temperature : {none}}], expected $temperature"
+    }
+    unset -nocomplain found_voltage found_temperature
+
+    # Scan ports on their chain's clock
+    set scan_faults 0
+    dict for {chain clock} $chain_clocks {
+      set arcs [pin_arcs $text scan_in\[$chain\]]
+      foreach type {setup_rising hold_rising} {
+        if {"$clock $type" ni $arcs} {
+          fail "$view has no $type arc from $clock on scan_in\[$chain\]"
+          incr scan_faults
+        }
+      }
+      if {"$clock rising_edge" ni [pin_arcs $text scan_out\[$chain\]]} {
+        fail "$view has no clock-to-output arc from $clock on scan_out\[$chain\]"
+        incr scan_faults
+      }
+    }
+
+    # Clock trees and clock-to-output
+    set tree_pattern   {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
+    set output_pattern {rising_edge;\s*cell_rise\(\w+\)\s*\{\s*index_1\([^)]*\);\s*values\("([0-9.]+)}
+    set output [dict get $mode_output $mode]
+    foreach clock {core_clk cfg_clk} {
+      if {![regexp $tree_pattern [pin_group $text $clock] -> tree($clock)]} {
+        fail "$view has no clock tree delay on $clock"
+      }
+    }
+    if {![regexp $output_pattern [pin_group $text $output] -> output_delay]} {
+      fail "$view has no clock-to-output arc on $output"
+    } elseif {[info exists tree(core_clk)]} {
+      dict set delays $mode $corner [list $tree(core_clk) $output_delay]
+    }
+
+    # Reset recovery, which test_mode moves
+    set setup_pattern {setup_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([-0-9.]+)"}
+    foreach reset {core_rst_n cfg_rst_n} {
+      if {![regexp $setup_pattern [pin_group $text $reset] -> setup]} {
+        fail "$view has no setup arc on $reset"
+      } else {
+        dict set reset_setup $mode $corner $reset $setup
+      }
+    }
+
+    if {[info exists tree(core_clk)] && [info exists tree(cfg_clk)] && [info exists output_delay]} {
+      puts [format "lib   %-30s %4s V %4s C, trees %.3f / %.3f ns, %s clock-to-output %.3f ns, %d of 24 scan arcs" \
+              $view $voltage $temperature $tree(core_clk) $tree(cfg_clk) $output $output_delay [expr {24 - $scan_faults}]]
+    }
+    unset -nocomplain tree output_delay
   }
 }
-if {[dict size $delays] == 3} {
-  foreach index {0 1} name {"core_clk tree delay" "res_tvalid clock-to-output"} {
-    set slow [lindex [dict get $delays slow] $index]
-    set typ  [lindex [dict get $delays typ] $index]
-    set fast [lindex [dict get $delays fast] $index]
+
+foreach mode $modes {
+  if {![dict exists $delays $mode] || [dict size [dict get $delays $mode]] != 3} continue
+  set output [dict get $mode_output $mode]
+  foreach index {0 1} name [list "core_clk tree delay" "$output clock-to-output"] {
+    set slow [lindex [dict get $delays $mode slow] $index]
+    set typ  [lindex [dict get $delays $mode typ] $index]
+    set fast [lindex [dict get $delays $mode fast] $index]
     if {!($slow > $typ && $typ > $fast)} {
-      fail "$name does not fall from slow to fast: $slow, $typ, $fast ns"
+      fail "$name does not fall from slow to fast in the $mode views: $slow, $typ, $fast ns"
+    }
+  }
+}
+
+# With test_mode high the resets bypass their synchronizers and reach every
+# register's reset pin, so the recovery arc of a shift view must exceed the
+# func view's. An equal or smaller arc means a view written with func
+# constraints.
+foreach corner $corners {
+  foreach reset {core_rst_n cfg_rst_n} {
+    if {![dict exists $reset_setup func $corner $reset] || ![dict exists $reset_setup shift $corner $reset]} continue
+    set func  [dict get $reset_setup func $corner $reset]
+    set shift [dict get $reset_setup shift $corner $reset]
+    if {$shift <= $func} {
+      fail "[dict get $models shift]_$corner.lib: $reset setup $shift ns is not above the func view's $func ns"
+    } else {
+      puts [format "mode  %-5s %-10s setup %7.3f ns in shift, %7.3f ns in func" $corner $reset $shift $func]
     }
   }
 }

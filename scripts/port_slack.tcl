@@ -1,6 +1,7 @@
 # ==============================================================================
 # port_slack.tcl   Worst port slack by group, corner and direction
 # ==============================================================================
+source [file join [file dirname [info script]] .. flow electrical.tcl]
 set_thread_count $::env(NUM_CORES)
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -8,25 +9,7 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(PORT_SLACK_DB)
 
 # Parasitics at the RC corners
-foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
-  set scaled [file join $::env(PORT_SLACK_DIR) port_slack.$corner.spef]
-  set input  [open $::env(PORT_SLACK_SPEF)]
-  set output [open $scaled w]
-  set units 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-      set line "*C_UNIT [expr {$value * $scale}] $unit"
-      incr units
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  if {$units != 1} {
-    error "$::env(PORT_SLACK_SPEF) has $units *C_UNIT lines, expected one"
-  }
-  read_spef -corner $corner $scaled
-}
+read_spef_at_corners $::env(PORT_SLACK_SPEF) [file join $::env(PORT_SLACK_DIR) port_slack]
 
 # The port budgets are set against the mean clock arrival, so the SDC is read
 # once the parasitics are in.
