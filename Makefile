@@ -18,6 +18,7 @@ RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
+include functional_eco/functional_eco.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
@@ -47,8 +48,8 @@ bench-mutants:
 # Own checks
 # ------------------------------------------------------------------------------
 .PHONY: check-dr5 check-dr5-bad check-reset-x check-reset-x-netlist check-reset-x-bad
-check-dr5: synth
-	NETLIST=$(SYNTH_NETLIST) TOP=overlay_engine SDC=constraints/func.sdc \
+check-dr5: synth-release
+	NETLIST=$(RELEASE_NETLIST) TOP=overlay_engine SDC=constraints/func.sdc \
 	LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" sta -no_init -exit scripts/check_dr5.tcl
 
 # The bad input must fail the check.
@@ -59,8 +60,8 @@ check-dr5-bad:
 check-reset-x:
 	scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x_rtl $(RTL_FILES)
 
-check-reset-x-netlist: synth
-	scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x_netlist $(SYNTH_NETLIST)
+check-reset-x-netlist: synth-release
+	scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x_netlist $(RELEASE_NETLIST)
 
 # Copies of the RTL whose input buffer count or write response valid keeps
 # no reset must each fail the check in simulation.
@@ -75,6 +76,21 @@ check-reset-x-bad:
 	    > $(CHECK_BUILD)/$$case.log 2>&1 || { echo "$$case: the check passed"; exit 1; }; \
 	  grep -E '^RESET-X FAIL: [0-9]+ unknown or wrong' $(CHECK_BUILD)/$$case.log || exit 1; \
 	done
+
+# A copy of the RTL whose STATUS.BACKPRESSURE ignores CLEAR must fail the
+# backpressure run, and the committed RTL must pass it.
+BENCH_BAD = $(CHECK_BUILD)/backpressure_bad
+
+.PHONY: check-bench-bad
+check-bench-bad:
+	rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)/rtl
+	cp $(RTL_FILES) $(BENCH_BAD)/rtl/
+	patch -s -d $(BENCH_BAD) -p1 < tests/cases/backpressure_bad.patch
+	! scripts/check_bench.sh $(BENCH_BAD)/out $(addprefix $(BENCH_BAD)/,$(RTL_FILES)) \
+	  +test=backpressure +seed=7 > $(BENCH_BAD).log 2>&1 || { echo "backpressure_bad: the check passed"; exit 1; }
+	grep -E '^ERROR cycle [0-9]+ \[backpressure\] after CLEAR: STATUS [0-9a-f]{8}, BACKPRESSURE expected 0$$' $(BENCH_BAD).log
+	grep '^CHECK-BENCH FAIL: .*: the bench failed$$' $(BENCH_BAD).log
+	scripts/check_bench.sh $(CHECK_BUILD)/backpressure_good $(RTL_FILES) +test=backpressure +seed=7
 
 # Scan shift through every chain, on the stitched netlist
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_stitch.v
@@ -157,18 +173,99 @@ check-utilization-bad: place
 	test "$$(grep -c '^FAIL' $(UTILIZATION_BAD)/filled.rpt)" -eq 1
 
 # ------------------------------------------------------------------------------
+# Start of release 1.1
+# ------------------------------------------------------------------------------
+# The start must be the base layout of release 1.0: its synthesized netlist,
+# rows, cells and places, pins and power grid hash as the committed
+# fingerprint does. The signal wires are compared too, but detailed routing
+# does not repeat bit for bit (runs/repeatability.rst), so a difference there
+# is reported and not failed. A copy with one SRAM moved by a site must fail,
+# and so must a patch that brings back another RTL.
+START_DB          = build/flow/6_final.odb
+START_FINGERPRINT = functional_eco/start_fingerprint.txt
+
+# $(call check_fingerprint,DATABASE,FOLDER)
+check_fingerprint = scripts/fingerprint.sh $(1) $(SYNTH_NETLIST) $(CHECK_BUILD)/$(2) > $(CHECK_BUILD)/$(2).txt && \
+                    diff <(grep -v -e '^\#' -e '^nets ' $(START_FINGERPRINT)) <(grep -v '^nets ' $(CHECK_BUILD)/$(2).txt) && \
+                    echo "PASS  synthesis, rows, cells, pins and power grid equal the base of release 1.0" && \
+                    if diff -q <(grep '^nets ' $(START_FINGERPRINT)) <(grep '^nets ' $(CHECK_BUILD)/$(2).txt) > /dev/null; \
+                    then echo "PASS  signal wires equal the base of release 1.0"; \
+                    else echo "NOTE  signal wires differ from the base of release 1.0 (routing spread)"; fi
+
+.PHONY: check-start check-start-bad
+check-start:
+	mkdir -p $(CHECK_BUILD)
+	@$(call check_fingerprint,$(START_DB),start_fingerprint)
+
+check-start-bad: check-sram-placement-bad check-start-rtl-bad
+	! $(call check_fingerprint,$(CHECK_BUILD)/sram_moved.odb,start_moved_fingerprint)
+
+.PHONY: check-start-rtl-bad
+check-start-rtl-bad:
+	mkdir -p $(CHECK_BUILD)
+	! $(MAKE) --no-print-directory start-rtl START_RTL=$(PROJECT_DIR)/$(CHECK_BUILD)/start_rtl_bad \
+	  START_PATCH=$(PROJECT_DIR)/tests/cases/start_bad/start.patch > $(CHECK_BUILD)/start_rtl_bad.log 2>&1
+	grep '^overlay_engine.v: FAILED' $(CHECK_BUILD)/start_rtl_bad.log
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+# Each clock net's wires and vias against the layout the ECO started from.
+# GROW names the one leaf net that may gain the new register's branch.
+CLOCK_WIRES_START    ?= $(START_DB)
+CLOCK_WIRES_REVISION ?= build/functional_eco/6_final.odb
+CLOCK_WIRES_GROW     ?= $(shell cat build/functional_eco/reports/clock_sink.txt 2>/dev/null)
+CLOCK_WIRES_BAD       = $(CHECK_BUILD)/clock_wires_bad
+CLOCK_WIRES           = openroad -no_init -exit -threads 1 scripts/check_clock_wires.tcl
+
+.PHONY: check-clock-wires check-clock-wires-bad
+check-clock-wires:
+	mkdir -p $(CHECK_BUILD)
+	CLOCK_WIRES_START=$(CLOCK_WIRES_START) CLOCK_WIRES_REVISION=$(CLOCK_WIRES_REVISION) \
+	  CLOCK_WIRES_GROW='$(CLOCK_WIRES_GROW)' CLOCK_WIRES_REPORT=$(CHECK_BUILD)/clock_wires.details \
+	  $(CLOCK_WIRES) > $(CHECK_BUILD)/clock_wires.rpt 2>&1; \
+	  status=$$?; cat $(CHECK_BUILD)/clock_wires.rpt; exit $$status
+
+# A clock wire moved by one track, a grown net left unlisted and a listed net
+# that loses a via must each fail, and the start against itself must pass.
+check-clock-wires-bad:
+	mkdir -p $(CLOCK_WIRES_BAD)
+	CLOCK_WIRES_CASE_START=$(CLOCK_WIRES_START) CLOCK_WIRES_CASE_DIR=$(CLOCK_WIRES_BAD) \
+	  openroad -no_init -exit -threads 1 tests/cases/clock_wires_bad/move_wire.tcl > $(CLOCK_WIRES_BAD)/move_wire.log 2>&1
+	CLOCK_WIRES_START=$(CLOCK_WIRES_START) CLOCK_WIRES_REVISION=$(CLOCK_WIRES_START) \
+	  $(CLOCK_WIRES) > $(CLOCK_WIRES_BAD)/self.rpt 2>&1
+	! CLOCK_WIRES_START=$(CLOCK_WIRES_START) CLOCK_WIRES_REVISION=$(CLOCK_WIRES_BAD)/moved.odb \
+	  $(CLOCK_WIRES) > $(CLOCK_WIRES_BAD)/moved.rpt 2>&1
+	grep '^FAIL  1 clock nets changed their wires or vias' $(CLOCK_WIRES_BAD)/moved.rpt
+	CLOCK_WIRES_START=$(CLOCK_WIRES_START) CLOCK_WIRES_REVISION=$(CLOCK_WIRES_BAD)/grown.odb \
+	  CLOCK_WIRES_GROW="$$(cat $(CLOCK_WIRES_BAD)/grow_net.txt)" $(CLOCK_WIRES) > $(CLOCK_WIRES_BAD)/grown.rpt 2>&1
+	! CLOCK_WIRES_START=$(CLOCK_WIRES_START) CLOCK_WIRES_REVISION=$(CLOCK_WIRES_BAD)/grown.odb \
+	  $(CLOCK_WIRES) > $(CLOCK_WIRES_BAD)/grown_unlisted.rpt 2>&1
+	! CLOCK_WIRES_START=$(CLOCK_WIRES_START) CLOCK_WIRES_REVISION=$(CLOCK_WIRES_BAD)/grow_lost.odb \
+	  CLOCK_WIRES_GROW="$$(cat $(CLOCK_WIRES_BAD)/grow_net.txt)" $(CLOCK_WIRES) > $(CLOCK_WIRES_BAD)/grow_lost.rpt 2>&1
+	grep '^FAIL  .* may only grow, but lost 1 of its start shapes' $(CLOCK_WIRES_BAD)/grow_lost.rpt
+
+# ------------------------------------------------------------------------------
 # ECO revision checks
 # ------------------------------------------------------------------------------
+# The ECO revision starts from base revision 1.1, the functional ECO's layout.
 ECO_LAYOUT      ?= build/eco/6_final
 ECO_CONFIG       = signoff/overlay_engine_eco.toml
 ECO_REPORT      ?= build/signoff/overlay_engine_eco/report.json
-BASE_FINAL_DB    = build/flow/6_final.odb
+BASE_FINAL_DB    = build/functional_eco/6_final.odb
 DISTURBANCE_BAD  = $(CHECK_BUILD)/disturbance_bad
 
 .PHONY: check-disturbance check-disturbance-bad check-sram-placement check-sram-placement-bad
 .PHONY: check-floorplan-eco check-floorplan-eco-bad
 check-disturbance:
 	python3 scripts/check_disturbance.py --report $(ECO_REPORT) --base $(BASE_FINAL_DB)
+
+# Base revision 1.1 against the start: at most 1%, spare cells apart.
+BASE_REPORT ?= build/signoff/overlay_engine/report.json
+.PHONY: check-disturbance-base
+check-disturbance-base:
+	python3 scripts/check_disturbance.py --report $(BASE_REPORT) --base $(START_DB) \
+	  --revision $(BASE_FINAL_DB) --limit 1
 
 # A copy of the base with 5% of its cells moved and a report without the
 # frozen figures must both fail. signoff's frozen check fails on the copy too,
@@ -185,6 +282,11 @@ check-disturbance-bad:
 	! python3 scripts/check_disturbance.py --report tests/cases/disturbance_bad/no_figures.json \
 	  --base $(BASE_FINAL_DB) > $(DISTURBANCE_BAD)/no_figures.rpt 2>&1
 	grep '^FAIL  disturbance .* gives no count' $(DISTURBANCE_BAD)/no_figures.rpt
+	-signoff run $(SIGNOFF_CONFIG) --only frozen -j $(NUM_CORES) -D odb=$(DISTURBANCE_BAD)/moved.odb \
+	  --out build/signoff/basecfg_disturbance_bad > $(DISTURBANCE_BAD)/base_signoff.log 2>&1
+	! python3 scripts/check_disturbance.py --report build/signoff/basecfg_disturbance_bad/report.json \
+	  --base $(START_DB) --revision $(DISTURBANCE_BAD)/moved.odb --limit 1 > $(DISTURBANCE_BAD)/base_moved.rpt 2>&1
+	grep '^FAIL  disturbance .* above 1%' $(DISTURBANCE_BAD)/base_moved.rpt
 
 check-sram-placement:
 	SRAM_BASE_DB=$(BASE_FINAL_DB) SRAM_REVISION_DB=$(ECO_LAYOUT).odb \
@@ -230,14 +332,15 @@ check-floorplan-eco-bad:
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: early ci help signoff release
-# Rebuilds the base and then the ECO on it from the committed files, and runs
-# the whole sign-off and the project's own checks on both layouts. release
-# runs the same against the release bars. The ECO takes the base's final
-# database as it stands, so .WAIT holds it back until final is done under -j.
-signoff: final .WAIT eco
+# Rebuilds the start (release 1.0's base), base revision 1.1 on it and the
+# ECO revision on that from the committed files, and runs the whole sign-off
+# and the project's own checks on both revisions. release runs the same
+# against the release bars. Each ECO takes its start as it stands, so .WAIT
+# holds it back until the stage before is done under -j.
+signoff: synth-release final .WAIT functional-eco .WAIT eco
 	bash scripts/signoff_all.sh
 
-release: final .WAIT eco
+release: synth-release final .WAIT functional-eco .WAIT eco
 	bash scripts/signoff_all.sh --release
 
 early: place

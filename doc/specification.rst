@@ -470,3 +470,210 @@ equivalence and RTL checks prove the ECO netlist against the unchanged RTL
 and synthesized netlist. The project's own checks run on the ECO layout too:
 clock tree at every corner and mode, floorplan and pin sides with the
 result stream on the north edge, scan shift, TopMetal2 and disturbance.
+
+
+10 Release 1.1
+==============
+
+Release 1.1 revises the register map by one sticky bit. The change goes
+into both released layouts by a functional ECO, as a late change does once
+a block is placed and routed. The base layers are still open, so cells may
+be added, but no placed cell moves and the clock tree stays as it is. The
+same ECO places spare cells for later metal-only changes. Base revision 1.1
+is the functional ECO on the base layout of release 1.0, and ECO revision
+1.1 is the result-stream ECO of section 9, run again on base revision 1.1
+without change of method or frozen table.
+
+10.1 Function
+-------------
+
+STATUS bit 3, BACKPRESSURE, is sticky. It is set at the end of every
+``core_clk`` cycle in which ``res_tvalid`` is high and ``res_tready`` is low,
+and it is cleared by CONTROL.CLEAR and by core reset, like DROPPED, MISSING,
+FIT and STRAY. A cfg reset leaves it as it is. The interface datasheet gives
+it in the STATUS table (section 5). In the RTL it is one more register of
+the sticky pattern in the combiner's status block, ``status_backpressure``,
+and one more bit of the STATUS read in ``overlay_engine``.
+
+10.2 Start layout
+-----------------
+
+The start is the base layout of release 1.0, rebuilt from the committed
+files by the base flow. ``make start-rtl`` writes the release 1.0 RTL to
+``build/start_rtl`` by taking ``functional_eco/start.patch`` (the RTL change
+of section 10.1) back out of a copy of ``rtl/``, and stops unless every file
+matches its hash in ``functional_eco/start_rtl.sha256``. The base flow
+synthesizes that copy, so ``make final`` still builds release 1.0's base
+from a clean clone, and ``make synth-release`` synthesizes ``rtl/`` on its
+own for the equivalence check. The flow's stages are keyed on the content
+of their inputs. ``make check-start`` compares the start with fingerprints
+of the released base (``functional_eco/start_fingerprint.txt``): the
+synthesized netlist without its source paths, which name the checkout, and
+the DEF's rows, components, pins, nets and special nets (instances, places,
+wires and vias). Two builds at different paths gave the same layout
+(runs/repeatability).
+
+10.3 New logic
+--------------
+
+The change adds one scan flip-flop with its tie cell and nine gates, built
+from the kit's cells by ``functional_eco/functional_eco.tcl``. The register
+keeps the name that synthesis of the 1.1 RTL gives it
+(``u_combiner.status_backpressure$_SDFF_PN0_``), so that signoff's
+equivalence check matches it by name. Its next state is
+
+.. code-block:: text
+
+    set   = out_valid & ~res_tready                     (the slice's own nor2b, tapped)
+    keep  = status_backpressure & ~(clear_strobe & ~clear_seen)
+    next  = core reset ? 0 : keep | set                 (nand2b, a21o, and2 or nor2b)
+
+The slice already forms the set term for its skid register, in the nor2b
+that the res_tready port buffer drives, at the east pins. The register is
+placed beside that gate, so that res_tready gains no load and its path to
+the register stays short: under the ECO revision's 3.65 ns budget res_tready
+arrives late, and a first trial with the register beside the combiner's
+status registers, 1,300 um west, left that path +0.051 ns. The clear term is
+the combiner's edge detector of CONTROL.CLEAR, formed by a nand2b beside its
+two registers and carried east, and the STATUS read carries the register's
+output west, both launched by registers at the start of a cycle. The reset
+term is taken from the synchronous reset network of the domain: the script
+follows the reset synchronizer's output through every gate whose output,
+with ``test_mode`` low, equals the reset or its inverse (from the cells'
+Liberty functions), and takes the net nearest the new gate that has at most
+seven loads, with the gate that suits its polarity.
+
+The STATUS read of bit 3 goes into the D input of ``u_csr.csr_rdata[3]``,
+which loads the read value when a read is taken. The old input is ORed
+with the new bit when the taken read addresses STATUS (0x0C), because bit 3
+of STATUS read 0 before:
+
+.. code-block:: text
+
+    select = cfg reset released & read_address_valid & ~csr_arready & ~csr_rvalid
+             & read_address[7:0] == 0x0C                (nor4, nor4, and3, and3, nor2b)
+    D      = D(1.0) | (select & status_backpressure)    (a21o, the old D on its OR pin)
+
+The cells are placed beside their drivers and loads, as listed below, and
+legalized with every start cell locked. Long nets get sg13g2_buf_4
+repeaters at most 300 um apart, the distance of the result-stream ECO.
+
+===================== ===========================================================
+Cells                 Place
+===================== ===========================================================
+register, tiehi,      beside the slice's nor2b (``_70090_``) near the east pins,
+a21o, reset gate      near x = 2,060, y = 680 um
+nand2b (clear term)   beside ``clear_seen`` and ``clear_strobe``, near x = 1,078,
+                      y = 210 um, with repeaters east to the register
+select and a21o       beside ``u_csr.csr_rdata[3]``, near x = 1,025, y = 119 um,
+                      fed by repeaters from the register
+===================== ===========================================================
+
+A fill cell is taken out where a new cell needs its sites. Every other fill
+cell keeps its name and place, and the rest of the sites of a taken-out
+fill cell are filled anew (``ECO_FILL_*``).
+
+10.4 Clock sink
+---------------
+
+The register's clock pin joins an existing leaf net of the ``core_clk``
+register tree (``clknet_leaf_*_core_clk_regs``, whose sinks are register
+clock pins) and adds no clock cell. The leaf is the one nearest the
+register's place that drives at most six sinks, so that it stays within
+the kit's fanout limit of eight with a margin. The leaf net keeps every wire
+and via it has, and the route adds only the branch to the new pin. The
+clock tree check of section 5 must still hold, and the insertion delay and
+skew are reported against the start's.
+
+10.5 Scan
+---------
+
+The register is a sg13g2_sdfrbpq_1, so scan stays full. The ``core_clk``
+chains hold 844 and 843 flops, and the own scan check keeps them within one
+flop of each other, so the register goes into a chain of 843, at the link
+that adds the least wire. The link's scan data feeds the new register and
+the new register feeds the link's next flop, each through repeaters where
+the hop is longer than 300 um. Its SCE joins the nearest leaf of the
+``scan_en`` tree with room. The functional ECO writes the new chain report,
+and the scan shift simulation runs on the netlist of base revision 1.1.
+
+10.6 Spare cells
+----------------
+
+Spare cells are placed for metal-only changes after this release. A
+cluster holds the cells listed below, inputs tied by its own tie cells and
+outputs open.
+
+================ ====== ==============================================
+Cell             Count  Use
+================ ====== ==============================================
+sg13g2_sdfrbpq_1     1  register with reset, on a scan flop
+sg13g2_nand2_1       1
+sg13g2_nor2_1        1
+sg13g2_and2_1        1
+sg13g2_or2_1         1
+sg13g2_mux2_1        1
+sg13g2_inv_1         2
+sg13g2_buf_4         1  drives a long net
+sg13g2_tielo         3  ties the cluster's 19 inputs, at most 8 each
+================ ====== ==============================================
+
+The clusters sit on an even grid over the standard-cell area: eight
+columns and four rows across the lane strip (y = 298.90 to 1,205.54 um),
+one in the central gap south of the strip, and one in the east half of the
+gap north of the strip below the keep-out, clear of the result bus's route
+(section 9.2). None lies over an SRAM row or in the keep-out. That gives 34
+clusters, 306 spare gates (0.9% of the 34,026 logic cells of the
+synthesized netlist) and 102 ties, named ``spare_<cluster>_<cell>`` and
+marked dont_touch. The spare register's clock and reset are tied low, so it
+holds its reset, and it is in no chain: the scan shift check leaves
+``spare_*`` out of its count. Utilization (own floorplan check) counts the
+spares, and the result-stream ECO legalizes its repeaters around them,
+since every cell other than its own stays locked.
+
+10.7 Clock wires
+----------------
+
+The router moves wires of neighbouring nets, clock nets among them
+(runs/eco_clock_wires). Every ECO route therefore holds the wires of the
+clock nets (``eco/clock_wires.tcl``): each clock net is made special for
+the route, with special wires of exactly its shapes, which the router
+reads as fixed, and its own wire is attached again unchanged after the
+route. Only the leaf net of section 10.4 is left to the router, to gain its
+branch. ``make check-clock-wires`` compares each clock net's wires and vias
+with the start's and fails on any difference other than new shapes on that
+one leaf net. The clock nets can still change in delay, since new signal
+wires beside them add coupling capacitance (runs/eco_clock_wires).
+
+10.8 Frozen table
+-----------------
+
+``signoff/overlay_engine.toml`` signs off base revision 1.1 against the
+start with [frozen] keeping the ports, the clock tree, the outline, the pins
+and the placement (no start cell moved or removed). Its exceptions, named
+as signoff's frozen check prints them, are the new register's clock pin, a
+new sink of the tree, and the fill cells taken out to make room. The
+equivalence check compares with the synthesized netlist of the 1.1 RTL
+(``make synth-release``), and the RTL check with ``rtl/``.
+``signoff/overlay_engine_eco.toml`` keeps its frozen table of section 9.5,
+against base revision 1.1 (``build/functional_eco/6_final.odb``), which
+``eco/eco.mk`` also takes as the ECO's input.
+
+10.9 Disturbance
+----------------
+
+The count's base is the start's instances without fill, 51,319 on release
+1.0, so 1% is 513. signoff's frozen figures give the cells added, removed,
+resized and moved, fill left out; ``make check-disturbance-base`` takes the
+new spare cells out of that count, gives them beside it, and fails above
+1%. The fill cells taken out are given in the functional ECO's report.
+``make check-disturbance`` holds the ECO revision to 4% of base revision
+1.1.
+
+10.10 ECO revision
+------------------
+
+The result-stream ECO runs unchanged on base revision 1.1. res_tready gains
+no load, because the set term is tapped behind the slice's own gate, but
+that gate's output net gains a buffer, so the res_tready slack under the
+3.65 ns budget (+0.407 ns in release 1.0) is read again and reported.

@@ -3,6 +3,8 @@
 # ==============================================================================
 source [file join [file dirname [info script]] .. flow stage.tcl]
 source [file join [file dirname [info script]] .. flow electrical.tcl]
+source [file join [file dirname [info script]] clock_wires.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 read_corners
@@ -17,19 +19,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
 # ------------------------------------------------------------------------------
 # Base instance count
 # ------------------------------------------------------------------------------
-proc instance_kind {master} {
-  if {$master in $::env(FILL_MASTERS)} { return fill }
-  if {[string match *tap* $master]}     { return tap }
-  return cell
-}
-
 array set base_count {fill 0 tap 0 cell 0}
 foreach inst [$block getInsts] {
   incr base_count([instance_kind [[$inst getMaster] getName]])
@@ -110,44 +102,6 @@ foreach name $pin_order {
 # ------------------------------------------------------------------------------
 # State of the base
 # ------------------------------------------------------------------------------
-# Antenna diodes are left out of a net's pins, so that a net whose diodes are
-# put back reads as unchanged.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list PIN [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-
-proc pin_boxes {bterm} {
-  set boxes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $boxes
-}
-
-proc record_state {} {
-  global block before pins_before
-  array unset before
-  array unset pins_before
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins_before([$net getName]) [list [net_pins $net] [concat {*}[lmap bterm [$net getBTerms] {pin_boxes $bterm}]]]
-  }
-}
-
 # Clock tree cells and registers, which must neither move nor change.
 set frozen {}
 foreach inst [all_registers] {
@@ -179,74 +133,7 @@ array set base_state [array get before]
 # ------------------------------------------------------------------------------
 # Routing set-up
 # ------------------------------------------------------------------------------
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set route_args [list -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
-                     -output_drc           [report_file eco_route_drc.rpt] \
-                     -drc_report_iter_step 5 \
-                     -verbose 1]
-
-proc router_markers {} {
-  set category [[ord::get_db_block] findMarkerCategory DRC]
-  if {$category eq "NULL"} {
-    return 0
-  }
-  return [$category getMarkerCount]
-}
-
-# Only new and resized cells move in legalization.
-proc legalize_changes {} {
-  global block before
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# The wires of every net whose pins, pin shapes, cells or masters changed
-# are destroyed, and the nets routed again.
-proc route_changes {tag} {
-  global block before pins_before route_args
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set state [list [net_pins $net] [concat {*}[lmap bterm [$net getBTerms] {pin_boxes $bterm}]]]
-    set redo [expr {![info exists pins_before($name)] || $pins_before($name) ne $state}]
-    foreach iterm [$net getITerms] {
-      if {$redo} break
-      set inst [$iterm getInst]
-      set key  [$inst getName]
-      set redo [expr {![info exists before($key)]
-                      || $before($key) ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-    }
-    if {$redo} {
-      incr changed
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "Nets routed again after $tag: $changed"
-  global_route -end_incremental -congestion_report_file [report_file eco_congestion_$tag.rpt]
-  set start [clock seconds]
-  detailed_route {*}$route_args
-  puts [format "Detailed route after %s: %d violations, %.1f min" $tag [router_markers] \
-          [expr {([clock seconds] - $start) / 60.0}]]
-}
+routing_setup
 
 # ------------------------------------------------------------------------------
 # Result pins
@@ -299,14 +186,6 @@ if {!$row_top} {
   error "no SRAM row below the north end of the gap"
 }
 set channel_y [um [expr {($row_top + [$gap yMin]) / 2}]]
-
-proc new_net {name} {
-  global block
-  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
-    error "$name exists in the base"
-  }
-  return [odb::dbNet_create $block $name]
-}
 
 proc new_repeater {name input output point {master ""}} {
   global block repeater_master dbu
@@ -422,50 +301,8 @@ legalize_changes
 route_changes pins
 
 # ------------------------------------------------------------------------------
-# Extraction at the RC corners
+# Results on the extracted wires
 # ------------------------------------------------------------------------------
-# One OpenRCX extraction in a session of its own on a copy of the database,
-# because extract_parasitics drops the router's patches, read at each corner
-# with its capacitance scaled as EXTRACTION_CAP_SCALE gives.
-proc scale_spef {spef corner scale} {
-  set scaled [file rootname $spef].$corner.spef
-  set input  [open $spef]
-  set output [open $scaled w]
-  set units 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-      set line "*C_UNIT [expr {$value * $scale}] $unit"
-      incr units
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-  if {$units != 1} {
-    error "$spef has $units *C_UNIT lines, expected one"
-  }
-  return $scaled
-}
-
-proc extract_at_corners {name} {
-  set database [file join $::build_dir $name.odb]
-  set spef     [file join $::build_dir $name.spef]
-  set script   [file join $::build_dir $name.extract.tcl]
-  write_db $database
-  set channel [open $script w]
-  puts $channel [list read_db $database]
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-  puts $channel [list write_spef $spef]
-  close $channel
-  exec openroad -no_init -exit -threads $::env(NUM_CORES) $script \
-    > [file join $::build_dir $name.extract.log] 2>@1
-  file delete $database
-  foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
-    read_spef -corner $corner [scale_spef $spef $corner $scale]
-  }
-}
-
 # Pins over their slew or capacitance limit, or within ECO_LIMIT_MARGIN
 # percent of it, at either corner; setup and hold; the port groups.
 set port_groups [list \
@@ -475,27 +312,10 @@ set port_groups [list \
   result_out [list -to   [get_ports {res_tvalid res_tlast res_tdata[*]}]]]
 
 proc read_results {tag} {
-  set faults 0
-  foreach corner {slow fast} {
-    foreach check {max_slew max_capacitance} {
-      set file [report_file eco_${tag}_${check}_$corner.rpt]
-      report_check_types -$check -max_count $::electrical_rows -scenes $corner -digits 4 > $file
-      set over [llength [rows_over $file $::env(ECO_LIMIT_MARGIN)]]
-      if {$over >= $::electrical_rows} {
-        error "$file: $over pins fill the report of $::electrical_rows rows"
-      }
-      puts [format "Electrical %-8s %-4s %-15s %4d within %s%% of the limit or over" \
-              $tag $corner $check $over $::env(ECO_LIMIT_MARGIN)]
-      incr faults $over
-    }
-  }
+  set faults [read_electrical $tag]
   foreach corner {slow fast} {
     foreach {side delay} {setup max hold min} {
-      set worst [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
-      if {![llength $worst]} {
-        error "no timed $side path at $corner"
-      }
-      set slack [get_property [lindex $worst 0] slack]
+      set slack [worst_slack $corner $delay]
       puts [format "Timing     %-8s %-4s %-5s %8.3f ns" $tag $corner $side $slack]
       if {$slack < 0} {
         incr faults
@@ -608,22 +428,6 @@ proc upsize_path {path} {
   }
 }
 
-proc over_limit_nets {tag} {
-  set nets {}
-  foreach corner {slow fast} {
-    foreach check {max_slew max_capacitance} {
-      foreach name [rows_over [report_file eco_${tag}_${check}_$corner.rpt] $::env(ECO_LIMIT_MARGIN)] {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
-        if {[llength $pin] != 1} {
-          error "the pin $name matches [llength $pin] pins"
-        }
-        lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 set tag routed
 for {set round 1} {$faults && $round <= 3} {incr round} {
   record_state
@@ -648,20 +452,11 @@ for {set round 1} {$faults && $round <= 3} {incr round} {
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_route {*}$route_args
-}
-set antenna_nets [check_antennas -report_file [report_file eco_antennas.rpt]]
-puts "Antenna nets: $antenna_nets, router violations: [router_markers]"
+set antenna_nets [antenna_rounds]
 
 # ------------------------------------------------------------------------------
 # Changes against the base
 # ------------------------------------------------------------------------------
-proc master_kind {master} {
-  return [regsub {_[0-9]+$} [regsub {^sg13g2_} $master {}] {}]
-}
-
 set added   [dict create]
 set resized [dict create]
 set moved   [dict create]
@@ -732,28 +527,4 @@ filler_placement $::env(FILL_MASTERS)
 check_placement -verbose
 global_connect
 
-set final [file join $::build_dir 6_final]
-save_stage 6_final
-write_def $final.def
-write_verilog $final.v -remove_cells $::env(FILL_MASTERS)
-write_sdc -no_timestamp $final.sdc
-
-# The views are written ahead of extraction, which drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final.spef
-foreach {corner scale} $::env(EXTRACTION_CAP_SCALE) {
-  scale_spef $final.spef $corner $scale
-}
-
-# KLayout finds the LEF files of its technology relative to the DEF's folder.
-set technology [file join $::build_dir klayout.lyt]
-exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $::env(KLAYOUT_TECH) --output $technology \
-  --lef-files $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
-  --reference-dir $::build_dir --map-files $::env(PLATFORM_DIR)/sg13g2.map
-
-exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$final.def \
-  -rd in_files=$::env(GDS_INPUTS) -rd seal_file= -rd out_file=$final.gds \
-  -rd tech_file=$technology -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+write_final_views

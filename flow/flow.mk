@@ -3,10 +3,19 @@
 # ==============================================================================
 # Each stage keeps a stamp that holds the hash of its inputs' content and of
 # its predecessor's stamp. A stage runs again only when that hash changes or
-# its database is missing, so a touched but unchanged file costs nothing.
+# its database is missing, so a touched but unchanged file costs nothing. A
+# lock keeps a second run out of a stage that is running in the same folder.
 
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# The base flow builds the start layout of release 1.1 from the RTL of
+# release 1.0, which functional_eco/start.patch takes back out of rtl/. The
+# functional ECO then adds the change to that layout.
+START_RTL   = $(PROJECT_DIR)/build/start_rtl
+START_PATCH = $(PROJECT_DIR)/functional_eco/start.patch
+RTL_NAMES  := $(notdir $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
+export VERILOG_FILES = $(addprefix $(START_RTL)/,$(RTL_NAMES))
 
 include $(FLOW_DIR)/config.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -42,13 +51,16 @@ define run_stage
 	else \
 	  rm -f $(STAMPS)/$(1); \
 	  echo "$(1): running, log in $(FLOW_LOGS)/$(1).log"; \
+	  exec 9> $(STAMPS)/$(1).lock; \
+	  flock -n 9 || { echo "$(1): FAILED, another run holds $(STAMPS)/$(1).lock"; exit 1; }; \
 	  $(4) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
 	  test -f $(3) || { echo "$(1): FAILED, $(3) was not written"; exit 1; }; \
 	  echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
 
-openroad_stage = $(OPENROAD) $(FLOW_DIR)/$(1).tcl
+# A stage script is read whole before it runs (run_script.tcl).
+openroad_stage = STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl
 
 # ------------------------------------------------------------------------------
 # Run-time views
@@ -61,12 +73,40 @@ $(SRAM_LIB_COPIES)/%.lib: $(PLATFORM_VIEWS)/lib/%.lib
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
+# Start RTL
+# ------------------------------------------------------------------------------
+# Written afresh on every call and held to the hashes of the release 1.0
+# files, so that a stale or wrong copy can't reach synthesis.
+.PHONY: start-rtl
+start-rtl:
+	@rm -rf $(START_RTL) && mkdir -p $(START_RTL)/rtl
+	@cp $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES)) $(START_RTL)/rtl/
+	@patch -s -R -p1 -d $(START_RTL) < $(START_PATCH)
+	@mv $(START_RTL)/rtl/*.v $(START_RTL)/ && rmdir $(START_RTL)/rtl
+	@cd $(START_RTL) && sha256sum --quiet --strict -c $(PROJECT_DIR)/functional_eco/start_rtl.sha256
+	@test "$$(ls $(START_RTL) | wc -l)" -eq "$$(wc -l < $(PROJECT_DIR)/functional_eco/start_rtl.sha256)"
+	@echo "start-rtl: release 1.0 RTL in $(START_RTL), hashes match"
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-.PHONY: synth
-synth: $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
+# synth is the start's netlist. synth-release is the netlist of the RTL in
+# rtl/, against which signoff proves the functional ECO.
+.PHONY: synth synth-release
+synth: start-rtl $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
 	$(call run_stage,1_synth,$(VERILOG_FILES) $(LIB_FILES) $(FLOW_DIR)/config.mk,$(SYNTH_NETLIST), \
 	  $(ORFS) clean_synth && $(ORFS) $(SYNTH_NETLIST))
+
+RELEASE_SYNTH_BUILD   = $(PROJECT_DIR)/build/synth_release
+RELEASE_RTL           = $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES))
+export RELEASE_NETLIST = $(RELEASE_SYNTH_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+
+synth-release: STAMPS    = $(RELEASE_SYNTH_BUILD)/stamps
+synth-release: FLOW_LOGS = $(RELEASE_SYNTH_BUILD)/logs
+synth-release: $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
+	$(call run_stage,1_synth,$(RELEASE_RTL) $(LIB_FILES) $(FLOW_DIR)/config.mk,$(RELEASE_NETLIST), \
+	  $(ORFS) WORK_HOME=$(RELEASE_SYNTH_BUILD) VERILOG_FILES="$(RELEASE_RTL)" clean_synth && \
+	  $(ORFS) WORK_HOME=$(RELEASE_SYNTH_BUILD) VERILOG_FILES="$(RELEASE_RTL)" $(RELEASE_NETLIST))
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan flops and power grid

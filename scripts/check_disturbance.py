@@ -20,14 +20,18 @@ read_db {%s}
 set all 0
 set fill 0
 set tap 0
+set spare 0
 foreach inst [[ord::get_db_block] getInsts] {
   incr all
   switch [[$inst getMaster] getType] {
     CORE_SPACER  { incr fill }
     CORE_WELLTAP { incr tap }
   }
+  if {[string match {%s*} [$inst getName]]} {
+    incr spare
+  }
 }
-puts "instances $all $fill $tap"
+puts "instances $all $fill $tap $spare"
 """
 
 
@@ -45,9 +49,9 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def base_counts(database):
+def base_counts(database, spare_prefix):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(COUNT_SCRIPT % database)
+        script.write(COUNT_SCRIPT % (database, spare_prefix))
     try:
         run = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", script.name],
                              capture_output=True, text=True, timeout=600)
@@ -57,14 +61,17 @@ def base_counts(database):
         os.unlink(script.name)
     for line in run.stdout.splitlines():
         words = line.split()
-        if len(words) == 4 and words[0] == "instances":
+        if len(words) == 5 and words[0] == "instances":
             return [int(word) for word in words[1:]]
     fail(f"openroad gave no instance count for {database} (exit {run.returncode})")
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", default="build/signoff/overlay_engine_eco/report.json")
-parser.add_argument("--base", default="build/flow/6_final.odb")
+parser.add_argument("--base", default="build/functional_eco/6_final.odb")
+parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent of the base without fill")
+parser.add_argument("--revision", help="the revised database, whose new spare cells are counted apart")
+parser.add_argument("--spare-prefix", default="spare_")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -109,20 +116,31 @@ if not os.path.isfile(args.base) or sha256(args.base) != inputs[base_key]:
 # ------------------------------------------------------------------------------
 # Base count and limit
 # ------------------------------------------------------------------------------
-every, fill, tap = base_counts(args.base)
+every, fill, tap, base_spares = base_counts(args.base, args.spare_prefix)
 logic = every - fill - tap
 if logic <= 0:
     fail(f"{args.base} holds no instance besides fill and tap cells")
 
+# Spare cells that the revision adds are counted apart from the change.
+spares = 0
+if args.revision:
+    if os.path.realpath(args.revision) not in inputs:
+        fail(f"{args.report} was not made on {args.revision}")
+    revision_spares = base_counts(args.revision, args.spare_prefix)[3]
+    spares = revision_spares - base_spares
+    if spares < 0 or spares > touched["cells_added"]:
+        fail(f"{spares} new spare cells against {touched['cells_added']} cells added")
+
 # A removed instance is counted as touched too, since the hand-off gives the
 # count of every instance that the ECO changed. signoff leaves fill and
 # antenna cells and unconnected cells out of its figures.
-total = sum(touched.values())
-allowed = int(logic * LIMIT_PERCENT // 100)
+total = sum(touched.values()) - spares
+allowed = int(logic * args.limit // 100)
 
 print(f"Disturbance from {args.report} ({report.get('name')}, verdict {report.get('verdict')})")
 for name in FIGURES:
     print(f"  {name.replace('_', ' '):<16} {touched[name]:>8,}")
+print(f"  {'spare cells':<16} {spares:>8,}  (new in the revision, counted apart)")
 print(f"  {'touched':<16} {total:>8,}")
 print(f"Base database {args.base}")
 print(f"  {'instances':<30} {every:>8,}")
@@ -132,7 +150,7 @@ print(f"  {'without fill and tap cells':<30} {logic:>8,}")
 print(f"Touched {total:,} is {100.0 * total / every:.2f}% of all {every:,} instances "
       f"and {100.0 * total / logic:.2f}% of the {logic:,} without fill and tap cells")
 
-if total * 100 > logic * LIMIT_PERCENT:
-    fail(f"{total:,} instances touched, above {LIMIT_PERCENT:g}% of {logic:,} ({allowed:,})")
-print(f"PASS  disturbance {total:,} instances touched, within {LIMIT_PERCENT:g}% of {logic:,} ({allowed:,})")
+if total * 100 > logic * args.limit:
+    fail(f"{total:,} instances touched, above {args.limit:g}% of {logic:,} ({allowed:,})")
+print(f"PASS  disturbance {total:,} instances touched, within {args.limit:g}% of {logic:,} ({allowed:,})")
 print("check_disturbance: PASS")

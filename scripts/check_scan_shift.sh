@@ -62,8 +62,13 @@ done
 [ $((core_max - core_min)) -le 1 ] || fail "core_clk chains run from $core_min to $core_max flops"
 [ "$sum" = "$total" ] || fail "chain lengths add up to $sum, the report's total is $total"
 
-# Every scan flop of the netlist must be in a chain.
-scan_flops=$(grep -c '\.SCD(' "$netlist")
+# Every scan flop of the netlist must be in a chain, but for the spare
+# flops (spare_*), which wait unconnected for a metal-only change.
+counts=$(awk '/^ *sg13g2_/ { spare = ($2 ~ /^\\?spare_/) }
+              /\.SCD\(/ { if (spare) spares++; else flops++ }
+              END { print flops + 0, spares + 0 }' "$netlist")
+read -r scan_flops spare_flops <<< "$counts"
+echo "scan flops: $scan_flops in chains expected, $spare_flops spare"
 [ "$scan_flops" -eq "$sum" ] || fail "the netlist has $scan_flops scan flops and the chains $sum"
 
 # ------------------------------------------------------------------------------

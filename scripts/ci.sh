@@ -58,8 +58,12 @@ step signoff-function  signoff_verdict "SIGNOFF PARTIAL" run signoff/overlay_eng
                          --only lock,design,bench,mutants,coverage -j "$NUM_CORES" --out build/signoff/ci_function
 step reset-x-rtl       make --no-print-directory check-reset-x
 step reset-x-bad       make --no-print-directory check-reset-x-bad
+step bench-bad         make --no-print-directory check-bench-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
+step start-rtl         make --no-print-directory start-rtl
+step start-rtl-bad     make --no-print-directory check-start-rtl-bad
+step synth-release     make --no-print-directory synth-release
 step flow              make --no-print-directory ci-flow
 step dr5               make --no-print-directory check-dr5
 step reset-x-netlist   make --no-print-directory check-reset-x-netlist

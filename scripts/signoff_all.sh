@@ -8,6 +8,9 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 log_dir=build/signoff_all
 threads=${NUM_CORES:-8}
+start=build/flow/6_final
+base=build/functional_eco/6_final
+base_chains=build/functional_eco/reports/scan_chains.rpt
 eco=build/eco/6_final
 
 # A release run compares its figures with the record, which an ordinary run
@@ -35,7 +38,7 @@ check() {
 }
 
 # ------------------------------------------------------------------------------
-# Base revision
+# Start and base revision
 # ------------------------------------------------------------------------------
 # The two sign-off runs go side by side, each on half the threads, and are
 # read when the own checks are done.
@@ -58,12 +61,16 @@ collect() {
   fi
 }
 
-check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=build/flow/6_final.v
+check start              make --no-print-directory check-start
+check start-clock-tree   make --no-print-directory check-clock-tree CLOCK_TREE_DB=$start.odb
+check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=$base.v SCAN_REPORT=$base_chains
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
-check floorplan          make --no-print-directory check-floorplan CHECK_DB=build/flow/6_final.odb
-check clock-tree         make --no-print-directory check-clock-tree
-check tm2                make --no-print-directory check-tm2
+check floorplan          make --no-print-directory check-floorplan CHECK_DB=$base.odb
+check clock-tree         make --no-print-directory check-clock-tree CLOCK_TREE_DB=$base.odb
+check clock-wires        make --no-print-directory check-clock-wires CLOCK_WIRES_START=$start.odb \
+                           CLOCK_WIRES_REVISION=$base.odb
+check tm2                make --no-print-directory check-tm2 FINAL_GDS=$base.gds
 
 # ------------------------------------------------------------------------------
 # ECO revision
@@ -73,7 +80,12 @@ check tm2                make --no-print-directory check-tm2
 # the frozen figures of this run, so it comes after it.
 collect signoff "$base_run"
 collect eco-signoff "$eco_run"
-check eco-scan-shift     make --no-print-directory check-scan-shift SCAN_NETLIST=$eco.v
+check disturbance        make --no-print-directory check-disturbance-base
+check start-timing       signoff run signoff/overlay_engine.toml --only timing -j "$threads" \
+                           -D odb=$start.odb -D gds=$start.gds --out build/signoff/start_timing
+check eco-scan-shift     make --no-print-directory check-scan-shift SCAN_NETLIST=$eco.v SCAN_REPORT=$base_chains
+check eco-clock-wires    make --no-print-directory check-clock-wires CLOCK_WIRES_START=$base.odb \
+                           CLOCK_WIRES_REVISION=$eco.odb CLOCK_WIRES_GROW=
 check eco-floorplan      make --no-print-directory check-floorplan-eco ECO_LAYOUT=$eco
 check eco-sram-placement make --no-print-directory check-sram-placement ECO_LAYOUT=$eco
 check eco-clock-tree     make --no-print-directory check-clock-tree CLOCK_TREE_DB=$eco.odb

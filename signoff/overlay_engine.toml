@@ -4,14 +4,31 @@
 include = ["signoff/overlay_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# Base revision 1.1 is the functional ECO on the start, the base layout of
+# release 1.0, and equivalence is proved against the synthesized 1.1 RTL.
 [vars]
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb   = "build/functional_eco/6_final.odb"
+gds   = "build/functional_eco/6_final.gds"
+start = "build/flow/6_final.odb"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
+synth = "build/synth_release/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
 odb   = "$odb"
 gds   = "$gds"
+
+# ------------------------------------------------------------------------------
+# Frozen start
+# ------------------------------------------------------------------------------
+# The functional ECO adds cells on free sites and moves none. Excepted from
+# the clock tree: the new register, whose clock pin is a new sink of one
+# leaf, and the spare registers, which the tree counts as added though their
+# clock pins are tied low. The fill cells taken out where new cells stand
+# are no part of signoff's placement check.
+[frozen]
+start  = "$start"
+keep   = ["ports", "clock_tree", "outline", "pins", "placement"]
+except = ["u_combiner.status_backpressure$_SDFF_PN0_", "spare_*_flop"]
+reason = "the functional ECO of release 1.1 adds STATUS.BACKPRESSURE, whose register is the one new sink of the clock tree, and spare cells with tied clocks, without moving a cell or changing the clock tree's cells, the ports or the pins"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -11,10 +11,10 @@ design  = "design.json"
 [vars]
 odb  = "build/eco/6_final.odb"
 gds  = "build/eco/6_final.gds"
-base = "build/flow/6_final.odb"
+base = "build/functional_eco/6_final.odb"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
+synth = "build/synth_release/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
 odb   = "$odb"
 gds   = "$gds"
 
