@@ -76,8 +76,14 @@ proc measure {mode_file corner} {
       continue
     }
   }
+  # A spare register (spare_*) has its clock pin tied low and is no sink of
+  # the tree; it is counted apart and left out.
   foreach pin $sinks {
     set pin_clocks [get_property $pin clocks]
+    if {![llength $pin_clocks] && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      puts "SPARE [get_full_name $pin]"
+      continue
+    }
     if {[llength $pin_clocks] != 1} {
       puts "UNCLOCKED [get_full_name $pin] [llength $pin_clocks]"
       continue
@@ -169,6 +175,7 @@ foreach mode_file $::env(CLOCK_TREE_MODES) {
     set parasitics unknown
     set done 0
     set unclocked {}
+    set spares 0
     foreach clock $clocks {
       set arrivals($clock) {}
       set slews($clock)    {}
@@ -185,12 +192,16 @@ foreach mode_file $::env(CLOCK_TREE_MODES) {
         MISSING    { lappend faults "missing  $mode $corner: no clock [lindex $line 1]" }
         MISSING_PORT { lappend faults "missing  $mode $corner: no port [lindex $line 1]" }
         UNCLOCKED  { lappend unclocked [lindex $line 1] }
+        SPARE      { incr spares }
         ERROR      { lappend faults "run      $mode $corner: [lrange $line 1 end]" }
         DONE       { set done 1 }
       }
     }
     if {[llength $unclocked]} {
       lappend faults "clocks   $mode $corner: [llength $unclocked] sinks have no single clock, [lindex $unclocked 0] first"
+    }
+    if {$spares} {
+      puts "NOTE  $mode $corner: $spares spare registers with their clock tied low left out"
     }
     if {$failed || !$done} {
       lappend faults "run      $mode $corner: the session did not finish\n[join [lrange [split $output \n] end-10 end] \n]"

@@ -386,14 +386,28 @@ proc scan_loads {net} {
 
 # A flip-flop is one of the kit's sg13g2_df* and sg13g2_sdf* cells, or any
 # other sequential cell but the clock gates. A scan flop is an sg13g2_sdf*
-# cell with SCE on scan_en.
+# cell with SCE on scan_en. A spare register (spare_*) whose SCE a tie cell
+# holds low waits for a metal-only change and is counted apart.
+proc tied_low {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tielo* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 set flops {}
 set plain {}
 set loose_enable {}
+set spares {}
 foreach inst $cells {
   set master [$inst getMaster]
   set flop [regexp {^sg13g2_s?df} [$master getName]]
   if {!$flop && (![$master isSequential] || [string match *gcp* [$master getName]])} continue
+  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]]} {
+    lappend spares [$inst getName]
+    continue
+  }
   lappend flops $inst
   if {![string match sg13g2_sdf* [$master getName]]} {
     lappend plain [$inst getName]
@@ -408,6 +422,9 @@ result scan [expr {[llength $flops] > 0 && ![llength $plain]}] \
   "[llength $flops] flip-flops, [llength $plain] not scan flops [lrange $plain 0 4]"
 result scan [expr {![llength $loose_enable]}] \
   "[llength $loose_enable] scan flops with SCE not driven from scan_en [lrange $loose_enable 0 4]"
+if {[llength $spares]} {
+  puts [format "NOTE  %-14s %d spare registers with SCE tied low, on no chain" scan [llength $spares]]
+}
 
 set missing {}
 foreach port {scan_in scan_out} {
