@@ -189,55 +189,55 @@ finding is listed below with its fix and the run that covers it.
    * - F1
      - The start is not rebuilt as the released layout. The released netlist holds 14,789 ``src`` attributes that name the checkout's path (``/var/cache/clean8/main/rtl``), so synthesis of ``build/start_rtl`` writes a different netlist and every stage from the floorplan on runs again. Detailed routing and repair are also keyed on ``flow/detail_route.tcl``, ``flow/repair_route.tcl`` and ``flow/electrical.tcl``, which no longer match release 1.0 in the working tree, so the start is a new route and the DEF fingerprint of ``make check-start`` fails or the ECO is measured against a layout that was never delivered
      - high
-     - the functional ECO starts from the released base database, held to its recorded fingerprints, or the netlist is written without ``src`` attributes before the floorplan and the three stage scripts keep their release 1.0 content until release 1.1 is out
-     - ``make -n final`` in a fresh clone at another path showing every stage kept, then ``make check-start``
+     - the start is rebuilt by the flow, whose stages are keyed on their inputs' content, and ``make check-start`` compares it with a fingerprint of the released base (netlist without src paths, rows, cells, pins, power grid and signal wires). Two clean builds on one machine agree in every part but the signal wires of 7 of 51,368 nets (stage 5_2's detailed routing, runs/repeatability), so the wires are reported and not failed
+     - ``make check-start`` in ``make signoff`` on a clean clone (runs/functional_eco), and the stage-by-stage comparison of two clean builds (runs/repeatability)
    * - F2
      - The new nor2b loads the res_tready net, which the ECO has left with +0.309 ns at slow (scratch timing, +0.407 ns in the ECO record). The port buffer (input14945, sg13g2_buf_1 at x 2,060, y 714 um) drives only _70090_, a nor2b_1 that already forms out_valid & ~res_tready. The planned gate at x 1,882, y 499 um adds about 390 um of wire, roughly 80 fF on a buf_1 that now drives 8 fF at about 6.7 ps/fF, so res_tready to out_word[6] loses about 0.5 ns and fails. That wire also ends on a nor2b_1 input, longer than the 181 um antenna case of E7. In the ECO revision the bit then reaches the port buffer at 6.79 ns and still has to travel 1,060 um west to the new register
      - high
-     - net14944 gets no new load. The set term is taken from _70090_'s output through one small buffer beside it, and the register is placed in the result slice (leaf clknet_leaf_91_core_clk_regs has 6 sinks, 59 um from out_valid). Only the register output (core_clk to cfg_clk) and the clear term (cfg_clk to core_clk), both of a full 7.30 ns cycle, travel the 1,060 um
-     - ``make port-slack`` (res_in) and signoff's timing and antenna checks on both revisions of release 1.1
+     - the register sits beside the slice's own nor2b (_70090_), whose output is tapped, so res_tready gains no load; the clear term and the STATUS read travel the long way instead, each launched by a register. A trial with the register beside the status registers gave the ECO revision's res_tready +0.051 ns
+     - the ECO revision's port slack (eco/report.tcl) and signoff's timing and antenna checks on both revisions of release 1.1
    * - F3
      - The scan shift check fails when the ``core_clk`` chains differ by more than one flop. Chains 0 to 3 hold 844 flops and chains 4 to 6 hold 843, so chain 0 at 845 gives "core_clk chains run from 843 to 845 flops"
      - high
-     - the register joins chain 4, 5 or 6. From the planned place the nearest such link adds about 1,200 um of scan wire (chain 4 near y 840 um), from the result slice about 660 um (chain 4 at u_fitter.step[1])
-     - ``make check-scan-shift`` on the netlist of base revision 1.1, and the chains of ``make check-floorplan``
+     - the register joins a chain of 843 at the link that adds the least wire (chain 4, between u_fitter.remainder[7] and [8], 307 um from the slice), so the chains stay within one flop
+     - ``make check-scan-shift`` and ``make check-floorplan`` on base revision 1.1
    * - F4
      - The 34 spare sg13g2_sdfrbpq_1 break the scan and structure checks. The scan shift check counts every SCD in the netlist (6,041 against 6,007 chained), the floorplan check finds 34 flops with SCE not driven from scan_en and "6007 of 6041 flip-flops on a chain", and a register clocked by a tie cell has no clock for signoff's constrained check. With every input tied low, each spare gate's output is constant (nand2, nor2 and inv at 1, and2, or2, mux2 and buf_4 at 0), which the structure check flags unless it is listed
      - high
-     - the clusters leave out the register or give it a chain and a clock leaf with room. The own checks exclude ``spare_*`` by name, with a bad input that shows a real flop is still counted, and the configuration lists the spares under an ``[[allow]]`` for constant outputs with the reason
-     - signoff's structure and constrained checks on base revision 1.1, ``make check-floorplan`` and ``make check-scan-shift``
+     - the own scan shift, floorplan and clock tree checks count ``spare_*`` registers with tied SCE and CLK apart and say so; signoff's structure and constrained checks pass with the spares as built (no listing needed), and its frozen clock tree check excepts ``spare_*_flop`` with the reason
+     - signoff's structure, constrained and frozen checks and the own checks on base revision 1.1
    * - F5
      - The STATUS read path gains a short core_clk to cfg_clk path with 0.25 ns of hold uncertainty. At fast, the D input of csr_rdata[3] already has +0.078 ns (from drops[3] through four gates, 0.34 ns from clock to D), and the worst such path has +0.040 ns (csr_rdata[18]). The new path through and2 and or2 is about 0.05 ns shorter, which leaves about +0.03 ns, and the plan has no hold step while the resizer can't repair a database read back from disk
      - medium
-     - the hold of the new paths is computed before routing, and a sg13g2_dlygate4sd3_1 is placed on the status_backpressure branch, as on clear_strobe, if it is under the worst hold slack of release 1.0
-     - signoff's hold at fast, func and shift, on both revisions
+     - the functional ECO reads setup and hold of the new paths on the extracted route (register D and SCD, csr_rdata[3] D) and stops on a miss; the old input of csr_rdata[3] takes the a21o's OR pin
+     - signoff's hold at fast, func and shift, on both revisions, and the ECO's own read (runs/functional_eco)
    * - F6
      - ``signoff/overlay_engine_eco.toml`` still reads ``build/flow/6_final.odb`` as its frozen start and the synthesized netlist of ``build/flow`` as files.synth, and ``eco/eco.mk`` starts the ECO from ``build/flow/6_final.odb``. Under the plan these are the start (release 1.0 RTL), so the ECO revision would run on the old layout, and its equivalence check fails on status_backpressure and csr_rdata[3]. The plan names no folder for base revision 1.1
      - medium
-     - base revision 1.1 gets its own build folder, and the ECO's input, the ECO configuration's start and its files.synth (the ``make synth-release`` netlist) point to it
-     - ``make -n eco`` naming the new input, and signoff's frozen and equiv on the ECO configuration
+     - base revision 1.1 is built in ``build/functional_eco``; ``eco/eco.mk``, the ECO configuration's [frozen] start and both configurations' files.synth (``make synth-release``) point to it
+     - ``make -n eco`` and signoff's frozen and equiv on the ECO configuration
    * - F7
      - "The leaf nearest the register with at most six sinks" counts any clock net. Near x 1,080, y 240 um it picks clknet_4_0_0_core_clk_regs (2 sinks, 18 um) or clknet_5_0_0_core_clk_regs (6 sinks, 56 um), trunk nets that drive leaf buffers and arrive 0.15 ns earlier (2.184 against 2.331 ns at slow). The router also reroutes a net that gains a pin from its guides, and the release 1.0 ECO rerouted 9 clock nets, so the rule that the leaf keeps every wire can fail ``make check-clock-wires`` with nothing planned in its place
      - medium
-     - a leaf is a net whose sinks are register clock pins and clock load cells (here clknet_leaf_169_core_clk_regs, 3 sinks, 45 um, 2.331 ns). The leaf's old shapes are fixed during the route, and the leaf's insertion delay and skew are reported against the start
-     - ``make check-clock-wires`` and the own clock tree check at every corner on base revision 1.1
+     - the leaf is a ``clknet_leaf_*_core_clk_regs`` net with at most six sinks; every other clock net is held as special wires through each route, and the leaf's old shapes are kept while only its branch to the new pin is routed (eco/clock_wires.tcl)
+     - ``make check-clock-wires`` (start against base 1.1: one net grown, its start shapes kept) and the own clock tree check at every corner and mode
    * - F8
      - The reset term has no fanout rule and its polarity is not given. Beside the status registers the synchronous core reset is active high (net23774 from place23778, sg13g2_buf_1, 7 loads), and the clear term beside it (net23757) already has 8. A leaf at 8 goes to 9, over the fanout limit of 8, and an and2 on an active-high leaf inverts the reset
      - medium
-     - the reset is taken from a leaf with at most 6 loads, and the cell follows its polarity (nor2b with an active-high leaf)
-     - signoff's electrical check, and the four-state reset simulation on the netlist of base revision 1.1
+     - the reset is taken from a net of the reset network with at most seven loads, found by following the synchronizer's output through gates whose Liberty function passes it with test_mode low, and the gate follows the net's polarity (nor2b or nor4 on an active-high net)
+     - signoff's equiv and electrical checks, and the four-state reset simulation of the 1.1 netlist
    * - F9
      - Every register of the netlist has its own sg13g2_tiehi on RESET_B (status_stray's is at x 1,128, y 246 um), which the list of new cells leaves out, so RESET_B is left open. A spare cluster has 19 inputs, not 18, because the register has five (D, SCD, SCE, RESET_B, CLK)
      - low
-     - the new register gets its own tiehi, and the input count is corrected (3 tielo still suffice)
-     - signoff's structure check (undriven nets) on base revision 1.1
+     - the register has its own sg13g2_tiehi, and a cluster's 19 inputs are tied by three tielo cells of at most eight loads each
+     - signoff's structure check on base revision 1.1
    * - F10
      - 35 of the 214 ECO cells of release 1.0 lie in the gap north of the strip below the keep-out (x 864 to 1,027 um, y 1,346 to 1,349 um). A spare cluster there makes the unchanged ECO place those repeaters elsewhere, and the res_* slack (+0.407 and +0.424 ns) is no longer that of section 9
      - low
-     - the north cluster is placed clear of those rows, and the ECO cells' places of both releases are compared
-     - signoff's port budgets on ECO revision 1.1, and a place comparison of the ECO cells
+     - the north cluster sits in the east half of the gap north of the strip, clear of the result bus's route
+     - the ECO revision's touched count and port slack on base revision 1.1
    * - F11
      - The frozen exceptions are described but not named, and signoff matches them by the names that a failure prints, so a guessed name that matches nothing fails. The spares are counted apart from the disturbance, although the requirement counts every instance added (408 spare instances and about 20 of the change stay under 513)
      - low
-     - the exceptions are copied from one frozen run's failure, with the fill by pattern, and the spares are counted with the change
-     - signoff's frozen check on base revision 1.1, and ``make check-disturbance``
+     - the frozen exceptions are the names that a frozen run on a trial printed (``u_combiner.status_backpressure$_SDFF_PN0_``, ``spare_*_flop``); the fill taken out is no part of signoff's placement check and is given in the ECO's report. The disturbance check gives the count without spares, as the release 1.1 change asks, and the spares beside it
+     - signoff's frozen check on base revision 1.1, and ``make check-disturbance-base``

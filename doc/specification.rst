@@ -651,8 +651,12 @@ wires beside them add coupling capacitance (runs/eco_clock_wires).
 ``signoff/overlay_engine.toml`` signs off base revision 1.1 against the
 start with [frozen] keeping the ports, the clock tree, the outline, the pins
 and the placement (no start cell moved or removed). Its exceptions, named
-as signoff's frozen check prints them, are the new register's clock pin, a
-new sink of the tree, and the fill cells taken out to make room. The
+as signoff's frozen check prints them, are the new register
+(``u_combiner.status_backpressure$_SDFF_PN0_``), whose clock pin is the one
+new sink of the tree, and the spare registers (``spare_*_flop``), which the
+check counts as added to the tree though their clock pins are tied low. The
+fill cells taken out to make room are no part of signoff's placement check;
+the functional ECO's report gives their count. The
 equivalence check compares with the synthesized netlist of the 1.1 RTL
 (``make synth-release``), and the RTL check with ``rtl/``.
 ``signoff/overlay_engine_eco.toml`` keeps its frozen table of section 9.5,

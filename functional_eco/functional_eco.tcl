@@ -346,13 +346,14 @@ puts [format "Places: slice (%.1f, %.1f), clear (%.1f, %.1f), read (%.1f, %.1f)"
 
 # Repeaters every ECO_REPEATER_DISTANCE or less on the path from one point to
 # another, first along x; returns the net that reaches the far end. A tapped
-# net gets its first repeater at the start, so that its own loads don't see
-# the long wire.
+# net gets its first repeater at the start, however short the way, so that
+# its own driver sees one small input: the slice's nor2b_1, tapped with a
+# short wire alone, lost 0.32 ns on res_tready in a trial.
 proc repeated {net from to stem {tapped 0}} {
   set across [expr {abs([lindex $to 0] - [lindex $from 0])}]
   set length [distance $from $to]
   set count  [expr {int(ceil($length / $::env(ECO_REPEATER_DISTANCE))) - 1}]
-  for {set step [expr {$tapped && $count > 0 ? 0 : 1}]} {$step <= $count} {incr step} {
+  for {set step [expr {$tapped ? 0 : 1}]} {$step <= $count} {incr step} {
     set along [expr {$length * $step / ($count + 1)}]
     lassign $from x y
     if {$along <= $across} {

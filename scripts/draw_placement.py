@@ -21,8 +21,15 @@ UNITS = [
     ("sequencer", "u_sequencer.",        "#806040"),
     ("csr",       "u_csr.",              "#d04060"),
     ("eco",       "eco_",                "#000000"),
+    ("new",       "bp_",                 "#000000"),
+    ("new_flop",  "status_backpressure", "#000000"),
+    ("spare",     "spare_",              "#ff0000"),
     ("other",     "",                    "#808080"),
 ]
+
+# The few cells of the functional change and the spare clusters are drawn
+# larger than life, so that they show at the picture's scale.
+MARKED = {"new": 7.0, "new_flop": 7.0, "spare": 4.0}
 
 layout = db.Layout()
 layout.dbu = 0.01
@@ -51,7 +58,10 @@ with open(sys.argv[1]) as boxes:
         for unit, pattern, _ in UNITS:
             text = master if unit == "sram" else name
             if pattern in text:
-                top.shapes(layers[unit]).insert(box(values))
+                shape = box(values)
+                if unit in MARKED:
+                    shape = shape.enlarged(MARKED[unit], MARKED[unit])
+                top.shapes(layers[unit]).insert(shape)
                 break
 
 view = lay.LayoutView()
