@@ -131,6 +131,85 @@ record_state
 array set base_state [array get before]
 
 # ------------------------------------------------------------------------------
+# Sizing ahead of the route
+# ------------------------------------------------------------------------------
+# The strongest master of a cell's own family that may be used, or with a
+# drive given, the weakest one of at least that drive.
+proc strongest {master {target 0}} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family current]} {
+    return $master
+  }
+  if {$target && $current >= $target} {
+    return $master
+  }
+  set drives {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $current
+          && $name ni $::env(DONT_USE_CELLS)} {
+        lappend drives $other
+      }
+    }
+  }
+  if {![llength $drives]} {
+    return $master
+  }
+  set drives [lsort -integer -unique $drives]
+  set chosen [lindex $drives end]
+  if {$target} {
+    foreach drive $drives {
+      if {$drive >= $target} {
+        set chosen $drive
+        break
+      }
+    }
+  }
+  return ${family}_$chosen
+}
+
+proc resize {inst master} {
+  if {[is_frozen $inst]} {
+    error "[$inst getName] is frozen and can't be resized"
+  }
+  set old [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  puts "Resized [$inst getName] from $old to $master"
+}
+
+# Every cell on the worst failing path of a port group, other than a register,
+# a clock tree cell or an SRAM, is sized up to the strongest of its family.
+proc upsize_path {path {drive 0}} {
+  global frozen block
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[is_frozen $inst] || [[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[strongest $master $drive] ne $master} {
+      resize $inst [strongest $master $drive]
+    }
+  }
+}
+
+# The new wires of the result bus couple to the nets they pass, and the
+# release 1.0 ECO and the base flow's own spread each cost a path some
+# 30 to 45 ps. Every path of the base within ECO_SETUP_MARGIN of its limit at
+# slow, read on the base's extraction, has its weak cells sized to a drive
+# of at least four before the route, outside the frozen registers and clock
+# cells.
+read_spef_at_corners [file rootname $::env(ECO_BASE_DB)].spef [file join $::build_dir eco_base]
+set near [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
+foreach path $near {
+  puts [format "Near path  base slow %8.3f ns  %s" [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+  upsize_path $path 4
+}
+puts "Paths within $::env(ECO_SETUP_MARGIN) ns of their limit on the base: [llength $near]"
+
+# ------------------------------------------------------------------------------
 # Routing set-up
 # ------------------------------------------------------------------------------
 routing_setup
@@ -345,34 +424,6 @@ set faults [read_results routed]
 # changed (RSZ-0074, "found route to 1 pins, expected 2", on a net that the
 # ECO never touched). Cells are therefore sized and added by hand.
 
-# The strongest master of a cell's own family that may be used.
-proc strongest {master} {
-  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
-    return $master
-  }
-  set best $master
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $drive
-          && $name ni $::env(DONT_USE_CELLS)} {
-        set drive $other
-        set best $name
-      }
-    }
-  }
-  return $best
-}
-
-proc resize {inst master} {
-  if {[is_frozen $inst]} {
-    error "[$inst getName] is frozen and can't be resized"
-  }
-  set old [[$inst getMaster] getName]
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  puts "Resized [$inst getName] from $old to $master"
-}
-
 # A net over a limit, or within the margin of it, gets a strong buffer beside
 # its driver where the driver is a register, since registers stay as they are;
 # another driver is sized up to the strongest of its family.
@@ -410,22 +461,6 @@ proc strengthen {net} {
   lassign [$inst getLocation] x y
   new_repeater eco_strong_$strong_index $input $net [list [um $x] [um $y]] $::env(ECO_STRONG_BUFFER)
   puts "Strong driver: eco_strong_$strong_index on $name beside [$inst getName]"
-}
-
-# Every cell on the worst failing path of a port group, other than a register,
-# a clock tree cell or an SRAM, is sized up to the strongest of its family.
-proc upsize_path {path} {
-  global frozen block
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[is_frozen $inst] || [[$inst getMaster] isBlock]} continue
-    set master [[$inst getMaster] getName]
-    if {[strongest $master] ne $master} {
-      resize $inst [strongest $master]
-    }
-  }
 }
 
 set tag routed
