@@ -194,7 +194,7 @@ finding is listed below with its fix and the run that covers it.
    * - F2
      - The new nor2b loads the res_tready net, which the ECO has left with +0.309 ns at slow (scratch timing, +0.407 ns in the ECO record). The port buffer (input14945, sg13g2_buf_1 at x 2,060, y 714 um) drives only _70090_, a nor2b_1 that already forms out_valid & ~res_tready. The planned gate at x 1,882, y 499 um adds about 390 um of wire, roughly 80 fF on a buf_1 that now drives 8 fF at about 6.7 ps/fF, so res_tready to out_word[6] loses about 0.5 ns and fails. That wire also ends on a nor2b_1 input, longer than the 181 um antenna case of E7. In the ECO revision the bit then reaches the port buffer at 6.79 ns and still has to travel 1,060 um west to the new register
      - high
-     - the register sits beside the slice's own nor2b (_70090_), whose output is tapped, so res_tready gains no load; the clear term and the STATUS read travel the long way instead, each launched by a register. A trial with the register beside the status registers gave the ECO revision's res_tready +0.051 ns
+     - the set term comes from a nor2b of its own on the res_tready port's net (driven by the top, or by the ECO's last buf_16), so the port's buf_1 and the slice's nor2b_1 gain no load, and the register sits beside them; the clear term and the STATUS read travel the long way instead, each launched by a register. Trials gave the ECO revision's res_tready +0.051 ns with the register 1,300 um west, and +0.111 and +0.163 ns with the slice's nor2b_1 tapped directly and through a buffer
      - the ECO revision's port slack (eco/report.tcl) and signoff's timing and antenna checks on both revisions of release 1.1
    * - F3
      - The scan shift check fails when the ``core_clk`` chains differ by more than one flop. Chains 0 to 3 hold 844 flops and chains 4 to 6 hold 843, so chain 0 at 845 gives "core_clk chains run from 843 to 845 flops"

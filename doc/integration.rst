@@ -16,7 +16,9 @@ routed layout of the specification (Overlay target registration engine,
 sections 4 and 5). The ECO revision moves the result stream to the north
 edge and tightens the pixel and result budgets (Overlay target registration
 engine, section 9). Everything else, the clocks, the supply pins and the
-other pins included, is the same in both.
+other pins included, is the same in both. Release 1.1 adds STATUS bit 3,
+BACKPRESSURE, and spare cells to both revisions by a functional ECO on the
+routed base (section 8); pins, budgets and clocks are those of release 1.0.
 
 Each revision is delivered as GDS, an abstract LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF at each RC corner and an
@@ -271,3 +273,43 @@ instances touched      214 buffers added, none resized, moved or removed: 0.42%
                        of the base's 51,319 instances without fill, 0.12% of
                        176,863 with it
 ====================== ==========================================================
+
+8 Release 1.1
+=============
+
+8.1 Register map
+----------------
+
+STATUS bit 3, BACKPRESSURE, is sticky and is set at the end of every
+``core_clk`` cycle in which ``res_tvalid`` is high and ``res_tready`` is low
+(Overlay engine: ports, registers, results, section 5). CONTROL.CLEAR and
+the core reset clear it, and a cfg reset leaves it as it is. It tells the
+host that the top held the result stream back at least once, which can
+lengthen a target's latency. Software that read bit 3 as 0 before needs no
+change unless it compares the whole STATUS word.
+
+8.2 Layout changes
+------------------
+
+Base revision 1.1 is the base layout of release 1.0 with the new register
+and its nine gates, their repeaters, and 34 clusters of spare cells added on
+free sites. No cell of release 1.0 moved, and the clock tree keeps its cells
+and wires: the new register's clock pin joins one leaf net, which gains only
+that branch. The ECO revision of release 1.1 is the result-stream ECO of
+release 1.0 run on base revision 1.1. The figures are in the README and in
+the functional ECO's record (runs/functional_eco).
+
+8.3 Spare cells
+---------------
+
+Each of the 34 clusters holds one sg13g2_sdfrbpq_1 (clock, reset, scan
+enable and data tied low), one each of sg13g2_nand2_1, sg13g2_nor2_1,
+sg13g2_and2_1, sg13g2_or2_1 and sg13g2_mux2_1, two sg13g2_inv_1 and one
+sg13g2_buf_4, with three sg13g2_tielo cells that tie every input. The
+outputs are open. The clusters stand on a grid of eight columns and four
+rows over the lane strip and one in the central gap on each side of it
+(Overlay target registration engine, section 10.6). A metal-only change
+cuts an input from its tie and routes it to the new source, and takes the
+output where it is needed. The cells are named ``spare_<cluster>_<cell>``
+and marked dont_touch, and the netlist of each revision holds them.
+

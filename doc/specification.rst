@@ -516,7 +516,7 @@ wires and vias). Two builds at different paths gave the same layout
 10.3 New logic
 --------------
 
-The change adds one scan flip-flop with its tie cell and nine gates, built
+The change adds one scan flip-flop with its tie cell and ten gates, built
 from the kit's cells by ``functional_eco/functional_eco.tcl``. The register
 keeps the name that synthesis of the 1.1 RTL gives it
 (``u_combiner.status_backpressure$_SDFF_PN0_``), so that signoff's
@@ -524,16 +524,20 @@ equivalence check matches it by name. Its next state is
 
 .. code-block:: text
 
-    set   = out_valid & ~res_tready                     (the slice's own nor2b, tapped)
+    set   = out_valid & ~res_tready                     (nor2b, on the port's net)
     keep  = status_backpressure & ~(clear_strobe & ~clear_seen)
     next  = core reset ? 0 : keep | set                 (nand2b, a21o, and2 or nor2b)
 
-The slice already forms the set term for its skid register, in the nor2b
-that the res_tready port buffer drives, at the east pins. The register is
-placed beside that gate, so that res_tready gains no load and its path to
-the register stays short: under the ECO revision's 3.65 ns budget res_tready
-arrives late, and a first trial with the register beside the combiner's
-status registers, 1,300 um west, left that path +0.051 ns. The clear term is
+The set term comes from a nor2b of its own, fed from the res_tready port's
+net beside the slice's gate that forms the same term for the skid register
+(``_70090_``, a nor2b_1 behind the port's buf_1). That gate and the buf_1
+gain no load: tapping the gate's output cost res_tready 0.32 ns in a trial
+of the ECO revision, and 0.29 ns through a buffer. The port's net is driven
+by the top in the base revision and by the ECO's last buf_16 in the ECO
+revision, so one more input on it costs little. The register is placed
+beside these gates, because under the ECO revision's 3.65 ns budget
+res_tready arrives late, and a first trial with the register beside the
+combiner's status registers, 1,300 um west, left its path +0.051 ns. The clear term is
 the combiner's edge detector of CONTROL.CLEAR, formed by a nand2b beside its
 two registers and carried east, and the STATUS read carries the register's
 output west, both launched by registers at the start of a cycle. The reset
@@ -561,8 +565,9 @@ repeaters at most 300 um apart, the distance of the result-stream ECO.
 ===================== ===========================================================
 Cells                 Place
 ===================== ===========================================================
-register, tiehi,      beside the slice's nor2b (``_70090_``) near the east pins,
-a21o, reset gate      near x = 2,060, y = 680 um
+nor2b (set term),     beside the slice's nor2b (``_70090_``) near the east pins,
+register, tiehi,      near x = 2,060, y = 680 um
+a21o, reset gate
 nand2b (clear term)   beside ``clear_seen`` and ``clear_strobe``, near x = 1,078,
                       y = 210 um, with repeaters east to the register
 select and a21o       beside ``u_csr.csr_rdata[3]``, near x = 1,025, y = 119 um,

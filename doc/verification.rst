@@ -407,3 +407,35 @@ buffers in the lane strip until the utilization reaches 62%. The buffers
 overlap and connect to nothing, so the copy must fail the utilization line
 alone, while the placed database itself must pass. ``check-floorplan-bad``
 runs this case before its small floorplans.
+
+7.3 Checks of release 1.1
+-------------------------
+
+The checks below were added for the functional ECO of release 1.1. Each is
+seen to fail on the bad input listed.
+
+=========================== =============================================== ==========================================
+Check                       What it holds                                   Bad input that fails
+=========================== =============================================== ==========================================
+``make check-start``        the start's synthesized netlist, rows, cells,   a copy of the start with one SRAM moved by
+                            pins and power grid hash as those of release    a site (``check-start-bad``)
+                            1.0 (``functional_eco/start_fingerprint.txt``);
+                            a difference in the signal wires is reported
+``make start-rtl``          the RTL taken back to release 1.0 matches the   a patch that leaves ``overlay_engine.v``
+                            hashes of its files                             at 1.1 (``check-start-rtl-bad``)
+``make check-clock-wires``  every clock net's wires and vias equal the      a clock wire moved by one track, a grown
+                            start's, but for one listed leaf that may only  net left unlisted, a listed net that lost
+                            gain shapes                                     a via (``check-clock-wires-bad``)
+disturbance of base 1.1     base revision 1.1 touches at most 1% of the     a copy with 5% of its cells moved
+                            start's instances without fill, spares apart    (``check-disturbance-bad``)
+                            (``make check-disturbance-base``)
+``make check-bench-bad``    the backpressure run fails on an RTL copy       ``tests/cases/backpressure_bad.patch``
+                            whose BACKPRESSURE ignores CLEAR, and passes    (bit never cleared)
+                            on ``rtl/``
+=========================== =============================================== ==========================================
+
+The own scan shift, floorplan and clock tree checks count a ``spare_*``
+register whose scan enable and clock are tied low apart from the chains and
+the clock tree, and print the count. No bad input shows a spare register
+that is wired differently being caught; such a register would count as an
+unchained flop or an unclocked sink and fail.

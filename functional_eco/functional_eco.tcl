@@ -379,8 +379,13 @@ proc beside {point dx dy} {
 set flop_name {u_combiner.status_backpressure$_SDFF_PN0_}
 set flop_q    [new_net status_backpressure]
 
-# Set term: the slice already forms out_valid & ~res_tready for its skid
-# register. That gate's output is tapped, so res_tready gains no load.
+# Set term: a nor2b of its own beside the slice's gate that forms the same
+# term for the skid register, fed from the res_tready port's net. The
+# slice's gate (a nor2b_1 behind the port's buf_1) and that buf_1 gain no
+# load, since a tap there cost res_tready 0.32 ns (load 0.020 to 0.038 pF)
+# and, through a buffer, 0.29 ns in trials of the ECO revision. The port's
+# net is driven by the top in the base revision and by the ECO's last
+# buf_16 in the ECO revision.
 set set_gate NULL
 foreach iterm [loads $ready_net] {
   set inst [$iterm getInst]
@@ -389,14 +394,11 @@ foreach iterm [loads $ready_net] {
     set set_gate $inst
   }
 }
-if {$set_gate eq "NULL"} {
-  new_net bp_set_slice
-  set set_gate [new_cell bp_set sg13g2_nor2b_1 [list A $ready_net B_N [q_net out_valid] Y bp_set_slice] \
-                  [beside $slice_point 0 -4]]
-}
-puts "Set term: [$set_gate getName] ([[$set_gate getMaster] getName]) drives [[[$set_gate findITerm Y] getNet] getName]"
-set register_point [beside [center $set_gate] 0 8]
-set set_net [repeated [[$set_gate findITerm Y] getNet] [center $set_gate] $register_point bp_set 1]
+set set_point [expr {$set_gate eq "NULL" ? $slice_point : [center $set_gate]}]
+set register_point [beside $set_point 0 8]
+new_net bp_set_net
+new_cell bp_set sg13g2_nor2b_1 [list A $ready_port B_N [q_net out_valid] Y bp_set_net] [beside $set_point 0 4]
+set set_net [$block findNet bp_set_net]
 
 # Keep term and synchronous reset
 new_net bp_keep_open_net
