@@ -27,11 +27,12 @@ export ECO_INPUT_REPEATER_DISTANCE = 600
 export ECO_LIMIT_MARGIN      = 5
 
 # Paths of the base within this margin of their setup limit at slow get
-# their weak cells sized up before the route. The bus's new wires took 45 ps
-# from the worst path (u_sequencer.read_start[0] to the feeder) in a trial,
-# and two clean builds on different machines differed by 36 ps in this
-# revision (runs/repeatability.rst).
-export ECO_SETUP_MARGIN      = 0.1
+# their weak cells sized up before the route. The bus's new wires took 45 to
+# 47 ps from the worst path (u_sequencer.read_start[0] to the feeder) in
+# trials, one of which started at +0.102 ns, and two clean builds on
+# different machines differed by 36 ps in this revision
+# (runs/repeatability.rst).
+export ECO_SETUP_MARGIN      = 0.15
 export ECO_STRONG_BUFFER     = sg13g2_buf_8
 
 ECO_INPUTS = $(ECO_BASE_DB) $(ECO_DIR)/eco.tcl $(ECO_DIR)/clock_wires.tcl $(ECO_DIR)/north_pins.txt \

@@ -396,8 +396,11 @@ foreach iterm [loads $ready_net] {
 }
 set set_point [expr {$set_gate eq "NULL" ? $slice_point : [center $set_gate]}]
 set register_point [beside $set_point 0 8]
+# out_valid reaches it through a buffer beside its register, which drives
+# res_tvalid too: its own 360 um of wire cost res_tvalid 0.15 ns in a trial.
+set valid_net [repeated [q_net out_valid] $slice_point $set_point bp_valid 1]
 new_net bp_set_net
-new_cell bp_set sg13g2_nor2b_1 [list A $ready_port B_N [q_net out_valid] Y bp_set_net] [beside $set_point 0 4]
+new_cell bp_set sg13g2_nor2b_1 [list A $ready_port B_N $valid_net Y bp_set_net] [beside $set_point 0 4]
 set set_net [$block findNet bp_set_net]
 
 # Keep term and synchronous reset
