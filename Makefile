@@ -366,11 +366,12 @@ picture-placed: place
 	openroad -no_init -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/placed.boxes runs/pictures/placed.png 1000
 
-# The final layout by unit, and the congestion map of the global route.
+# Base revision 1.1 by unit, and the congestion map of the start's global
+# route.
 .PHONY: picture-final
-picture-final: final
+picture-final:
 	mkdir -p build/pictures
-	PICTURE_DB=$(FLOW_BUILD)/6_final.odb PICTURE_BOXES=build/pictures/final.boxes \
+	PICTURE_DB=$(BASE_FINAL_DB) PICTURE_BOXES=build/pictures/final.boxes \
 	openroad -no_init -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final.boxes runs/pictures/final.png 1000
 	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route.png

@@ -256,22 +256,30 @@ any of the following holds:
 ``make check-handoff-bad`` shows each of these faults failing on a copy of
 the base views.
 
-The views of both revisions were built from the layouts of release 1.0 by
-``make -j6 handoff`` with ``HANDOFF_BUILD`` set to a build folder of its
-own, and the check passed on each (``HANDOFF PASS: 14 views``). The
-figures above come from that run.
+The views of both revisions were first built from the layouts of release
+1.0 by ``make -j6 handoff`` with ``HANDOFF_BUILD`` set to a build folder of
+its own, and the figures above come from that run. The views of release 1.1
+were built by ``make -j3 handoff`` in the clone of its sign-off run
+(runs/functional_eco), and the check passed on each revision
+(``HANDOFF PASS: 14 views``).
 
-The hand-off of the ECO revision names three more items, listed below.
+The hand-off of each revision names the items listed below.
 
 ====================== ==========================================================
-Item                   ECO revision of release 1.0
+Item                   Release 1.1
 ====================== ==========================================================
-ECO script             ``eco/eco.tcl``, run by ``make eco`` on the routed base
-                       database ``build/flow/6_final.odb``
+functional ECO         ``functional_eco/functional_eco.tcl`` and
+                       ``functional_eco_finish.tcl``, run by ``make
+                       functional-eco`` on the start (the base of release 1.0,
+                       ``build/flow/6_final.odb``); 30 instances added for the
+                       change (0.06% of the start's 51,343 without fill) and 408
+                       spare cells
+ECO script             ``eco/eco.tcl``, run by ``make eco`` on base revision
+                       1.1 (``build/functional_eco/6_final.odb``)
 north-edge pin order   ``eco/north_pins.txt`` (section 2.2)
-instances touched      214 buffers added, none resized, moved or removed: 0.42%
-                       of the base's 51,319 instances without fill, 0.12% of
-                       176,863 with it
+ECO instances touched  214 buffers added and 9 cells resized, none moved or
+                       removed: 0.43% of base revision 1.1's 51,781 instances
+                       without fill
 ====================== ==========================================================
 
 8 Release 1.1

@@ -399,8 +399,13 @@ set register_point [beside $set_point 0 8]
 # out_valid reaches it through a buffer beside its register, which drives
 # res_tvalid too: its own 360 um of wire cost res_tvalid 0.15 ns in a trial.
 set valid_net [repeated [q_net out_valid] $slice_point $set_point bp_valid 1]
+# Every port meets a buffer before any logic, so the set gate takes the
+# port's net through a buffer of its own beside the port's buffer.
+new_net bp_ready_net
 new_net bp_set_net
-new_cell bp_set sg13g2_nor2b_1 [list A $ready_port B_N $valid_net Y bp_set_net] [beside $set_point 0 4]
+new_cell bp_ready $::env(ECO_REPEATER) [list A $ready_port X bp_ready_net] \
+  [center [[lindex $ready_loads 0] getInst]]
+new_cell bp_set sg13g2_nor2b_1 [list A bp_ready_net B_N $valid_net Y bp_set_net] [beside $set_point 0 4]
 set set_net [$block findNet bp_set_net]
 
 # Keep term and synchronous reset

@@ -28,7 +28,13 @@ Build        Checkout                   Environment                  Commit
 ============ ========================== ============================ =============
 a (release)  /var/cache/clean8/main     empty HOME, as CI            3c254b9
 b            /var/cache/rep1/main       env -i, HOME of its own      5882dc0
+c (1.1)      /var/cache/clean11/main    env -i, HOME of its own      5bc1bb3
 ============ ========================== ============================ =============
+
+Build c is the start of release 1.1 (``make signoff`` on a clean clone), from
+the same RTL through the same stages; its flow scripts differ from a's only
+in comments, in the RC-corner scaling moved into ``flow/electrical.tcl`` and
+in the stage runner, which sources each script whole.
 
 The flow's inputs are the same in both: 5882dc0 changes only the hand-off
 scripts after 3c254b9, which no stage reads, and every stage stamp, which
@@ -63,7 +69,12 @@ to differ:
     a  [INFO DRT-0199]   Number of violations = 3051.
     b  [INFO DRT-0199]   Number of violations = 3049.
 
-The nets whose final wires differ are clknet_leaf_12_core_clk, net23990,
+In build c the same route differed as well (3,033 violations in its first
+iteration), and the difference then reached the repair rounds that follow:
+build c's final layout holds 51,343 instances without fill against a's
+51,319, with the same synthesized netlist, rows, pins and power grid.
+
+The nets whose final wires differ between a and b are clknet_leaf_12_core_clk, net23990,
 net24411, net25394, net29630, net4062 and u_feeder.g_word[2].u_east_gate.enable.
 Sign-off timing (``signoff run --only timing``) of build b against a:
 
