@@ -271,14 +271,14 @@ Item                   Release 1.1
 functional ECO         ``functional_eco/functional_eco.tcl`` and
                        ``functional_eco_finish.tcl``, run by ``make
                        functional-eco`` on the start (the base of release 1.0,
-                       ``build/flow/6_final.odb``); 30 instances added for the
+                       ``build/flow/6_final.odb``); 31 instances added for the
                        change (0.06% of the start's 51,343 without fill) and 408
                        spare cells
 ECO script             ``eco/eco.tcl``, run by ``make eco`` on base revision
                        1.1 (``build/functional_eco/6_final.odb``)
 north-edge pin order   ``eco/north_pins.txt`` (section 2.2)
 ECO instances touched  214 buffers added and 9 cells resized, none moved or
-                       removed: 0.43% of base revision 1.1's 51,781 instances
+                       removed: 0.43% of base revision 1.1's 51,782 instances
                        without fill
 ====================== ==========================================================
 
@@ -300,7 +300,7 @@ change unless it compares the whole STATUS word.
 ------------------
 
 Base revision 1.1 is the base layout of release 1.0 with the new register
-and its nine gates, their repeaters, and 34 clusters of spare cells added on
+and its ten gates, their buffers, and 34 clusters of spare cells added on
 free sites. No cell of release 1.0 moved, and the clock tree keeps its cells
 and wires: the new register's clock pin joins one leaf net, which gains only
 that branch. The ECO revision of release 1.1 is the result-stream ECO of
