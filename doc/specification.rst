@@ -682,7 +682,9 @@ new spare cells out of that count, gives them beside it, and fails above
 10.10 ECO revision
 ------------------
 
-The result-stream ECO runs unchanged on base revision 1.1. res_tready gains
-no load, because the set term is tapped behind the slice's own gate, but
-that gate's output net gains a buffer, so the res_tready slack under the
-3.65 ns budget (+0.407 ns in release 1.0) is read again and reported.
+The result-stream ECO runs on base revision 1.1 with its method and frozen
+table unchanged. Ahead of its route it now sizes the weak cells of every
+base path within 0.15 ns of its setup limit, because its new wires couple
+to the nets they pass. res_tready gains one input on its port's net, the set
+term's buffer, so its slack under the 3.65 ns budget (+0.407 ns in release
+1.0) was read again: +0.358 ns in release 1.1 (runs/functional_eco).

@@ -19,4 +19,7 @@ third pass, layout b      tree     sign-off       +0.104  0       +0.043  0     
 third pass, layout c      9a0ffbf  sign-off       +0.096  0       +0.025  0         0     1.607        third_pass
 clean rebuild, base       3c254b9  sign-off       +0.100  0       +0.041  0         0     1.608        closure
 ECO, release 1.0          bf3afdc  sign-off       +0.075  0       +0.035  none      0     1.611        eco
+start of 1.1, clean clone 5bc1bb3  sign-off       +0.090  0       +0.038  0         none  1.608        repeatability
+base revision 1.1         4078fbd  sign-off       +0.079  0       +0.038  none      0     1.614        functional_eco
+ECO revision 1.1          4078fbd  sign-off       +0.178  0       +0.031  none      0     1.617        functional_eco
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

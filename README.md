@@ -13,86 +13,125 @@ through synthesis and by the project's own Tcl stages after it.
 It is delivered in two revisions. The base revision has the result stream
 on the east edge. The ECO revision (`eco/eco.tcl`, run on the routed base
 database) moves the result stream to the west half of the north edge and
-tightens the pixel and result budgets to 4.75 and 3.65 ns.
+tightens the pixel and result budgets to 4.75 and 3.65 ns. Release 1.1 adds
+STATUS bit 3, BACKPRESSURE, and 34 clusters of spare cells to both by a
+functional ECO on the routed base of release 1.0
+(`functional_eco/functional_eco.tcl`), and the ECO revision is the
+result-stream ECO run again on that.
 
-| Base revision | ECO revision |
+| Base revision 1.1 | ECO revision 1.1 |
 |---|---|
 | ![Base layout](runs/pictures/final.png) | ![ECO layout](runs/pictures/final_eco.png) |
 
-The pictures show the routed layouts of release 1.0 with their cells
+The pictures show the routed layouts of release 1.1 with their cells
 colored by unit: lanes orange, mirror feeder green, peak fitter blue,
 combiner magenta, pixel port cyan, bank registers yellow, register port red
-and SRAMs grey. In the ECO revision the result pins sit at the top of the
-central gap and its repeaters are black. Repair and clock buffers and cells
-renamed by flat synthesis are grey.
+and SRAMs grey. The cells of the functional change are black and the spare
+cells bright red, both drawn larger than they are; the register of the
+change sits at the east pins beside the result slice, and its repeaters run
+along the south of the strip and down to the register port. In the ECO
+revision the result pins sit at the top of the central gap and the ECO's
+repeaters are black too. Repair and clock buffers and cells renamed by flat
+synthesis are grey.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit bf3afdc (tag release-1.0). One `make release
-NUM_CORES=8` on that commit gave SIGNOFF PASS for both configurations,
-`overlay_engine` and `overlay_engine_eco`, with `signoff run --release`
-(30 and 31 checks passed), and every own check
-passed on both layouts (runs/eco.rst, section 3). signoff/pending is empty.
-The run kept the base stages of the clean rebuild of commit 3c254b9, which
-had started from an empty build folder (runs/closure.rst), because make
-found their inputs unchanged by content. The ECO, both sign-off runs and
-the own checks ran on bf3afdc. The commits after it change only documents
-and run records.
+Each release is named by the commit that its sign-off run built.
+
+| Release | Commit | Content | Run of its figures |
+|---|---|---|---|
+| 1.0 | bf3afdc | base and ECO revisions | `make release` on bf3afdc, base stages of the clean rebuild of 3c254b9 (runs/closure.rst, runs/eco.rst) |
+| 1.1 | 4078fbd | STATUS.BACKPRESSURE and spare cells by functional ECO on the 1.0 base; the ECO revision on it | `make signoff` on a clean clone, started at 5bc1bb3 and run again at 4078fbd (runs/functional_eco.rst) |
+
+The release 1.1 run started from an empty build folder at commit 5bc1bb3
+and rebuilt the start (the base of release 1.0) from the committed files.
+Four commits that changed only the functional ECO and the ECO followed
+(22ed43a, 7da0bcf, e99a26e, 4078fbd), and `make signoff` in the same clone at
+4078fbd kept the start's stages, whose inputs were unchanged by content, and
+redid the functional ECO, the ECO and the whole sign-off. The commits after
+4078fbd change only documents and run records.
 
 ## Targets and measured results
 
 The targets of the specification against the measured results of both
-revisions are listed below. The base figures come from the clean rebuild
-(runs/closure.rst), whose layout release 1.0 keeps, and the ECO figures from
-the ECO of release 1.0 (runs/eco.rst).
+revisions of release 1.1 are listed below, with release 1.0 beside them.
+The 1.1 figures come from the run named above, the 1.0 figures from
+runs/closure.rst and runs/eco.rst.
 
-| Target | Limit | Base revision | ECO revision |
-|---|---|---|---|
-| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.100 / +2.231 / +2.703 ns, TNS 0 | +0.075 / +1.330 / +1.695 ns, TNS 0 |
-| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +3.990 / +5.320 / +6.074 ns, TNS 0 | +3.990 / +5.320 / +6.074 ns, TNS 0 |
-| Hold, both modes, slow / typ / fast | >= 0 ns | +0.206 / +0.125 / +0.041 ns | +0.187 / +0.113 / +0.035 ns |
-| Pixel port budget, in and out (func) | 3.65 ns base, 4.75 ns ECO | met (sign-off); under 4.75 ns: in +0.682, out +1.394 ns at slow | in +0.679, out +1.397 ns at slow |
-| Result stream budget, in and out (func) | 2.92 ns base, 3.65 ns ECO | met (sign-off); under 3.65 ns: in +1.019, out +2.184 ns at slow | in +0.407, out +0.424 ns at slow |
-| Clock insertion delay (own check, slow) | <= 2.7 ns | 2.654 ns | 2.674 ns |
-| Clock skew, registers and SRAM clock pins (own check, slow) | <= 0.6 ns | 0.555 ns | 0.555 ns |
-| Clock pin slew at typical | <= 150 ps | 59.4 ps | 59.4 ps |
-| Static IR drop per rail | <= 3% | 0.108% VDD, 0.107% VSS | 0.108% VDD, 0.108% VSS |
-| Global route overflow, router violations | 0 | 0, 0 | not reported by the incremental global route, 0 |
-| DRC (kit deck, 862 rules), LVS | clean | 0 markers, pass | 0 markers, pass |
-| Antenna | clean | 0 nets | 0 nets |
-| Slew, capacitance, fanout | within limits | 0 pins over (worst capacitance 284.7 fF of 300) | 0 pins over (worst 285 fF of 300) |
-| Utilization at 1.4:1 (own check, no fill) | 52% planned, <= 60% | 52.4% | 52.5% |
-| Die area | <= 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 |
-| Instances touched by the ECO | <= 4% | none | 214 added (0.42% of 51,319 without fill, 0.12% of 176,863 with it) |
-| Frozen logic, clock tree, pins, outline | unchanged | none | 0 changes (res_* pins excepted) |
-| Equivalence to the synthesized netlist | proved | 76 outputs, 6,006 registers | 76 outputs, 6,006 registers |
-| Logic cells | about 31,000 (62,000 ceiling) | 34,026 at LANES = 24 | the same netlist |
-| Power, sustained workload | none | 56.7 mW | 56.8 mW |
-| Mean cycles a target, sustained workload | <= 10,500 | 6,453 | 6,453 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% (the same RTL and bench) |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | 96.7% (29 of 30), 100% |
-| Scan shift through eight chains, final netlist | every bit in place | pass, 6,006 flops | pass, 6,006 flops |
-| TopMetal2 | nothing drawn | 0 shapes | 0 shapes |
+| Target | Limit | Base 1.1 | ECO 1.1 | Base 1.0 | ECO 1.0 |
+|---|---|---|---|---|---|
+| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.079 / +2.224 / +2.699 ns | +0.178 / +1.334 / +1.697 ns | +0.100 / +2.231 / +2.703 ns | +0.075 / +1.330 / +1.695 ns |
+| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +4.003 / +5.326 / +6.073 ns | +4.003 / +5.326 / +6.073 ns | +3.990 / +5.320 / +6.074 ns | +3.990 / +5.320 / +6.074 ns |
+| TNS, every mode and corner | 0 | 0 | 0 | 0 | 0 |
+| Hold, both modes, slow / typ / fast | >= 0 ns | +0.193 / +0.116 / +0.038 ns | +0.171 / +0.103 / +0.031 ns | +0.206 / +0.125 / +0.041 ns | +0.187 / +0.113 / +0.035 ns |
+| Pixel port budget, in and out (func) | 3.65 ns base, 4.75 ns ECO | met (sign-off); under 4.75 ns: in +0.686, out +1.390 ns | in +0.688, out +1.387 ns | met; under 4.75 ns: +0.682, +1.394 ns | +0.679, +1.397 ns |
+| Result stream budget, in and out (func) | 2.92 ns base, 3.65 ns ECO | met (sign-off); under 3.65 ns: in +0.962, out +2.095 ns | in +0.358, out +0.359 ns | met; under 3.65 ns: +1.019, +2.184 ns | +0.407, +0.424 ns |
+| Clock insertion delay (own check, slow) | <= 2.7 ns | 2.654 ns (start 2.653) | 2.675 ns | 2.654 ns | 2.674 ns |
+| Clock skew, registers and SRAM clock pins (own check, slow) | <= 0.6 ns | 0.555 ns | 0.555 ns | 0.555 ns | 0.555 ns |
+| Clock nets' wires against the layout the ECO started from (own check) | unchanged, one leaf may grow | 1,944 nets, 1 leaf grown by its branch | 1,944 unchanged | none | 9 nets moved |
+| Static IR drop, worst rail | <= 3% | 0.108% | 0.108% | 0.108% | 0.108% |
+| Router violations | 0 | 0 | 0 | 0 | 0 |
+| DRC (kit deck), LVS | clean | 0 markers, pass | 0 markers, pass | 0 markers, pass | 0 markers, pass |
+| Antenna | clean | 0 nets | 0 nets | 0 nets | 0 nets |
+| Slew, capacitance, fanout | within limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
+| Utilization at 1.4:1 (own check, no fill, spares counted) | 52% planned, <= 60% | 52.6% | 52.7% | 52.4% | 52.5% |
+| Die area | <= 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 |
+| Instances touched (own check, without fill) | <= 1% of the start (1.1 base), <= 4% (ECO) | 26 (0.05% of 51,343); 408 spares apart | 226 (0.44% of 51,781) | none | 214 (0.42% of 51,319) |
+| Frozen table | unchanged | ports, clock tree, outline, pins, placement; 0 moved or removed | logic, clock tree, outline, pins; res_* excepted | none | logic, clock tree, outline, pins |
+| Equivalence to the synthesized netlist | proved | 76 outputs, 6,007 registers (1.1 RTL) | 76 outputs, 6,007 registers (1.1 RTL) | 76 outputs, 6,006 registers | 76 outputs, 6,006 registers |
+| Logic cells (signoff's size) | about 31,000 (62,000 ceiling) | 34,002 at LANES = 24 | the same netlist | 34,026 | the same netlist |
+| Power, sustained workload | none | 56.75 mW | 56.81 mW | 56.7 mW | 56.8 mW |
+| Mean cycles a target, sustained workload | <= 10,500 | 6,453 | 6,453 | 6,453 | 6,453 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| Scan shift through eight chains, final netlist | every bit in place | pass, 6,007 flops | pass, 6,007 flops | pass, 6,006 flops | pass, 6,006 flops |
+| TopMetal2 | nothing drawn | 0 shapes | 0 shapes | 0 shapes | 0 shapes |
 
 ## Status
 
-Both revisions are signed off. Closed:
+Release 1.1 is signed off on both revisions, SIGNOFF PASS for
+`overlay_engine` and `overlay_engine_eco`. Every own check of both
+layouts passed but one: `make check-start`, which shows that the start is
+not the released base bit for bit (below). Closed in release 1.1:
 
-- Specification (`doc/`), reference model and generated cases, full-size RTL
-  with LANES = 24, self-checking bench, mutants and coverage in CI.
-- Constraints for the modes `func` and `shift`, the flow from synthesis to
-  GDS with repair on the routed wires at the RC corners, the clock tree,
-  antenna repair and fill.
-- The base revision on a clean rebuild: SIGNOFF PASS and every own check
-  (runs/closure.rst).
-- The ECO revision: result stream on the north edge, ECO budgets met,
-  214 instances added, SIGNOFF PASS with its [frozen] table and every own
-  check (runs/eco.rst). Routing a database read back from disk is settled
-  (runs/eco_router.rst).
-- Hand-off views of both revisions (`make handoff`), and the integration
-  notes for both (doc/integration.rst).
-- The findings of the three design reviews, the last on the ECO plan
-  (doc/design_review.rst).
+- STATUS bit 3, BACKPRESSURE, in the RTL, the interface datasheet, the
+  reference model, the integration notes and the bench (a twelfth run,
+  `test=backpressure`), with a bad RTL copy that the bench fails
+  (`make check-bench-bad`).
+- The start rebuilt from the committed files: `make start-rtl` takes the RTL
+  change back out and checks the 1.0 hashes, and the base flow builds it.
+- The functional ECO on the routed start (`make functional-eco`): one
+  register and ten gates, 14 buffers and 5 antenna diodes (31 instances,
+  0.06% of the start), the register on scan chain 4, its clock pin on one
+  leaf, and 34 spare clusters (408 cells), with no start cell moved
+  (runs/functional_eco.rst).
+- Every ECO route holds the clock nets' wires (`eco/clock_wires.tcl`), and
+  `make check-clock-wires` shows 1,944 clock nets unchanged, one leaf
+  grown by its branch alone, in the functional ECO, and all 1,944
+  unchanged in the result-stream ECO.
+- The result-stream ECO on base 1.1, with the paths that its route would
+  push near their limit sized first.
+- The review of release 1.0: STA-0341 traced (runs/eco_notes.txt), the
+  DRT-1010 comments corrected, the RC-corner scaling in one place
+  (`flow/electrical.tcl`), shift-mode hand-off Liberty per corner, the
+  repeatability of the flow measured (runs/repeatability.rst), the clock
+  nets that the 1.0 ECO moved located (runs/eco_clock_wires.rst).
+- The plan of release 1.1 (specification, section 10) and its review
+  (design_review, section 4, F1 to F11).
+
+Not met:
+
+- The start is not the released base of release 1.0 bit for bit.
+  `make check-start` finds the synthesized netlist, rows, pins and power
+  grid equal, but the clean clone's start holds 51,343 instances without
+  fill against 51,319, and other wires. Two clean builds agree exactly
+  through global routing; the detailed route that follows the first
+  strong-driver repair in stage 5_2 differs from build to build at 8
+  threads, and the repair rounds after it then differ too
+  (runs/repeatability.rst). Its cause inside the router was not found, so
+  the flow does not repeat release 1.0's layout. The start of this run had
+  setup +0.090 ns (func, slow) against +0.100 ns, and its own
+  clock tree check gave 2.653 ns and 0.555 ns against 2.654 and 0.555 ns.
 
 Open, and not part of the sign-off:
 
@@ -101,34 +140,34 @@ Open, and not part of the sign-off:
 
 Weaknesses known and not fixed:
 
-- The ECO's router rerouted wires of clock nets beside the changed nets (9
-  clock nets on the third pass's trial), and insertion delay rose from
-  2.654 to 2.674 ns, 26 ps inside the limit. signoff's frozen clock tree
-  check compares cells, places and sinks, not wires; the own clock tree
-  check sees it.
-- Skew is 0.555 ns against 0.6 ns in both revisions, and hold at the fast
-  corner is +0.041 ns (base) and +0.035 ns (ECO).
-- The resizer can't repair a database read back from disk (RSZ-0074 on a
-  net that the ECO never touched), so the ECO sizes and buffers by hand.
-- The log of one ECO trial (on the clean rebuild's base, 4 threads) held
-  one line `[ERROR STA-0341] incomplete command at end of file.` after its
-  first detailed route, which stopped nothing. The release run's log has
-  none, and the source was not traced.
-- The comments in `flow/detail_route.tcl` and `flow/repair_route.tcl` still
-  give a database read back from disk as the reason why repair runs in the
-  routing session; the cause is extraction in the routing session
-  (runs/eco_router.rst). They were left, since editing them would rebuild
-  the base from its detailed route.
-- The hand-off SDC names internal clock pins with `-reference_pin`, so it is
-  read with the netlist, and the Liberty views are written for the func mode
-  only.
+- Detailed routing does not repeat bit for bit (above). Measured spread:
+  7 of 51,368 nets and 1.5 ps of hold between two builds with the same
+  repair decisions, 24 instances and 10 ps of setup when the repair
+  decisions differ (this release's start), and 36 ps of setup in the ECO revision on another
+  machine. The ECO revision of release 1.1 keeps +0.178 ns of setup.
+- The clock nets keep their wires in both ECOs, but new signal wires beside
+  them add coupling capacitance, so insertion delay can still move: base
+  1.1 2.654 ns and ECO 1.1 2.675 ns against the start's 2.653 ns
+  (runs/eco_clock_wires.rst found coupling, not moved wires, behind most of
+  release 1.0's rise). Skew is 0.555 ns against 0.6 ns in every layout.
+- Hold at the fast corner is +0.038 ns (base 1.1) and +0.031 ns
+  (ECO 1.1).
+- The clock-wire hold was run for one route a session: a second
+  repair_antennas after a held route stopped with SIGSEGV, so the functional
+  ECO runs its antenna rounds in a second session, and the result-stream
+  ECO's repair rounds after its route, which this release did not need, are
+  untested with the hold.
+- The resizer can't repair a database read back from disk (RSZ-0074), so
+  both ECOs size and buffer by hand.
+- The own scan shift, floorplan and clock tree checks leave `spare_*`
+  registers with tied clock and scan enable out by name; no bad input shows
+  a wrongly wired spare register being caught.
+- The core reset of the new register comes from a reset net 564 um away,
+  the nearest with room for one more load.
+- The hand-off SDC names internal clock pins with `-reference_pin`, so it
+  is read with the netlist.
 - One mutant (a stray target_close on a slot already closed or free)
   changes no output and survives; DRC density was not checked.
-- The scaling of the extraction to the RC corners is written out in four
-  scripts (`flow/detail_route.tcl`, `flow/repair_route.tcl`, `eco/eco.tcl`,
-  `scripts/port_slack.tcl`), and the ECO repeats the extraction session and
-  the GDS step of the base flow. Sharing one copy would change the base
-  flow's files and rebuild the base, so it waits for the next revision.
 
 The logic count is 34,026 at LANES = 24, the lower end of the accepted range,
 and about 10% over the planned 31,000; the count at each lane count is in
@@ -139,23 +178,26 @@ and about 10% over the planned 31,000; the count at each lane count is in
 CI runs `bash .ci/run`, which calls `make ci` (scripts/ci.sh). It runs, in
 order: the tools' presence, the case generator's check, the model's
 self-check, `signoff run signoff/overlay_engine.toml --only
-lock,design,bench,mutants`, the four-state reset simulation on the RTL and
-on its two bad inputs, the DR5 check's bad input, the electrical report
-reader on its good and bad tables, the flow through global placement and
-scan stitching (`make ci-flow`, which fails on an unconstrained endpoint, an
-SDC name that matches nothing, an illegal macro or an unconnected supply,
-and holds the placed database to the floorplan), the DR5 check and the
-four-state reset simulation on the synthesized netlist, the floorplan
-check's bad inputs (utilization among them), the TopMetal2 check's bad
-input, the scan shift simulation, and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, N failed`, and took about 9
-minutes on 8 threads in a dry run on a clean clone with an empty HOME.
+lock,design,bench,mutants,coverage`, the four-state reset simulation on the
+RTL and on its two bad inputs, the BACKPRESSURE bench bad input, the DR5
+check's bad input, the electrical report reader on its good and bad
+tables, `make start-rtl` and its bad patch, the synthesis of the 1.1 RTL,
+the flow of the start through global placement and scan stitching (`make
+ci-flow`, which fails on an unconstrained endpoint, an SDC name that
+matches nothing, an illegal macro or an unconnected supply, and holds the
+placed database to the floorplan), the DR5 check and the four-state reset
+simulation on the 1.1 netlist, the floorplan check's bad inputs
+(utilization among them), the TopMetal2 check's bad input, the scan shift
+simulation, and `signoff run --early` on the placed database. It ends with
+a line `ci: N passed, N failed`; a dry run on a clean clone with an empty
+HOME passed 19 of 19 in about 16 minutes on 4 threads.
 
-`make signoff` rebuilds the base from the committed files (about 75 minutes
+`make signoff` builds the start from the committed files (about 80 minutes
 on 8 threads from an empty build folder, most of it in detailed routing),
-then the ECO on it (about 10 minutes), then runs both sign-off
-configurations side by side (about 40 minutes, DRC most of it) and the own
-checks on both layouts (`scripts/signoff_all.sh`). `make release` runs the
+base revision 1.1 on it (`make functional-eco`, about 15 minutes), the ECO
+revision on that (`make eco`, about 10 minutes), then runs both sign-off
+configurations side by side (about 45 minutes) and the own checks on both
+layouts and the start (`scripts/signoff_all.sh`). `make release` runs the
 same with `signoff run --release`, which compares the figures with
 `runs/signoff.csv` that `make signoff` writes. `make handoff` writes the
 hand-off views of both revisions (doc/integration.rst, section 7).
@@ -187,7 +229,8 @@ stage is rebuilt from the committed files by `make`.
 | `tests/cases/` | generated bench cases and bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func` and `shift` and of the flow |
 | `flow/` | flow settings, stage scripts and hand-off views |
-| `eco/` | ECO script, north-edge pin order and the ECO's func SDC |
+| `functional_eco/` | functional ECO of release 1.1, the start's RTL patch, hashes and fingerprint |
+| `eco/` | result-stream ECO script, shared ECO procedures, clock-wire hold, north-edge pin order and the ECO's func SDC |
 | `scripts/` | own checks and the CI script |
 | `signoff/` | sign-off configurations of both revisions, the ECO budgets and the locked limits |
 | `runs/` | run table and records |
