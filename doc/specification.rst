@@ -482,7 +482,8 @@ be added, but no placed cell moves and the clock tree stays as it is. The
 same ECO places spare cells for later metal-only changes. Base revision 1.1
 is the functional ECO on the base layout of release 1.0, and ECO revision
 1.1 is the result-stream ECO of section 9, run again on base revision 1.1
-without change of method or frozen table.
+with its frozen table unchanged and one step added to its method, the
+sizing of near-critical paths ahead of its route (section 10.10).
 
 10.1 Function
 -------------

@@ -109,8 +109,11 @@ not the released base bit for bit (below). Closed in release 1.1:
   `make check-clock-wires` shows 1,944 clock nets unchanged, one leaf
   grown by its branch alone, in the functional ECO, and all 1,944
   unchanged in the result-stream ECO.
-- The result-stream ECO on base 1.1, with the paths that its route would
-  push near their limit sized first.
+- The result-stream ECO on base 1.1. Its frozen table is unchanged, but
+  its method gained one step, which the release 1.1 change did not ask
+  for: before its route it sizes the weak cells of every base path within
+  0.15 ns of its setup limit (9 cells of one path), because its new wires
+  took 45 to 47 ps from that path in trials.
 - The review of release 1.0: STA-0341 traced (runs/eco_notes.txt), the
   DRT-1010 comments corrected, the RC-corner scaling in one place
   (`flow/electrical.tcl`), shift-mode hand-off Liberty per corner, the
