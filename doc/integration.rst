@@ -259,7 +259,7 @@ the base views.
 The views of both revisions were first built from the layouts of release
 1.0 by ``make -j6 handoff`` with ``HANDOFF_BUILD`` set to a build folder of
 its own, and the figures above come from that run. The views of release 1.1
-were built by ``make -j3 handoff`` in the clone of its sign-off run
+were built by ``make -j6 handoff`` in the clone of its sign-off run, at 4078fbd
 (runs/functional_eco), and the check passed on each revision
 (``HANDOFF PASS: 14 views``).
 
