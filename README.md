@@ -192,8 +192,8 @@ placed database to the floorplan), the DR5 check and the four-state reset
 simulation on the 1.1 netlist, the floorplan check's bad inputs
 (utilization among them), the TopMetal2 check's bad input, the scan shift
 simulation, and `signoff run --early` on the placed database. It ends with
-a line `ci: N passed, N failed`; a dry run on a clean clone with an empty
-HOME passed 19 of 19 in about 16 minutes on 4 threads.
+a line `ci: N passed, N failed`; a dry run of commit b8c1fe5 on a clean
+clone with an empty HOME passed 19 of 19 in about 12 minutes on 8 threads.
 
 `make signoff` builds the start from the committed files (about 80 minutes
 on 8 threads from an empty build folder, most of it in detailed routing),
