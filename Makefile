@@ -18,7 +18,7 @@ RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
-include functional_eco/functional_eco.mk
+-include metal_eco/metal_eco.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
@@ -173,48 +173,24 @@ check-utilization-bad: place
 	test "$$(grep -c '^FAIL' $(UTILIZATION_BAD)/filled.rpt)" -eq 1
 
 # ------------------------------------------------------------------------------
-# Start of release 1.1
+# Base RTL
 # ------------------------------------------------------------------------------
-# The start must be the base layout of release 1.0: its synthesized netlist,
-# rows, cells and places, pins and power grid hash as the committed
-# fingerprint does. The signal wires are compared too, but detailed routing
-# does not repeat bit for bit (runs/repeatability.rst), so a difference there
-# is reported and not failed. A copy with one SRAM moved by a site must fail,
-# and so must a patch that brings back another RTL.
-START_DB          = build/flow/6_final.odb
-START_FINGERPRINT = functional_eco/start_fingerprint.txt
-
-# $(call check_fingerprint,DATABASE,FOLDER)
-check_fingerprint = scripts/fingerprint.sh $(1) $(SYNTH_NETLIST) $(CHECK_BUILD)/$(2) > $(CHECK_BUILD)/$(2).txt && \
-                    diff <(grep -v -e '^\#' -e '^nets ' $(START_FINGERPRINT)) <(grep -v '^nets ' $(CHECK_BUILD)/$(2).txt) && \
-                    echo "PASS  synthesis, rows, cells, pins and power grid equal the base of release 1.0" && \
-                    if diff -q <(grep '^nets ' $(START_FINGERPRINT)) <(grep '^nets ' $(CHECK_BUILD)/$(2).txt) > /dev/null; \
-                    then echo "PASS  signal wires equal the base of release 1.0"; \
-                    else echo "NOTE  signal wires differ from the base of release 1.0 (routing spread)"; fi
-
-.PHONY: check-start check-start-bad
-check-start:
+# A patch that brings back another RTL than release 1.1's must fail.
+.PHONY: check-base-rtl-bad
+check-base-rtl-bad:
 	mkdir -p $(CHECK_BUILD)
-	@$(call check_fingerprint,$(START_DB),start_fingerprint)
-
-check-start-bad: check-sram-placement-bad check-start-rtl-bad
-	! $(call check_fingerprint,$(CHECK_BUILD)/sram_moved.odb,start_moved_fingerprint)
-
-.PHONY: check-start-rtl-bad
-check-start-rtl-bad:
-	mkdir -p $(CHECK_BUILD)
-	! $(MAKE) --no-print-directory start-rtl START_RTL=$(PROJECT_DIR)/$(CHECK_BUILD)/start_rtl_bad \
-	  START_PATCH=$(PROJECT_DIR)/tests/cases/start_bad/start.patch > $(CHECK_BUILD)/start_rtl_bad.log 2>&1
-	grep '^overlay_engine.v: FAILED' $(CHECK_BUILD)/start_rtl_bad.log
+	! $(MAKE) --no-print-directory base-rtl BASE_RTL=$(PROJECT_DIR)/$(CHECK_BUILD)/base_rtl_bad \
+	  BASE_PATCH=$(PROJECT_DIR)/tests/cases/base_rtl_bad/drops_saturation.patch > $(CHECK_BUILD)/base_rtl_bad.log 2>&1
+	grep '^overlay_engine.v: FAILED' $(CHECK_BUILD)/base_rtl_bad.log
 
 # ------------------------------------------------------------------------------
 # Clock wires
 # ------------------------------------------------------------------------------
 # Each clock net's wires and vias against the layout the ECO started from.
-# GROW names the one leaf net that may gain the new register's branch.
-CLOCK_WIRES_START    ?= $(START_DB)
-CLOCK_WIRES_REVISION ?= build/functional_eco/6_final.odb
-CLOCK_WIRES_GROW     ?= $(shell cat build/functional_eco/reports/clock_sink.txt 2>/dev/null)
+# GROW names the leaf nets that may gain a branch, none in these releases.
+CLOCK_WIRES_START    ?= $(BASE_FINAL_DB)
+CLOCK_WIRES_REVISION ?= build/eco/6_final.odb
+CLOCK_WIRES_GROW     ?=
 CLOCK_WIRES_BAD       = $(CHECK_BUILD)/clock_wires_bad
 CLOCK_WIRES           = openroad -no_init -exit -threads 1 scripts/check_clock_wires.tcl
 
@@ -248,24 +224,17 @@ check-clock-wires-bad:
 # ------------------------------------------------------------------------------
 # ECO revision checks
 # ------------------------------------------------------------------------------
-# The ECO revision starts from base revision 1.1, the functional ECO's layout.
+# The ECO revision starts from the base revision.
 ECO_LAYOUT      ?= build/eco/6_final
-ECO_CONFIG       = signoff/overlay_engine_eco.toml
+ECO_CONFIG       = signoff/overlay_engine_eco_1_2.toml
 ECO_REPORT      ?= build/signoff/overlay_engine_eco/report.json
-BASE_FINAL_DB    = build/functional_eco/6_final.odb
+BASE_FINAL_DB    = build/flow/6_final.odb
 DISTURBANCE_BAD  = $(CHECK_BUILD)/disturbance_bad
 
 .PHONY: check-disturbance check-disturbance-bad check-sram-placement check-sram-placement-bad
 .PHONY: check-floorplan-eco check-floorplan-eco-bad
 check-disturbance:
 	python3 scripts/check_disturbance.py --report $(ECO_REPORT) --base $(BASE_FINAL_DB)
-
-# Base revision 1.1 against the start: at most 1%, spare cells apart.
-BASE_REPORT ?= build/signoff/overlay_engine/report.json
-.PHONY: check-disturbance-base
-check-disturbance-base:
-	python3 scripts/check_disturbance.py --report $(BASE_REPORT) --base $(START_DB) \
-	  --revision $(BASE_FINAL_DB) --limit 1
 
 # A copy of the base with 5% of its cells moved and a report without the
 # frozen figures must both fail. signoff's frozen check fails on the copy too,
@@ -282,11 +251,6 @@ check-disturbance-bad:
 	! python3 scripts/check_disturbance.py --report tests/cases/disturbance_bad/no_figures.json \
 	  --base $(BASE_FINAL_DB) > $(DISTURBANCE_BAD)/no_figures.rpt 2>&1
 	grep '^FAIL  disturbance .* gives no count' $(DISTURBANCE_BAD)/no_figures.rpt
-	-signoff run $(SIGNOFF_CONFIG) --only frozen -j $(NUM_CORES) -D odb=$(DISTURBANCE_BAD)/moved.odb \
-	  --out build/signoff/basecfg_disturbance_bad > $(DISTURBANCE_BAD)/base_signoff.log 2>&1
-	! python3 scripts/check_disturbance.py --report build/signoff/basecfg_disturbance_bad/report.json \
-	  --base $(START_DB) --revision $(DISTURBANCE_BAD)/moved.odb --limit 1 > $(DISTURBANCE_BAD)/base_moved.rpt 2>&1
-	grep '^FAIL  disturbance .* above 1%' $(DISTURBANCE_BAD)/base_moved.rpt
 
 check-sram-placement:
 	SRAM_BASE_DB=$(BASE_FINAL_DB) SRAM_REVISION_DB=$(ECO_LAYOUT).odb \
@@ -329,18 +293,79 @@ check-floorplan-eco-bad:
 	test "$$(grep -c '^FAIL  ' $(CHECK_BUILD)/floorplan_eco_swapped.rpt)" -eq 1
 
 # ------------------------------------------------------------------------------
+# Layout fingerprint
+# ------------------------------------------------------------------------------
+# FINGERPRINT_DB is fingerprinted into $(FINGERPRINT_DIR)/fingerprint.txt,
+# with the sorted listing of every item beside it. check-fingerprint holds it
+# to the committed FINGERPRINT_REFERENCE, and FINGERPRINT_LAYERS names the
+# layers that may differ, the masks that a metal-only ECO remakes.
+FINGERPRINT_DB        ?= $(BASE_FINAL_DB)
+FINGERPRINT_DIR       ?= build/fingerprint
+FINGERPRINT_REFERENCE ?=
+FINGERPRINT_LAYERS    ?=
+FINGERPRINT            = openroad -no_init -exit -threads 1 $(PROJECT_DIR)/scripts/layout_fingerprint.tcl
+FINGERPRINT_CHECK      = python3 $(PROJECT_DIR)/scripts/check_fingerprint.py
+
+.PHONY: fingerprint check-fingerprint check-fingerprint-bad
+fingerprint:
+	rm -rf $(FINGERPRINT_DIR)/listing && mkdir -p $(FINGERPRINT_DIR)
+	FINGERPRINT_DB=$(FINGERPRINT_DB) FINGERPRINT_OUT=$(FINGERPRINT_DIR)/fingerprint.txt \
+	  FINGERPRINT_LISTING=$(FINGERPRINT_DIR)/listing $(FINGERPRINT) > $(FINGERPRINT_DIR)/fingerprint.log 2>&1; \
+	  status=$$?; tail -1 $(FINGERPRINT_DIR)/fingerprint.log; exit $$status
+
+check-fingerprint: fingerprint
+	@test -n "$(FINGERPRINT_REFERENCE)" || { echo "FAIL  FINGERPRINT_REFERENCE must name the committed fingerprint"; exit 1; }
+	$(FINGERPRINT_CHECK) $(FINGERPRINT_DIR)/fingerprint.txt $(FINGERPRINT_REFERENCE) \
+	  $(if $(FINGERPRINT_LAYERS),--layers $(FINGERPRINT_LAYERS)) > $(FINGERPRINT_DIR)/check.rpt; \
+	  status=$$?; cat $(FINGERPRINT_DIR)/check.rpt; exit $$status
+
+# The base fingerprinted twice, from two folders into two files, must give
+# the same file and pass. A copy of it with one Metal3 segment moved by a
+# track must fail on Metal3 and nothing else, and pass with Metal3 allowed.
+# A fingerprint with an item missing, an unknown item or a cut hash must fail.
+FINGERPRINT_BAD = $(CHECK_BUILD)/fingerprint_bad
+
+check-fingerprint-bad:
+	rm -rf $(FINGERPRINT_BAD) && mkdir -p $(FINGERPRINT_BAD)/again
+	FINGERPRINT_DB=$(BASE_FINAL_DB) FINGERPRINT_OUT=$(FINGERPRINT_BAD)/base.txt \
+	  $(FINGERPRINT) > $(FINGERPRINT_BAD)/base.log 2>&1
+	cd $(FINGERPRINT_BAD)/again && FINGERPRINT_DB=$(abspath $(BASE_FINAL_DB)) FINGERPRINT_OUT=base_again.txt \
+	  $(FINGERPRINT) > base_again.log 2>&1
+	cmp $(FINGERPRINT_BAD)/base.txt $(FINGERPRINT_BAD)/again/base_again.txt
+	$(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/again/base_again.txt $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/self.rpt
+	FINGERPRINT_CASE_START=$(BASE_FINAL_DB) FINGERPRINT_CASE_OUT=$(FINGERPRINT_BAD)/moved.odb \
+	  openroad -no_init -exit -threads 1 tests/cases/fingerprint_bad/move_segment.tcl > $(FINGERPRINT_BAD)/moved.log 2>&1
+	FINGERPRINT_DB=$(FINGERPRINT_BAD)/moved.odb FINGERPRINT_OUT=$(FINGERPRINT_BAD)/moved.txt \
+	  $(FINGERPRINT) > $(FINGERPRINT_BAD)/moved_fingerprint.log 2>&1
+	! $(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/moved.txt $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/moved.rpt
+	grep '^FAIL  Metal3.signal .* listing differs$$' $(FINGERPRINT_BAD)/moved.rpt
+	test "$$(grep -c '^FAIL' $(FINGERPRINT_BAD)/moved.rpt)" -eq 1
+	grep '^layers that differ: Metal3$$' $(FINGERPRINT_BAD)/moved.rpt
+	$(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/moved.txt $(FINGERPRINT_BAD)/base.txt --layers Metal3 \
+	  > $(FINGERPRINT_BAD)/moved_allowed.rpt
+	grep '^PASS  Metal3.signal .* changed (allowed)$$' $(FINGERPRINT_BAD)/moved_allowed.rpt
+	grep -v '^Via3.special ' $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/missing.txt
+	! $(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/missing.txt $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/missing.rpt
+	grep '^FAIL  file .* misses Via3.special$$' $(FINGERPRINT_BAD)/missing.rpt
+	sed 's/^Metal5\.signal /Metal6.signal /' $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/unknown.txt
+	! $(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/unknown.txt $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/unknown.rpt
+	grep '^FAIL  file .* unknown item Metal6.signal$$' $(FINGERPRINT_BAD)/unknown.rpt
+	sed -E 's/^(instances +[0-9]+ [0-9a-f]{32}).*/\1/' $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/cut.txt
+	! $(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/cut.txt $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/cut.rpt
+	grep '^FAIL  file .* instances can.t be parsed' $(FINGERPRINT_BAD)/cut.rpt
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: early ci help signoff release
-# Rebuilds the start (release 1.0's base), base revision 1.1 on it and the
-# ECO revision on that from the committed files, and runs the whole sign-off
-# and the project's own checks on both revisions. release runs the same
-# against the release bars. Each ECO takes its start as it stands, so .WAIT
-# holds it back until the stage before is done under -j.
-signoff: synth-release final .WAIT functional-eco .WAIT eco
+# Rebuilds the base revision and the ECO revision on it from the committed
+# files, and runs the whole sign-off and the project's own checks on both.
+# release runs the same against the release bars. The ECO takes its base as
+# it stands, so .WAIT holds it back until the base is done under -j.
+signoff: synth-release final .WAIT eco
 	bash scripts/signoff_all.sh
 
-release: synth-release final .WAIT functional-eco .WAIT eco
+release: synth-release final .WAIT eco
 	bash scripts/signoff_all.sh --release
 
 early: place
@@ -366,8 +391,7 @@ picture-placed: place
 	openroad -no_init -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/placed.boxes runs/pictures/placed.png 1000
 
-# Base revision 1.1 by unit, and the congestion map of the start's global
-# route.
+# The base revision by unit, and the congestion map of its global route.
 .PHONY: picture-final
 picture-final:
 	mkdir -p build/pictures

@@ -2,12 +2,11 @@
 # eco.mk   ECO revision on the routed base database
 # ==============================================================================
 # Included after backend.mk, whose stage runner and settings it uses. The ECO
-# reads base revision 1.1 (build/functional_eco) and writes its own views to
-# build/eco.
+# reads the base revision (build/flow) and writes its own views to build/eco.
 
 ECO_DIR     := $(PROJECT_DIR)/eco
 ECO_BUILD    = $(PROJECT_DIR)/build/eco
-ECO_BASE_DB ?= $(PROJECT_DIR)/build/functional_eco/6_final.odb
+ECO_BASE_DB ?= $(FLOW_BUILD)/6_final.odb
 ECO_SDC      = $(ECO_DIR)/constraints/func.sdc
 
 # ------------------------------------------------------------------------------
@@ -35,22 +34,21 @@ export ECO_LIMIT_MARGIN      = 5
 export ECO_SETUP_MARGIN      = 0.15
 export ECO_STRONG_BUFFER     = sg13g2_buf_8
 
-ECO_INPUTS = $(ECO_BASE_DB) $(ECO_DIR)/eco.tcl $(ECO_DIR)/clock_wires.tcl $(ECO_DIR)/north_pins.txt \
+ECO_INPUTS = $(ECO_BASE_DB) $(ECO_DIR)/eco.tcl $(ECO_DIR)/common.tcl $(ECO_DIR)/clock_wires.tcl $(ECO_DIR)/north_pins.txt \
              $(ECO_SDC) $(FLOW_DIR)/electrical.tcl $(BACKEND_COMMON)
 
 # ------------------------------------------------------------------------------
 # ECO database and views
 # ------------------------------------------------------------------------------
-# Base revision 1.1 is taken as it stands, so that this target never starts
-# the base flow or the functional ECO: run make functional-eco first where it
-# must be rebuilt.
+# The base revision is taken as it stands, so that this target never starts
+# the base flow: run make final first where it must be rebuilt.
 .PHONY: eco do-eco
 eco: do-eco
 	@mkdir -p $(ECO_BUILD)/logs
-	FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_MODE=func \
+	$(FIXED_PATH) env FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_MODE=func \
 	  STAGE_SCRIPT=$(ECO_DIR)/report.tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl > $(ECO_BUILD)/logs/report_func.log 2>&1 || \
 	  { tail -n 40 $(ECO_BUILD)/logs/report_func.log; exit 1; }
-	FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(PROJECT_DIR)/constraints/shift.sdc ECO_MODE=shift \
+	$(FIXED_PATH) env FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(PROJECT_DIR)/constraints/shift.sdc ECO_MODE=shift \
 	  STAGE_SCRIPT=$(ECO_DIR)/report.tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl > $(ECO_BUILD)/logs/report_shift.log 2>&1 || \
 	  { tail -n 40 $(ECO_BUILD)/logs/report_shift.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/eco_changes.rpt $(ECO_BUILD)/reports/eco_timing_func.rpt \
@@ -60,5 +58,5 @@ do-eco: STAMPS    = $(ECO_BUILD)/stamps
 do-eco: FLOW_LOGS = $(ECO_BUILD)/logs
 do-eco: $(ECO_BASE_DB) $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
 	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_BUILD)/6_final.gds, \
-	  FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_BASE_DB=$(ECO_BASE_DB) \
+	  $(FIXED_PATH) env FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_BASE_DB=$(ECO_BASE_DB) \
 	  ECO_PINS=$(ECO_DIR)/north_pins.txt STAGE_SCRIPT=$(ECO_DIR)/eco.tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl)

@@ -3,7 +3,7 @@
 # ==============================================================================
 source [file join [file dirname [info script]] stage.tcl]
 
-open_stage 3_2_resize
+open_stage 3_2_spares
 set_dont_use $::env(DONT_USE_CELLS)
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

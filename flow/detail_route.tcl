@@ -205,6 +205,18 @@ proc over_limit_nets {tag} {
   return [dict keys $nets]
 }
 
+# Pins within the resizer's margin of a slew or capacitance limit.
+proc violations_left {tag} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach {check margin} [list max_slew $::env(ROUTE_REPAIR_SLEW_MARGIN) \
+                                 max_capacitance $::env(ROUTE_REPAIR_CAP_MARGIN)] {
+      incr count [llength [rows_over [report_file 5_2_${tag}_${check}_$corner.rpt] $margin]]
+    }
+  }
+  return $count
+}
+
 # The resizer places its buffers along a Steiner tree, which crosses the
 # SRAMs, while the wires of the bank nets go round them through the central
 # gap: on the third pass u_bank6.memory_address[4] was 3.59 ns of slew after
@@ -260,8 +272,8 @@ proc strengthen {nets} {
   }
 }
 
-# One round: the diodes come off, the edits are made (the resizer's design
-# rule repair, or strong drivers on the listed nets), setup and hold are
+# One round: the diodes come off, the edits are made (strong drivers on the
+# listed nets, then the resizer's design rule repair), setup and hold are
 # repaired, the new and resized cells are legalized, and the changed nets are
 # routed again.
 proc repair_round {kind {nets {}}} {
@@ -270,11 +282,10 @@ proc repair_round {kind {nets {}}} {
   record_state
   est::set_parasitics_src detailed_routing
   global_route -start_incremental
-  if {$kind eq "resizer"} {
+  strengthen $nets
+  if {$kind eq "first"} {
     repair_design -match_cell_footprint -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) \
       -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
-  } else {
-    strengthen $nets
   }
   repair_timing -setup -match_cell_footprint -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT)
@@ -289,7 +300,18 @@ proc repair_round {kind {nets {}}} {
   }
   puts "Nets routed again after the $kind round: [llength $changed]"
   global_route -end_incremental -congestion_report_file [report_file 5_2_congestion_$kind.rpt]
+  route
+}
+
+# Every route is counted and timed, since each is one more place where two
+# builds can part.
+set ::routes 0
+proc route {} {
+  global route_args
+  set start [clock seconds]
   detailed_route {*}$route_args
+  incr ::routes
+  puts [format "Detailed route %d: %d s" $::routes [expr {[clock seconds] - $start}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -305,28 +327,36 @@ set route_args [list -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
                      -output_drc           [report_file 5_2_route_drc.rpt] \
                      -drc_report_iter_step 5 \
                      -verbose 1]
-detailed_route {*}$route_args
+route
 
 # ------------------------------------------------------------------------------
-# Repair on the routed wires
+# First repair on the routed wires
 # ------------------------------------------------------------------------------
 # The wires are extracted in child sessions and repaired here. An extraction
 # in the routing session rewrites the stored wires in place, and the router
 # then stops on the diagonals it makes at the pin edges (DRT-1010 on 51 nets
 # of the second pass, runs/eco_router.rst).
+#
+# One round takes all that the first route shows: antenna diodes on its
+# wires, strong drivers on the nets within ROUTE_STRONG_MARGIN of a limit,
+# the resizer's repair and timing repair, all routed in one go. The global
+# route's estimate reads some nets well under their routed value (2.4 times
+# on u_bank6.memory_address[2] in release 1.1), so no margin there can spare
+# this round, but it needs only one more route.
 extract_at_corners 5_2_routed
 report_electrical routed
-repair_round resizer
-
-# A second round gives strong drivers to the nets that are still over.
-extract_at_corners 5_2_resized
-report_electrical resized
-set over [over_limit_nets resized]
-puts "Nets still over a slew or capacitance limit: [llength $over] $over"
-if {[llength $over]} {
-  repair_round strong $over
-  extract_at_corners 5_2_strong
-  report_electrical strong
+set over [over_limit_nets routed]
+puts "Nets over a slew or capacitance limit, or near one: [llength $over] $over"
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+}
+set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+set hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+puts [format "Routed: %d antenna nets, setup %.3f ns, hold %.3f ns" $antenna_nets $setup $hold]
+if {$antenna_nets || [llength $over] || [violations_left routed]
+    || $setup < $::env(ROUTE_REPAIR_SETUP_MARGIN) || $hold < $::env(ROUTE_REPAIR_HOLD_MARGIN)} {
+  repair_round first $over
 }
 
 # ------------------------------------------------------------------------------
@@ -338,10 +368,9 @@ if {[llength $over]} {
 # 300 fF), so the wires are extracted once more after the rounds, and a net
 # that is over gets a strong driver and another set of rounds, twice at most.
 proc antenna_rounds {} {
-  global route_args
   for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_route {*}$route_args
+    route
   }
 }
 
@@ -366,5 +395,6 @@ check_antennas -report_file [report_file 5_2_antennas.rpt]
 # Result
 # ------------------------------------------------------------------------------
 puts "Router violations: [router_markers]"
+puts "Detailed routes: $::routes"
 global_connect
 save_stage 5_2_detail_route

@@ -7,7 +7,9 @@ read_corners
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-read_verilog $::env(SYNTH_NETLIST)
+# The synthesized netlist without its src attributes, which hold the path of
+# the RTL copy (flow.mk)
+read_verilog [file join $::build_dir 1_synth.v]
 link_design $::env(DESIGN_NAME)
 read_flow_constraints
 check_constraints

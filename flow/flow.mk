@@ -9,13 +9,14 @@
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-# The base flow builds the start layout of release 1.1 from the RTL of
-# release 1.0, which functional_eco/start.patch takes back out of rtl/. The
-# functional ECO then adds the change to that layout.
-START_RTL   = $(PROJECT_DIR)/build/start_rtl
-START_PATCH = $(PROJECT_DIR)/functional_eco/start.patch
+# The base flow builds release 1.2 from the RTL of release 1.1, which
+# metal_eco/drops_saturation.patch takes back out of rtl/. The metal-only ECO
+# then makes the change on that layout.
+BASE_RTL    = $(PROJECT_DIR)/build/base_rtl
+BASE_PATCH  = $(PROJECT_DIR)/metal_eco/drops_saturation.patch
+BASE_HASHES = $(PROJECT_DIR)/metal_eco/base_rtl.sha256
 RTL_NAMES  := $(notdir $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
-export VERILOG_FILES = $(addprefix $(START_RTL)/,$(RTL_NAMES))
+export VERILOG_FILES = $(addprefix $(BASE_RTL)/,$(RTL_NAMES))
 
 include $(FLOW_DIR)/config.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -59,8 +60,10 @@ define run_stage
 	fi
 endef
 
-# A stage script is read whole before it runs (run_script.tcl).
-openroad_stage = STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl
+# A stage script is read whole before it runs (run_script.tcl), at one fixed
+# path and environment (fixed_path.sh).
+FIXED_PATH     = PROJECT_DIR=$(PROJECT_DIR) $(FLOW_DIR)/fixed_path.sh
+openroad_stage = $(FIXED_PATH) env STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl
 
 # ------------------------------------------------------------------------------
 # Run-time views
@@ -73,27 +76,27 @@ $(SRAM_LIB_COPIES)/%.lib: $(PLATFORM_VIEWS)/lib/%.lib
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
-# Start RTL
+# Base RTL
 # ------------------------------------------------------------------------------
-# Written afresh on every call and held to the hashes of the release 1.0
+# Written afresh on every call and held to the hashes of the release 1.1
 # files, so that a stale or wrong copy can't reach synthesis.
-.PHONY: start-rtl
-start-rtl:
-	@rm -rf $(START_RTL) && mkdir -p $(START_RTL)/rtl
-	@cp $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES)) $(START_RTL)/rtl/
-	@patch -s -R -p1 -d $(START_RTL) < $(START_PATCH)
-	@mv $(START_RTL)/rtl/*.v $(START_RTL)/ && rmdir $(START_RTL)/rtl
-	@cd $(START_RTL) && sha256sum --quiet --strict -c $(PROJECT_DIR)/functional_eco/start_rtl.sha256
-	@test "$$(ls $(START_RTL) | wc -l)" -eq "$$(wc -l < $(PROJECT_DIR)/functional_eco/start_rtl.sha256)"
-	@echo "start-rtl: release 1.0 RTL in $(START_RTL), hashes match"
+.PHONY: base-rtl
+base-rtl:
+	@rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)/rtl
+	@cp $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES)) $(BASE_RTL)/rtl/
+	@patch -s -R -p1 -d $(BASE_RTL) < $(BASE_PATCH)
+	@mv $(BASE_RTL)/rtl/*.v $(BASE_RTL)/ && rmdir $(BASE_RTL)/rtl
+	@cd $(BASE_RTL) && sha256sum --quiet --strict -c $(BASE_HASHES)
+	@test "$$(ls $(BASE_RTL) | wc -l)" -eq "$$(wc -l < $(BASE_HASHES))"
+	@echo "base-rtl: release 1.1 RTL in $(BASE_RTL), hashes match"
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# synth is the start's netlist. synth-release is the netlist of the RTL in
-# rtl/, against which signoff proves the functional ECO.
+# synth is the base netlist (release 1.1 RTL). synth-release is the netlist
+# of the RTL in rtl/, against which signoff proves the metal-only ECO.
 .PHONY: synth synth-release
-synth: start-rtl $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
+synth: base-rtl $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
 	$(call run_stage,1_synth,$(VERILOG_FILES) $(LIB_FILES) $(FLOW_DIR)/config.mk,$(SYNTH_NETLIST), \
 	  $(ORFS) clean_synth && $(ORFS) $(SYNTH_NETLIST))
 
@@ -116,7 +119,9 @@ floorplan: do-2_3_pdn
 
 do-2_1_floorplan: synth
 	$(call run_stage,2_1_floorplan,$(STAMPS)/1_synth $(FLOW_DIR)/floorplan.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
-	  $(FLOW_BUILD)/2_1_floorplan.odb,$(call openroad_stage,floorplan))
+	  $(FLOW_BUILD)/2_1_floorplan.odb, \
+	  sed -E 's/\(\* src = "[^"]*" \*\)//g' $(SYNTH_NETLIST) > $(FLOW_BUILD)/1_synth.v && \
+	  $(call openroad_stage,floorplan))
 
 do-2_2_scan: do-2_1_floorplan
 	$(call run_stage,2_2_scan,$(STAMPS)/2_1_floorplan $(FLOW_DIR)/scan.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
@@ -129,7 +134,7 @@ do-2_3_pdn: do-2_2_scan
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-.PHONY: place do-3_1_global_place do-3_2_stitch do-3_2_resize do-3_3_detail_place
+.PHONY: place do-3_1_global_place do-3_2_stitch do-3_2_resize do-3_2_spares do-3_3_detail_place
 place: do-3_3_detail_place
 
 do-3_1_global_place: do-2_3_pdn
@@ -144,9 +149,23 @@ do-3_2_resize: do-3_2_stitch
 	$(call run_stage,3_2_resize,$(STAMPS)/3_2_stitch $(FLOW_DIR)/resize.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
 	  $(FLOW_BUILD)/3_2_resize.odb,$(call openroad_stage,resize))
 
-do-3_3_detail_place: do-3_2_resize
-	$(call run_stage,3_3_detail_place,$(STAMPS)/3_2_resize $(FLOW_DIR)/detail_place.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
+do-3_2_spares: do-3_2_resize
+	$(call run_stage,3_2_spares,$(STAMPS)/3_2_resize $(FLOW_DIR)/spares.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
+	  $(FLOW_BUILD)/3_2_spares.odb,$(call openroad_stage,spares))
+
+do-3_3_detail_place: do-3_2_spares
+	$(call run_stage,3_3_detail_place,$(STAMPS)/3_2_spares $(FLOW_DIR)/detail_place.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
 	  $(FLOW_BUILD)/3_3_detail_place.odb,$(call openroad_stage,detail_place))
+
+# ------------------------------------------------------------------------------
+# Experiments
+# ------------------------------------------------------------------------------
+# One stage script on the databases of another folder, with no stamp and no
+# predecessor: make experiment STAGE=detail_route FLOW_BUILD=/some/folder.
+.PHONY: experiment
+experiment:
+	@test -n "$(STAGE)" -a -f $(FLOW_DIR)/$(STAGE).tcl || { echo "experiment: give STAGE=NAME of flow/NAME.tcl"; exit 1; }
+	$(call openroad_stage,$(STAGE)) > $(FLOW_BUILD)/$(STAGE).log 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks

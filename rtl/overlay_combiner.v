@@ -320,9 +320,10 @@ module overlay_combiner (
             status_fit     <= (status_fit & ~clear_edge) | (fit_valid & fit_flag);
             status_stray   <= (status_stray & ~clear_edge) | stray;
             status_backpressure <= (status_backpressure & ~clear_edge) | (out_valid & ~res_tready);
-            // CLEAR also restarts both counters, and an event in the same cycle counts after it
+            // CLEAR also restarts both counters, and an event in the same cycle counts after it.
+            // DROPS holds at 65535, while TARGETS wraps because result word 0 carries its low byte.
             targets        <= (clear_edge ? 16'd0 : targets) + {15'd0, release_slot};
-            drops          <= (clear_edge ? 16'd0 : drops) + {15'd0, roi_drop};
+            drops          <= (clear_edge ? 16'd0 : drops) + {15'd0, roi_drop & (clear_edge | ~&drops)};
             if (release_slot) begin
                 last_missing <= missing;
                 last_dropped <= slot_dropped[8*emit_slot +: 8];

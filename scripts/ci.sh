@@ -40,6 +40,10 @@ tools() {
     fi
   done
   [ -n "${PDK_ROOT:-}" ] && [ -d "$PDK_ROOT/ihp-sg13g2" ] || { echo "PDK_ROOT has no ihp-sg13g2"; missing=1; }
+  # The flow's stages run in a mount namespace of their own (flow/fixed_path.sh).
+  local share=(unshare -m)
+  [ "$(id -u)" -eq 0 ] || share=(unshare -r -m)
+  "${share[@]}" true || { echo "no mount namespace for flow/fixed_path.sh"; missing=1; }
   [ -n "${FLOW_HOME:-}" ] && [ -f "$FLOW_HOME/Makefile" ] || { echo "FLOW_HOME has no flow"; missing=1; }
   return $missing
 }
@@ -61,8 +65,8 @@ step reset-x-bad       make --no-print-directory check-reset-x-bad
 step bench-bad         make --no-print-directory check-bench-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
-step start-rtl         make --no-print-directory start-rtl
-step start-rtl-bad     make --no-print-directory check-start-rtl-bad
+step base-rtl          make --no-print-directory base-rtl
+step base-rtl-bad      make --no-print-directory check-base-rtl-bad
 step synth-release     make --no-print-directory synth-release
 step flow              make --no-print-directory ci-flow
 step dr5               make --no-print-directory check-dr5

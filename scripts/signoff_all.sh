@@ -8,9 +8,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 log_dir=build/signoff_all
 threads=${NUM_CORES:-8}
-start=build/flow/6_final
-base=build/functional_eco/6_final
-base_chains=build/functional_eco/reports/scan_chains.rpt
+base=build/flow/6_final
+base_chains=build/flow/reports/scan_chains.rpt
 eco=build/eco/6_final
 
 # A release run compares its figures with the record, which an ordinary run
@@ -38,16 +37,16 @@ check() {
 }
 
 # ------------------------------------------------------------------------------
-# Start and base revision
+# Base revision
 # ------------------------------------------------------------------------------
 # The two sign-off runs go side by side, each on half the threads, and are
 # read when the own checks are done.
 half=$(( threads > 1 ? threads / 2 : 1 ))
-signoff run signoff/overlay_engine.toml -j "$half" "${run_flags[@]}" \
-  > "$log_dir/signoff.log" 2>&1 &
+signoff run signoff/overlay_engine_1_2.toml -j "$half" --out build/signoff/overlay_engine_1_2 \
+  "${run_flags[@]}" > "$log_dir/signoff.log" 2>&1 &
 base_run=$!
-signoff run signoff/overlay_engine_eco.toml -j "$half" \
-  --out build/signoff/overlay_engine_eco "${run_flags[@]}" > "$log_dir/eco-signoff.log" 2>&1 &
+signoff run signoff/overlay_engine_eco_1_2.toml -j "$half" --out build/signoff/overlay_engine_eco_1_2 \
+  "${run_flags[@]}" > "$log_dir/eco-signoff.log" 2>&1 &
 eco_run=$!
 
 collect() {
@@ -61,28 +60,23 @@ collect() {
   fi
 }
 
-check start              make --no-print-directory check-start
-check start-clock-tree   make --no-print-directory check-clock-tree CLOCK_TREE_DB=$start.odb
+check fingerprint        make --no-print-directory check-fingerprint FINGERPRINT_DB=$base.odb \
+                           FINGERPRINT_REFERENCE=runs/fingerprints/base_1_2.txt
+check fingerprint-bad    make --no-print-directory check-fingerprint-bad
 check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=$base.v SCAN_REPORT=$base_chains
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
 check floorplan          make --no-print-directory check-floorplan CHECK_DB=$base.odb
 check clock-tree         make --no-print-directory check-clock-tree CLOCK_TREE_DB=$base.odb
-check clock-wires        make --no-print-directory check-clock-wires CLOCK_WIRES_START=$start.odb \
-                           CLOCK_WIRES_REVISION=$base.odb
 check tm2                make --no-print-directory check-tm2 FINAL_GDS=$base.gds
 
 # ------------------------------------------------------------------------------
 # ECO revision
 # ------------------------------------------------------------------------------
-# The ECO's figures are recorded under its own name in runs/signoff.csv, since
-# the record check fails on a name without rows. The disturbance check reads
-# the frozen figures of this run, so it comes after it.
-collect signoff "$base_run"
-collect eco-signoff "$eco_run"
-check disturbance        make --no-print-directory check-disturbance-base
-check start-timing       signoff run signoff/overlay_engine.toml --only timing -j "$threads" \
-                           -D odb=$start.odb -D gds=$start.gds --out build/signoff/start_timing
+# The disturbance check reads the frozen figures of the ECO's sign-off run,
+# made against the base revision, so it comes after it.
+check eco-fingerprint    make --no-print-directory check-fingerprint FINGERPRINT_DB=$eco.odb \
+                           FINGERPRINT_DIR=build/fingerprint_eco FINGERPRINT_REFERENCE=runs/fingerprints/eco_1_2.txt
 check eco-scan-shift     make --no-print-directory check-scan-shift SCAN_NETLIST=$eco.v SCAN_REPORT=$base_chains
 check eco-clock-wires    make --no-print-directory check-clock-wires CLOCK_WIRES_START=$base.odb \
                            CLOCK_WIRES_REVISION=$eco.odb CLOCK_WIRES_GROW=
@@ -90,8 +84,10 @@ check eco-floorplan      make --no-print-directory check-floorplan-eco ECO_LAYOU
 check eco-sram-placement make --no-print-directory check-sram-placement ECO_LAYOUT=$eco
 check eco-clock-tree     make --no-print-directory check-clock-tree CLOCK_TREE_DB=$eco.odb
 check eco-tm2            make --no-print-directory check-tm2 FINAL_GDS=$eco.gds
+collect signoff "$base_run"
+collect eco-signoff "$eco_run"
 check eco-disturbance    make --no-print-directory check-disturbance \
-                           ECO_REPORT=build/signoff/overlay_engine_eco/report.json
+                           ECO_REPORT=build/signoff/overlay_engine_eco_1_2/report.json
 
 tail -n 1 "$log_dir/signoff.log"
 tail -n 1 "$log_dir/eco-signoff.log"

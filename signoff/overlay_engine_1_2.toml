@@ -1,0 +1,68 @@
+# ==============================================================================
+# overlay_engine_1_2.toml   Sign-off configuration of base revision 1.2
+# ==============================================================================
+include = ["signoff/overlay_engine.limits.toml", "signoff/power_sources.toml"]
+design  = "design_1_2.json"
+
+# Base revision 1.2 is a full-mask layout of the 1.1 RTL (build/base_rtl),
+# built by the base flow, so equivalence is proved against its own synthesis.
+[vars]
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
+odb   = "$odb"
+gds   = "$gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The kit's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit
+# slip against its own load tables, which end at 0.064 pF. The flow reads a
+# copy with 0.064 pF and the SDC sets that limit on these pins.
+[[timing.macro_pin]]
+name   = ["u_bank*.u_sram/A_DOUT*"]
+reason = "the kit's view limits A_DOUT to 6.4e-14 pF, which no cell meets; held to the SDC's 0.064 pF"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins sampled as data by a two-stage synchronizer in their own domain"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+# No register has a field in these bits, and CONFIG holds 12 in bits 31:24,
+# so only bits 26 and 27 of the byte are ever 1.
+[[allow]]
+what   = "constant_output"
+names  = ["csr_rdata[24]", "csr_rdata[25]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
+reason = "reserved read data bits, 0 in every register"
