@@ -19,6 +19,7 @@ engine, section 9). Everything else, the clocks, the supply pins and the
 other pins included, is the same in both. Release 1.1 adds STATUS bit 3,
 BACKPRESSURE, and spare cells to both revisions by a functional ECO on the
 routed base (section 8); pins, budgets and clocks are those of release 1.0.
+Releases 1.2 and 1.3 are planned (section 9).
 
 Each revision is delivered as GDS, an abstract LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF at each RC corner and an
@@ -321,3 +322,39 @@ cuts an input from its tie and routes it to the new source, and takes the
 output where it is needed. The cells are named ``spare_<cluster>_<cell>``
 and marked dont_touch, and the netlist of each revision holds them.
 
+9 Releases 1.2 and 1.3
+======================
+
+9.1 DROPS saturates from release 1.3
+------------------------------------
+
+From release 1.3 DROPS (0x14) counts dropped ROIs up to 65535 and then
+holds 65535, where releases 1.0 to 1.2 wrap at 65536 (Overlay engine:
+ports, registers, results, section 5). CONTROL.CLEAR and the core reset
+still clear it, and a cfg reset leaves it. TARGETS, the sequence number in
+word 0 of each result, STATUS.DROPPED and LAST_DROPPED are unchanged.
+
+Software that reads DROPS must take 65535 as 65535 drops or more since the
+last CLEAR or core reset. A difference between two reads is exact only
+while the later read is below 65535. To count further, software writes
+CLEAR, which also clears TARGETS, the sticky bits of STATUS and its masks,
+and any drop that falls between the last read and the CLEAR is lost. CONFIG
+is the same in every release, so the block does not tell software which of
+the two rules applies, and the release must be known from the top.
+
+9.2 Layouts
+-----------
+
+Release 1.2 is a new full-mask layout of both revisions, built afresh from
+the RTL of release 1.1 with its spare cells placed by the flow. It is not
+built on the base layers of release 1.1, whose base is the layout of release
+1.0 with the functional ECO of section 8, so every mask of release 1.2 is
+made anew. Its register map, pins, budgets, clocks and supply pins are
+those of release 1.1, and every hand-off view of section 7 is delivered
+anew.
+
+Release 1.3 is a metal-only change on the base layers of release 1.2, in
+both revisions. Every layer below Metal1 is that of release 1.2, so the top
+can take release 1.3 into a metal-only revision of the chip. Its pins,
+outline and supply pins are those of release 1.2, and every hand-off view
+of section 7 is delivered anew.

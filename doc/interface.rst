@@ -270,7 +270,8 @@ Address Name          Type  Reset     Fields
 0x08    SEARCH_START  RW    12        bits 5:0 first candidate, 12 to 52 - LANES
 0x0C    STATUS        R     0         see below
 0x10    TARGETS       R     0         bits 15:0 targets emitted
-0x14    DROPS         R     0         bits 15:0 ROIs dropped
+0x14    DROPS         R     0         bits 15:0 ROIs dropped, held at 65535
+                                      from revision 1.3
 0x18    CONFIG        R     constant  bits 7:0 LANES, 15:8 12, 23:16 52 - LANES,
                                       31:24 12
 ======= ============= ===== ========= ===========================================
@@ -298,7 +299,12 @@ Bit   Name            Meaning
 
 STATUS, TARGETS and DROPS belong to the core, so a cfg reset leaves them as
 they are. TARGETS counts a target when its fifth word enters the result
-slice. TARGETS and DROPS wrap at 65536.
+slice, and it wraps at 65536, because word 0 of each result carries its low
+byte as the sequence number. DROPS counts up to 65535 and then holds 65535
+until CONTROL.CLEAR or a core reset clears it. This holds from register-map
+revision 1.3 (release 1.3), and in the releases before it DROPS wraps at
+65536. A drop in the core cycle in which CLEAR acts is counted after the
+clear, so DROPS restarts from 1, whether it stood at 65535 or below.
 
 5.1 Writes and reads
 --------------------

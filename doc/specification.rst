@@ -689,3 +689,58 @@ base path within 0.15 ns of its setup limit, because its new wires couple
 to the nets they pass. res_tready gains one input on its port's net, the set
 term's buffer, so its slack under the 3.65 ns budget (+0.407 ns in release
 1.0) was read again: +0.358 ns in release 1.1 (runs/functional_eco).
+
+
+11 Releases 1.2 and 1.3
+=======================
+
+Release 1.2 implements the design of release 1.1 afresh, and release 1.3
+changes one register by a metal-only ECO on the layouts of release 1.2.
+The changes of each are listed below.
+
+======= =============== =================================================================
+Release Register map    Layout
+======= =============== =================================================================
+1.2     revision 1.1,   both revisions built anew from the 1.1 RTL by a flow that repeats,
+        unchanged       with the spare cells placed by the flow, so every mask is new
+1.3     revision 1.3,   metal-only ECO on both layouts of release 1.2, from its spare
+        DROPS saturates cells, wires and vias, with the base layers of release 1.2 kept
+======= =============== =================================================================
+
+11.1 Release 1.2
+----------------
+
+The base revision of release 1.2 is built by the base flow from the RTL of
+release 1.1, which already holds STATUS.BACKPRESSURE, so no functional ECO
+is needed. The spare cells of section 10.6 are placed by the flow. The ECO
+revision is the result-stream ECO of sections 9 and 10.10 run on that base.
+The outline, pins, budgets and clocks stay those of release 1.1.
+
+The metal-only change of release 1.3 edits the layouts of release 1.2, so
+``make`` must rebuild them exactly from the committed files. The flow of
+release 1.1 does not repeat its detailed route from build to build at 8
+threads (runs/repeatability.rst), and the flow of release 1.2 must repeat
+it.
+
+11.2 Release 1.3
+----------------
+
+DROPS (0x14) counts dropped ROIs up to 65535 and then holds 65535, where it
+wrapped at 65536 before. CONTROL.CLEAR and core reset clear it as before, a
+drop in the core cycle of a CLEAR is still counted after the clear, and a
+cfg reset leaves it. TARGETS still wraps at 65536, because word 0 of each
+result carries its low byte as the sequence number. STATUS.DROPPED and
+LAST_DROPPED do not change. The interface datasheet gives the rule (Overlay
+engine: ports, registers, results, section 5). In the combiner's RTL the
+count's increment is gated by the count's own all-ones term, and a clear
+lets it through:
+
+.. code-block:: text
+
+    drops <= (clear_edge ? 0 : drops) + (roi_drop & (clear_edge | ~&drops))
+
+Both revisions of release 1.3 are made from those of release 1.2 by a
+metal-only ECO. It uses the spare cells of release 1.2, wires and vias
+only, and adds, removes, moves or resizes no cell, fill and tie cells
+included. The base layers (every layer below Metal1) stay those of release
+1.2, and the result-stream move of the ECO revision is kept.

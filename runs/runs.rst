@@ -2,6 +2,10 @@
 .. runs.rst   Table of the implementation runs
 .. ============================================================================
 
+The implementation runs are listed below with the record of each in this
+folder. The releases built from them, with their commits, figures and
+weaknesses, are listed in releases.rst.
+
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================
 Run                       Commit   Stage reached  WNS     TNS     Hold    Overflow  DRC   Area (mm2)   Record
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

@@ -1,0 +1,270 @@
+.. ============================================================================
+.. releases.rst   Releases by commit, their figures and weaknesses
+.. ============================================================================
+
+==============================
+Releases of the overlay engine
+==============================
+
+1 Releases by commit
+====================
+
+Each release is named by the commit that its sign-off run built. The
+releases are listed below with the run that gave their figures and its
+records.
+
+======= ======= ================================== ================================== =======================
+Release Commit  Content                            Run of its figures                 Records
+======= ======= ================================== ================================== =======================
+1.0     bf3afdc base and ECO revisions             ``make release`` on bf3afdc, base  runs/closure.rst,
+                                                   stages of the clean rebuild of     runs/eco.rst
+                                                   3c254b9
+1.1     4078fbd STATUS.BACKPRESSURE and spare      ``make signoff`` on a clean clone, runs/functional_eco.rst
+                cells by functional ECO on the     started at 5bc1bb3 and run again
+                1.0 base, the ECO revision on it   at 4078fbd
+======= ======= ================================== ================================== =======================
+
+The commits after 4078fbd change only documents and run records.
+
+2 Release 1.0
+=============
+
+2.1 Run
+-------
+
+``make release NUM_CORES=8`` on bf3afdc kept the base stages of the clean
+rebuild of 3c254b9 (runs/closure.rst), ran the result-stream ECO on its
+final database and signed off both revisions with ``--release``
+(runs/eco.rst, section 3). Both configurations gave SIGNOFF PASS, and every
+own check passed.
+
+2.2 Figures
+-----------
+
+The targets of the specification and the figures of both revisions of
+release 1.0 are listed below.
+
+================================== ====================== =========================== ===========================
+Target                             Limit                  Base 1.0                    ECO 1.0
+================================== ====================== =========================== ===========================
+setup at 7.30 ns, func,            >= 0 ns                +0.100 / +2.231 / +2.703 ns +0.075 / +1.330 / +1.695 ns
+slow / typ / fast
+setup, shift at 40 ns,             >= 0 ns                +3.990 / +5.320 / +6.074 ns +3.990 / +5.320 / +6.074 ns
+slow / typ / fast
+TNS, every mode and corner         0                      0                           0
+hold, both modes,                  >= 0 ns                +0.206 / +0.125 / +0.041 ns +0.187 / +0.113 / +0.035 ns
+slow / typ / fast
+pixel port budget, in and out      3.65 ns base,          met; under 4.75 ns:         +0.679, +1.397 ns
+(func)                             4.75 ns ECO            +0.682, +1.394 ns
+result stream budget, in and out   2.92 ns base,          met; under 3.65 ns:         +0.407, +0.424 ns
+(func)                             3.65 ns ECO            +1.019, +2.184 ns
+clock insertion delay              <= 2.7 ns              2.654 ns                    2.674 ns
+(own check, slow)
+clock skew, registers and SRAM     <= 0.6 ns              0.555 ns                    0.555 ns
+clock pins (own check, slow)
+clock nets' wires against the      unchanged, one leaf    none                        9 nets moved
+layout the ECO started from        may grow
+static IR drop, worst rail         <= 3%                  0.108%                      0.108%
+router violations                  0                      0                           0
+DRC (kit deck), LVS                clean                  0 markers, pass             0 markers, pass
+antenna                            clean                  0 nets                      0 nets
+slew, capacitance, fanout          within limits          0 pins over                 0 pins over
+utilization at 1.4:1 (own check,   52% planned, <= 60%    52.4%                       52.5%
+no fill)
+die area                           <= 3,163,657 um2       3,163,657 um2               3,163,657 um2
+instances touched (own check,      <= 4% (ECO)            none                        214 (0.42% of 51,319)
+without fill)
+frozen table                       unchanged              none                        logic, clock tree, outline,
+                                                                                      pins
+equivalence to the synthesized     proved                 76 outputs, 6,006 registers 76 outputs, 6,006 registers
+netlist
+logic cells (signoff's size)       about 31,000           34,026                      the same netlist
+                                   (62,000 ceiling)
+power, sustained workload          none                   56.7 mW                     56.8 mW
+mean cycles a target, sustained    <= 10,500              6,453                       6,453
+workload
+coverage, lines and branches       >= 90%                 100%, 100%                  100%, 100%
+mutants caught, all and control    >= 85%, >= 70%         96.7%, 100%                 96.7%, 100%
+scan shift through eight chains,   every bit in place     pass, 6,006 flops           pass, 6,006 flops
+final netlist
+TopMetal2                          nothing drawn          0 shapes                    0 shapes
+================================== ====================== =========================== ===========================
+
+3 Release 1.1
+=============
+
+3.1 Run
+-------
+
+The release 1.1 run started from an empty build folder at commit 5bc1bb3
+and rebuilt the start (the base of release 1.0) from the committed files.
+Four commits that changed only the functional ECO and the ECO followed
+(22ed43a, 7da0bcf, e99a26e, 4078fbd), and ``make signoff`` in the same clone
+at 4078fbd kept the start's stages, whose inputs were unchanged by content,
+and redid the functional ECO, the ECO and the whole sign-off
+(runs/functional_eco.rst, section 2).
+
+Both configurations gave SIGNOFF PASS, ``overlay_engine`` and
+``overlay_engine_eco``. Every own check of both layouts passed but one,
+``make check-start``, which shows that the start is not the released base
+bit for bit (section 3.4).
+
+The stage times on 8 threads from an empty build folder were about 80
+minutes for the start, most of it in detailed routing, about 15 minutes for
+base revision 1.1 (``make functional-eco``), about 10 minutes for the ECO
+revision (``make eco``) and about 45 minutes for both sign-off
+configurations side by side, followed by the own checks. A CI dry run of
+commit b8c1fe5 on a clean clone with an empty HOME passed 19 of 19 steps in
+about 12 minutes on 8 threads.
+
+3.2 Figures
+-----------
+
+The targets of the specification and the figures of both revisions of
+release 1.1 are listed below.
+
+================================== ====================== =========================== ===========================
+Target                             Limit                  Base 1.1                    ECO 1.1
+================================== ====================== =========================== ===========================
+setup at 7.30 ns, func,            >= 0 ns                +0.079 / +2.224 / +2.699 ns +0.178 / +1.334 / +1.697 ns
+slow / typ / fast
+setup, shift at 40 ns,             >= 0 ns                +4.003 / +5.326 / +6.073 ns +4.003 / +5.326 / +6.073 ns
+slow / typ / fast
+TNS, every mode and corner         0                      0                           0
+hold, both modes,                  >= 0 ns                +0.193 / +0.116 / +0.038 ns +0.171 / +0.103 / +0.031 ns
+slow / typ / fast
+pixel port budget, in and out      3.65 ns base,          met (sign-off); under       in +0.688, out +1.387 ns
+(func)                             4.75 ns ECO            4.75 ns: in +0.686,
+                                                          out +1.390 ns
+result stream budget, in and out   2.92 ns base,          met (sign-off); under       in +0.358, out +0.359 ns
+(func)                             3.65 ns ECO            3.65 ns: in +0.962,
+                                                          out +2.095 ns
+clock insertion delay              <= 2.7 ns              2.654 ns (start 2.653)      2.675 ns
+(own check, slow)
+clock skew, registers and SRAM     <= 0.6 ns              0.555 ns                    0.555 ns
+clock pins (own check, slow)
+clock nets' wires against the      unchanged, one leaf    1,944 nets, 1 leaf grown    1,944 unchanged
+layout the ECO started from        may grow               by its branch
+static IR drop, worst rail         <= 3%                  0.108%                      0.108%
+router violations                  0                      0                           0
+DRC (kit deck), LVS                clean                  0 markers, pass             0 markers, pass
+antenna                            clean                  0 nets                      0 nets
+slew, capacitance, fanout          within limits          0 pins over                 0 pins over
+utilization at 1.4:1 (own check,   52% planned, <= 60%    52.6%                       52.7%
+no fill, spares counted)
+die area                           <= 3,163,657 um2       3,163,657 um2               3,163,657 um2
+instances touched (own check,      <= 1% of the start     26 (0.05% of 51,343);       226 (0.44% of 51,781)
+without fill)                      (base), <= 4% (ECO)    408 spares apart
+frozen table                       unchanged              ports, clock tree, outline, logic, clock tree, outline,
+                                                          pins, placement; 0 moved    pins; res_* excepted
+                                                          or removed
+equivalence to the synthesized     proved                 76 outputs, 6,007 registers 76 outputs, 6,007 registers
+netlist                                                   (1.1 RTL)                   (1.1 RTL)
+logic cells (signoff's size)       about 31,000           34,002 at LANES = 24        the same netlist
+                                   (62,000 ceiling)
+power, sustained workload          none                   56.75 mW                    56.81 mW
+mean cycles a target, sustained    <= 10,500              6,453                       6,453
+workload
+coverage, lines and branches       >= 90%                 100%, 100%                  100%, 100%
+mutants caught, all and control    >= 85%, >= 70%         96.7% (29 of 30), 100%      96.7%, 100%
+scan shift through eight chains,   every bit in place     pass, 6,007 flops           pass, 6,007 flops
+final netlist
+TopMetal2                          nothing drawn          0 shapes                    0 shapes
+================================== ====================== =========================== ===========================
+
+3.3 Closed in release 1.1
+-------------------------
+
+The items below were closed in release 1.1.
+
+- STATUS bit 3, BACKPRESSURE, in the RTL, the interface datasheet, the
+  reference model, the integration notes and the bench (a twelfth run,
+  ``test=backpressure``), with a bad RTL copy that the bench fails
+  (``make check-bench-bad``).
+- The start rebuilt from the committed files. ``make start-rtl`` takes the
+  RTL change back out and checks the 1.0 hashes, and the base flow builds
+  it.
+- The functional ECO on the routed start (``make functional-eco``). It adds
+  one register and ten gates, 14 buffers and 5 antenna diodes (31
+  instances, 0.06% of the start) and 34 spare clusters (408 cells), with no
+  start cell moved. The register is on scan chain 4 and its clock pin on
+  one leaf (runs/functional_eco.rst).
+- Every ECO route holds the clock nets' wires (``eco/clock_wires.tcl``).
+  ``make check-clock-wires`` shows 1,944 clock nets unchanged in the
+  functional ECO but for one leaf grown by its branch alone, and all 1,944
+  unchanged in the result-stream ECO.
+- The result-stream ECO on base 1.1. Its frozen table is unchanged, but its
+  method gained one step, which the release 1.1 change did not ask for.
+  Before its route it sizes the weak cells of every base path within
+  0.15 ns of its setup limit (9 cells of one path), because its new wires
+  took 45 to 47 ps from that path in trials.
+- The review of release 1.0. STA-0341 was traced (runs/eco_notes.txt), the
+  DRT-1010 comments were corrected, the RC-corner scaling was put in one
+  place (``flow/electrical.tcl``), shift-mode hand-off Liberty was added per
+  corner, the repeatability of the flow was measured
+  (runs/repeatability.rst), and the clock nets that the 1.0 ECO moved were
+  located (runs/eco_clock_wires.rst).
+- The plan of release 1.1 (Overlay target registration engine, section 10)
+  and its review (Overlay engine: review log, section 4, F1 to F11).
+
+3.4 Not met
+-----------
+
+The start is not the released base of release 1.0 bit for bit.
+``make check-start`` finds the synthesized netlist, rows, pins and power
+grid equal, but the clean clone's start holds 51,343 instances without fill
+against 51,319, and other wires. Two clean builds agree exactly through
+global routing. The detailed route that follows the first strong-driver
+repair in stage 5_2 differs from build to build at 8 threads, and the
+repair rounds after it then differ too (runs/repeatability.rst). Its cause
+inside the router was not found, so the flow does not repeat release 1.0's
+layout. The start of this run had setup +0.090 ns (func, slow) against
++0.100 ns, and its own clock tree check gave 2.653 ns and 0.555 ns against
+2.654 and 0.555 ns.
+
+4 Open items
+============
+
+The north-edge pin order rests on an assumed host-interface order, which
+must be checked once that block's order is issued (``eco/north_pins.txt``).
+It is not part of the sign-off.
+
+5 Weaknesses
+============
+
+The weaknesses below are known and not fixed at release 1.1.
+
+- Detailed routing does not repeat bit for bit (section 3.4). The measured
+  spread is 7 of 51,368 nets and 1.5 ps of hold between two builds with the
+  same repair decisions, 24 instances and 10 ps of setup when the repair
+  decisions differ (the start of release 1.1), and 36 ps of setup in the
+  ECO revision on another machine. The ECO revision of release 1.1 keeps
+  +0.178 ns of setup.
+- The clock nets keep their wires in both ECOs, but new signal wires beside
+  them add coupling capacitance, so insertion delay can still move. It is
+  2.654 ns in base 1.1 and 2.675 ns in ECO 1.1 against the start's
+  2.653 ns, and runs/eco_clock_wires.rst found coupling, not moved wires,
+  behind most of release 1.0's rise. Skew is 0.555 ns against 0.6 ns in
+  every layout.
+- Hold at the fast corner is +0.038 ns (base 1.1) and +0.031 ns (ECO 1.1).
+- The clock-wire hold was run for one route a session. A second
+  repair_antennas after a held route stopped with SIGSEGV, so the
+  functional ECO runs its antenna rounds in a second session, and the
+  result-stream ECO's repair rounds after its route, which this release did
+  not need, are untested with the hold.
+- The resizer can't repair a database read back from disk (RSZ-0074), so
+  both ECOs size and buffer by hand.
+- The own scan shift, floorplan and clock tree checks leave ``spare_*``
+  registers with tied clock and scan enable out by name. No bad input shows
+  a wrongly wired spare register being caught.
+- The core reset of the new register comes from a reset net 564 um away,
+  the nearest with room for one more load.
+- The hand-off SDC names internal clock pins with ``-reference_pin``, so it
+  is read with the netlist.
+- One mutant (a stray target_close on a slot already closed or free)
+  changes no output and survives.
+- DRC density was not checked.
+- The logic count is 34,026 at LANES = 24 in release 1.0 and 34,002 in
+  release 1.1, at the lower end of the accepted range and about 10% over
+  the planned 31,000. The count at each lane count is in
+  runs/synthesis_lanes.rst.

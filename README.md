@@ -13,11 +13,12 @@ through synthesis and by the project's own Tcl stages after it.
 It is delivered in two revisions. The base revision has the result stream
 on the east edge. The ECO revision (`eco/eco.tcl`, run on the routed base
 database) moves the result stream to the west half of the north edge and
-tightens the pixel and result budgets to 4.75 and 3.65 ns. Release 1.1 adds
-STATUS bit 3, BACKPRESSURE, and 34 clusters of spare cells to both by a
-functional ECO on the routed base of release 1.0
-(`functional_eco/functional_eco.tcl`), and the ECO revision is the
-result-stream ECO run again on that.
+tightens the pixel and result budgets to 4.75 and 3.65 ns. The current
+release, 1.1 (commit 4078fbd), adds STATUS bit 3, BACKPRESSURE, and 34
+clusters of spare cells to both by a functional ECO on the routed base of
+release 1.0 (`functional_eco/functional_eco.tcl`), and its ECO revision is
+the result-stream ECO run again on that. Every release, with its commit,
+runs, figures and weaknesses, is listed in `runs/releases.rst`.
 
 | Base revision 1.1 | ECO revision 1.1 |
 |---|---|
@@ -34,29 +35,14 @@ revision the result pins sit at the top of the central gap and the ECO's
 repeaters are black too. Repair and clock buffers and cells renamed by flat
 synthesis are grey.
 
-## Releases
-
-Each release is named by the commit that its sign-off run built.
-
-| Release | Commit | Content | Run of its figures |
-|---|---|---|---|
-| 1.0 | bf3afdc | base and ECO revisions | `make release` on bf3afdc, base stages of the clean rebuild of 3c254b9 (runs/closure.rst, runs/eco.rst) |
-| 1.1 | 4078fbd | STATUS.BACKPRESSURE and spare cells by functional ECO on the 1.0 base; the ECO revision on it | `make signoff` on a clean clone, started at 5bc1bb3 and run again at 4078fbd (runs/functional_eco.rst) |
-
-The release 1.1 run started from an empty build folder at commit 5bc1bb3
-and rebuilt the start (the base of release 1.0) from the committed files.
-Four commits that changed only the functional ECO and the ECO followed
-(22ed43a, 7da0bcf, e99a26e, 4078fbd), and `make signoff` in the same clone at
-4078fbd kept the start's stages, whose inputs were unchanged by content, and
-redid the functional ECO, the ECO and the whole sign-off. The commits after
-4078fbd change only documents and run records.
-
 ## Targets and measured results
 
 The targets of the specification against the measured results of both
 revisions of release 1.1 are listed below, with release 1.0 beside them.
-The 1.1 figures come from the run named above, the 1.0 figures from
-runs/closure.rst and runs/eco.rst.
+The 1.1 figures come from `make signoff` on a clean clone, started at
+5bc1bb3 and run again at 4078fbd (`runs/functional_eco.rst`). The 1.0
+figures come from `make release` on bf3afdc, which kept the base stages of
+the clean rebuild of 3c254b9 (`runs/closure.rst`, `runs/eco.rst`).
 
 | Target | Limit | Base 1.1 | ECO 1.1 | Base 1.0 | ECO 1.0 |
 |---|---|---|---|---|---|
@@ -87,94 +73,26 @@ runs/closure.rst and runs/eco.rst.
 | Scan shift through eight chains, final netlist | every bit in place | pass, 6,007 flops | pass, 6,007 flops | pass, 6,006 flops | pass, 6,006 flops |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | 0 shapes | 0 shapes |
 
-## Status
-
 Release 1.1 is signed off on both revisions, SIGNOFF PASS for
-`overlay_engine` and `overlay_engine_eco`. Every own check of both
-layouts passed but one: `make check-start`, which shows that the start is
-not the released base bit for bit (below). Closed in release 1.1:
+`overlay_engine` and `overlay_engine_eco`. Every own check of both layouts
+passed but `make check-start` (below).
 
-- STATUS bit 3, BACKPRESSURE, in the RTL, the interface datasheet, the
-  reference model, the integration notes and the bench (a twelfth run,
-  `test=backpressure`), with a bad RTL copy that the bench fails
-  (`make check-bench-bad`).
-- The start rebuilt from the committed files: `make start-rtl` takes the RTL
-  change back out and checks the 1.0 hashes, and the base flow builds it.
-- The functional ECO on the routed start (`make functional-eco`): one
-  register and ten gates, 14 buffers and 5 antenna diodes (31 instances,
-  0.06% of the start), the register on scan chain 4, its clock pin on one
-  leaf, and 34 spare clusters (408 cells), with no start cell moved
-  (runs/functional_eco.rst).
-- Every ECO route holds the clock nets' wires (`eco/clock_wires.tcl`), and
-  `make check-clock-wires` shows 1,944 clock nets unchanged, one leaf
-  grown by its branch alone, in the functional ECO, and all 1,944
-  unchanged in the result-stream ECO.
-- The result-stream ECO on base 1.1. Its frozen table is unchanged, but
-  its method gained one step, which the release 1.1 change did not ask
-  for: before its route it sizes the weak cells of every base path within
-  0.15 ns of its setup limit (9 cells of one path), because its new wires
-  took 45 to 47 ps from that path in trials.
-- The review of release 1.0: STA-0341 traced (runs/eco_notes.txt), the
-  DRT-1010 comments corrected, the RC-corner scaling in one place
-  (`flow/electrical.tcl`), shift-mode hand-off Liberty per corner, the
-  repeatability of the flow measured (runs/repeatability.rst), the clock
-  nets that the 1.0 ECO moved located (runs/eco_clock_wires.rst).
-- The plan of release 1.1 (specification, section 10) and its review
-  (design_review, section 4, F1 to F11).
+## Open
 
-Not met:
-
-- The start is not the released base of release 1.0 bit for bit.
-  `make check-start` finds the synthesized netlist, rows, pins and power
-  grid equal, but the clean clone's start holds 51,343 instances without
-  fill against 51,319, and other wires. Two clean builds agree exactly
-  through global routing; the detailed route that follows the first
-  strong-driver repair in stage 5_2 differs from build to build at 8
-  threads, and the repair rounds after it then differ too
-  (runs/repeatability.rst). Its cause inside the router was not found, so
-  the flow does not repeat release 1.0's layout. The start of this run had
-  setup +0.090 ns (func, slow) against +0.100 ns, and its own
-  clock tree check gave 2.653 ns and 0.555 ns against 2.654 and 0.555 ns.
-
-Open, and not part of the sign-off:
-
-- The north-edge pin order rests on an assumed host interface order, which
+- `make check-start` fails. The detailed route of the start differs from
+  build to build at 8 threads, so the start holds 51,343 instances without
+  fill against release 1.0's 51,319 (`runs/repeatability.rst`). The cause
+  inside the router was not found.
+- The north-edge pin order rests on an assumed host-interface order, which
   must be checked once that block's order is issued (`eco/north_pins.txt`).
-
-Weaknesses known and not fixed:
-
-- Detailed routing does not repeat bit for bit (above). Measured spread:
-  7 of 51,368 nets and 1.5 ps of hold between two builds with the same
-  repair decisions, 24 instances and 10 ps of setup when the repair
-  decisions differ (this release's start), and 36 ps of setup in the ECO revision on another
-  machine. The ECO revision of release 1.1 keeps +0.178 ns of setup.
-- The clock nets keep their wires in both ECOs, but new signal wires beside
-  them add coupling capacitance, so insertion delay can still move: base
-  1.1 2.654 ns and ECO 1.1 2.675 ns against the start's 2.653 ns
-  (runs/eco_clock_wires.rst found coupling, not moved wires, behind most of
-  release 1.0's rise). Skew is 0.555 ns against 0.6 ns in every layout.
-- Hold at the fast corner is +0.038 ns (base 1.1) and +0.031 ns
-  (ECO 1.1).
-- The clock-wire hold was run for one route a session: a second
-  repair_antennas after a held route stopped with SIGSEGV, so the functional
-  ECO runs its antenna rounds in a second session, and the result-stream
-  ECO's repair rounds after its route, which this release did not need, are
-  untested with the hold.
-- The resizer can't repair a database read back from disk (RSZ-0074), so
-  both ECOs size and buffer by hand.
-- The own scan shift, floorplan and clock tree checks leave `spare_*`
-  registers with tied clock and scan enable out by name; no bad input shows
-  a wrongly wired spare register being caught.
-- The core reset of the new register comes from a reset net 564 um away,
-  the nearest with room for one more load.
-- The hand-off SDC names internal clock pins with `-reference_pin`, so it
-  is read with the netlist.
-- One mutant (a stray target_close on a slot already closed or free)
-  changes no output and survives; DRC density was not checked.
-
-The logic count is 34,026 at LANES = 24, the lower end of the accepted range,
-and about 10% over the planned 31,000; the count at each lane count is in
-`runs/synthesis_lanes.rst`.
+  It is not part of the sign-off.
+- Releases 1.2 and 1.3 are planned and not built (Overlay target
+  registration engine, section 11). Release 1.2 implements the 1.1 design
+  afresh by a flow that repeats, with spare cells placed by the flow.
+  Release 1.3 makes DROPS hold at 65535 instead of wrapping, by a
+  metal-only ECO on the layouts of release 1.2.
+- The known weaknesses of release 1.1 are listed in `runs/releases.rst`,
+  section 5.
 
 ## Test command
 
@@ -195,16 +113,16 @@ simulation, and `signoff run --early` on the placed database. It ends with
 a line `ci: N passed, N failed`; a dry run of commit b8c1fe5 on a clean
 clone with an empty HOME passed 19 of 19 in about 12 minutes on 8 threads.
 
-`make signoff` builds the start from the committed files (about 80 minutes
-on 8 threads from an empty build folder, most of it in detailed routing),
-base revision 1.1 on it (`make functional-eco`, about 15 minutes), the ECO
-revision on that (`make eco`, about 10 minutes), then runs both sign-off
-configurations side by side (about 45 minutes) and the own checks on both
-layouts and the start (`scripts/signoff_all.sh`). `make release` runs the
-same with `signoff run --release`, which compares the figures with
+`make signoff` builds the start from the committed files, base revision
+1.1 on it (`make functional-eco`), the ECO revision on that (`make eco`),
+then runs both sign-off configurations side by side and the own checks on
+both layouts and the start (`scripts/signoff_all.sh`). Its stage times are
+given in `runs/releases.rst`, section 3.1. `make release` runs the same
+with `signoff run --release`, which compares the figures with
 `runs/signoff.csv` that `make signoff` writes. `make handoff` writes the
-hand-off views of both revisions (doc/integration.rst, section 7).
-`make picture-final` and `make picture-eco` draw the layout pictures.
+hand-off views of both revisions (Overlay engine: integration notes,
+section 7). `make picture-final` and `make picture-eco` draw the layout
+pictures.
 
 ## Tools
 
@@ -212,10 +130,11 @@ The project needs these tools, as installed on the build machine:
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off: bench, mutants, coverage, timing, layout and decks |
+| `signoff` | the project's sign-off tool: bench, mutants, coverage, timing, layout and decks |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, OpenSTA | synthesis, floorplan to placement, own checks |
 | IHP SG13G2 PDK (`$PDK_ROOT`) | cells, SRAM views and models |
 | Verilator, Icarus Verilog | bench, four-state reset and scan shift simulations |
+| KLayout and its Python module (`$PYTHON_EXE`) | GDS from the final DEF, TopMetal2 check, layout pictures |
 | Python 3.11 (standard library) | reference model and case generator |
 
 `build/` holds every result. It may be a link to a cache folder, and every
@@ -236,4 +155,4 @@ stage is rebuilt from the committed files by `make`.
 | `eco/` | result-stream ECO script, shared ECO procedures, clock-wire hold, north-edge pin order and the ECO's func SDC |
 | `scripts/` | own checks and the CI script |
 | `signoff/` | sign-off configurations of both revisions, the ECO budgets and the locked limits |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and the releases by commit |
