@@ -293,6 +293,13 @@ proc repair_round {kind {nets {}}} {
   put_back_diodes $diodes
   legalize_changes
   set changed [changed_nets]
+  foreach name $::diode_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && $net ni $changed} {
+      lappend changed $net
+    }
+  }
+  set ::diode_nets {}
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -347,9 +354,32 @@ extract_at_corners 5_2_routed
 report_electrical routed
 set over [over_limit_nets routed]
 puts "Nets over a slew or capacitance limit, or near one: [llength $over] $over"
+# The nets that gain a diode here are routed again in the round, with their
+# diodes, since their wires don't reach them.
+proc diodes {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        dict set found [$inst getName] [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $found
+}
+
+set ::diode_nets {}
 set antenna_nets [check_antennas]
 if {$antenna_nets} {
+  set known [diodes]
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  dict for {diode net} [diodes] {
+    if {![dict exists $known $diode] && $net ni $::diode_nets} {
+      lappend ::diode_nets $net
+    }
+  }
+  puts "Nets that gained a diode: [llength $::diode_nets]"
 }
 set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]

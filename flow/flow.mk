@@ -188,6 +188,14 @@ check-floorplan: place
 ci-flow: place
 	@$(call check_floorplan,$(FLOW_BUILD)/3_3_detail_place.odb,check_floorplan_ci.rpt)
 
+# A placed register taken off its clock must fail the constraint check, which
+# passes the tied clock pins of the spare registers.
+.PHONY: check-constraints-bad
+check-constraints-bad: place
+	! $(FIXED_PATH) env STAGE_SCRIPT=$(PROJECT_DIR)/tests/cases/constraints_bad/unclock.tcl \
+	  $(OPENROAD) $(FLOW_DIR)/run_script.tcl > $(FLOW_BUILD)/reports/constraints_bad.log 2>&1
+	grep -A1 '^  1 unclocked registers:$$' $(FLOW_BUILD)/reports/constraints_bad.log | grep -q '/CLK$$'
+
 # The plan's own small floorplan must pass, and each faulty copy must fail.
 FLOORPLAN_CASES = $(PROJECT_DIR)/tests/cases/floorplan_bad
 FLOORPLAN_DEFS  = $(FLOW_BUILD)/floorplan_cases

@@ -59,6 +59,19 @@ proc read_flow_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# A pin on a net that only a tie cell drives.
+proc tied {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  return [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]
+}
+
 # OpenSTA lists an endpoint that only an unclocked input reaches as
 # unconstrained even where set_max_delay times it, as on the reset
 # synchronizers. Such an endpoint passes when a timed path ends on it. The
@@ -66,8 +79,23 @@ proc read_flow_constraints {} {
 # delays are left to signoff's own check of the ports.
 proc check_constraints {} {
   set faults {}
-  if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
-    lappend faults "check_setup found unclocked registers, loops, bad generated clocks or outputs without a delay"
+  if {![check_setup -verbose -multiple_clock -loops -generated_clocks -no_output_delay]} {
+    lappend faults "check_setup found registers on several clocks, loops, bad generated clocks or outputs without a delay"
+  }
+
+  # A register whose clock pin is tied (a spare) is unclocked by design.
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set listing [sta::redirect_string_end]
+  set unclocked {}
+  foreach line [split $listing \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [tied $pin]} continue
+    lappend unclocked $name
+  }
+  if {[llength $unclocked]} {
+    lappend faults "[llength $unclocked] unclocked registers:\n    [join [lrange $unclocked 0 19] "\n    "]"
   }
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints

@@ -71,6 +71,7 @@ step synth-release     make --no-print-directory synth-release
 step flow              make --no-print-directory ci-flow
 step dr5               make --no-print-directory check-dr5
 step reset-x-netlist   make --no-print-directory check-reset-x-netlist
+step constraints-bad   make --no-print-directory check-constraints-bad
 step floorplan-bad     make --no-print-directory check-floorplan-bad
 step tm2-bad           make --no-print-directory check-tm2-bad
 step scan-shift        make --no-print-directory check-scan-shift
