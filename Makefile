@@ -111,6 +111,48 @@ check-scan-shift-bad: do-3_2_stitch
 	  grep -q '^SCAN FAIL chain' $(CHECK_BUILD)/scan_bad_$$mode.log || exit 1; \
 	done
 
+# ------------------------------------------------------------------------------
+# Spare registers
+# ------------------------------------------------------------------------------
+# A copy of the base revision with spare register 9 wired into the logic but
+# its clock still tied (clock_tied), clocked with every other pin still tied
+# (clock_only), or wired and clocked but off the chains (off_chain) must fail
+# the scan shift and floorplan checks, and the first two the clock tree check
+# too, each on a line that names the cell. The same register stitched into
+# chain 5 (on_chain) must pass all three.
+SPARES_START  ?= $(BASE_FINAL_DB)
+SPARES_CHAINS ?= build/flow/reports/scan_chains.rpt
+SPARES_BAD     = $(CHECK_BUILD)/spares_bad
+
+.PHONY: check-spares-bad
+check-spares-bad:
+	mkdir -p $(SPARES_BAD) $(FLOW_BUILD)/reports
+	for case in clock_tied clock_only off_chain on_chain; do \
+	  SPARES_CASE=$$case SPARES_START=$(SPARES_START) SPARES_CHAINS=$(SPARES_CHAINS) SPARES_OUT=$(SPARES_BAD)/$$case \
+	    openroad -no_init -exit -threads 1 tests/cases/spares_bad/wire_spare.tcl > $(SPARES_BAD)/$$case.log 2>&1 || exit 1; \
+	done
+	for case in clock_tied clock_only off_chain; do \
+	  ! scripts/check_scan_shift.sh $(SPARES_BAD)/scan_$$case $(SPARES_BAD)/$$case.v $(SPARES_CHAINS) \
+	    > $(SPARES_BAD)/scan_$$case.log 2>&1 || { echo "$$case: the scan shift check passed"; exit 1; }; \
+	  grep '^SCAN FAIL: scan flop spare_9_flop is on no chain' $(SPARES_BAD)/scan_$$case.log || exit 1; \
+	  ! FLOORPLAN_DB=$(SPARES_BAD)/$$case.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(SPARES_BAD)/floorplan_$$case.rpt 2>&1 || { echo "$$case: the floorplan check passed"; exit 1; }; \
+	  grep '^FAIL  chains .* 1 on none spare_9_flop' $(SPARES_BAD)/floorplan_$$case.rpt || exit 1; \
+	done
+	grep '^SCAN FAIL: scan flop spare_9_flop has its clock pin tied' $(SPARES_BAD)/scan_clock_tied.log
+	grep '^FAIL  scan .* CLK not driven from core_clk or cfg_clk spare_9_flop' $(SPARES_BAD)/floorplan_clock_tied.rpt
+	! $(call check_clock_tree,$(SPARES_BAD)/clock_tied.odb,$(CLOCK_TREE_LIMITS),$(CLOCK_TREE_MODES),spares_clock_tied.rpt)
+	grep '^FAIL  clocks   func slow: .* spare_9_flop/CLK' $(FLOW_BUILD)/reports/spares_clock_tied.rpt
+	! $(call check_clock_tree,$(SPARES_BAD)/clock_only.odb,$(CLOCK_TREE_LIMITS),$(CLOCK_TREE_MODES),spares_clock_only.rpt)
+	grep '^FAIL  idle     func slow: .* spare_9_flop/CLK' $(FLOW_BUILD)/reports/spares_clock_only.rpt
+	$(call check_clock_tree,$(SPARES_BAD)/off_chain.odb,$(CLOCK_TREE_LIMITS),$(CLOCK_TREE_MODES),spares_off_chain.rpt)
+	scripts/check_scan_shift.sh $(SPARES_BAD)/scan_on_chain $(SPARES_BAD)/on_chain.v $(SPARES_BAD)/on_chain_chains.rpt \
+	  > $(SPARES_BAD)/scan_on_chain.log 2>&1
+	FLOORPLAN_DB=$(SPARES_BAD)/on_chain.odb FLOW_CONFIG=$(FLOW_DIR)/config.mk $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(SPARES_BAD)/floorplan_on_chain.rpt 2>&1
+	$(call check_clock_tree,$(SPARES_BAD)/on_chain.odb,$(CLOCK_TREE_LIMITS),$(CLOCK_TREE_MODES),spares_on_chain.rpt)
+	@echo "check-spares-bad: each misused spare register fails, the stitched one passes"
+
 FINAL_GDS ?= $(FLOW_BUILD)/6_final.gds
 
 # Feed points for the static drop, from the grid of the placed database

@@ -34,6 +34,46 @@ proc passes_clock {inst} {
                 [string match *lgcp* $name]}]
 }
 
+# An unused spare has a tie cell on every input pin and no load on any output,
+# read from connections alone. An open input counts as used.
+proc tie_master {master} {
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] ne "OUTPUT"} { return 0 }
+    incr outputs
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc unused {inst {except ""}} {
+  set inputs  0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { return 0 }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { return 0 }
+      }
+      continue
+    }
+    incr inputs
+    if {[$mterm getName] eq $except} continue
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [tie_master [[$other getInst] getMaster]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return [expr {$inputs > 0 && $outputs > 0}]
+}
+
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -76,12 +116,14 @@ proc measure {mode_file corner} {
       continue
     }
   }
-  # A spare register (spare_*) has its clock pin tied low and is no sink of
-  # the tree; it is counted apart and left out.
+  # An unused spare register is no sink of the tree and is counted apart. A
+  # register with its clock alone off the ties and no load is reported idle.
   foreach pin $sinks {
     set pin_clocks [get_property $pin clocks]
-    if {![llength $pin_clocks] && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
-      puts "SPARE [get_full_name $pin]"
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    if {![llength $pin_clocks] && [unused $inst]} {
+      puts "SPARE [[$inst getMaster] getName] [get_full_name $pin]"
       continue
     }
     if {[llength $pin_clocks] != 1} {
@@ -89,6 +131,9 @@ proc measure {mode_file corner} {
       continue
     }
     set clock [get_name [lindex $pin_clocks 0]]
+    if {![$inst isBlock] && [unused $inst [[$iterm getMTerm] getName]]} {
+      puts "IDLE $clock [get_full_name $pin]"
+    }
     # Every sink takes the rising edge, and the tree holds no inverter, so
     # the rising arrival is the latency of the edge at time 0.
     puts "SINK $clock [get_property $pin arrival_max_rise] [get_full_name $pin]"
@@ -175,7 +220,8 @@ foreach mode_file $::env(CLOCK_TREE_MODES) {
     set parasitics unknown
     set done 0
     set unclocked {}
-    set spares 0
+    set idle {}
+    set spares {}
     foreach clock $clocks {
       set arrivals($clock) {}
       set slews($clock)    {}
@@ -192,16 +238,26 @@ foreach mode_file $::env(CLOCK_TREE_MODES) {
         MISSING    { lappend faults "missing  $mode $corner: no clock [lindex $line 1]" }
         MISSING_PORT { lappend faults "missing  $mode $corner: no port [lindex $line 1]" }
         UNCLOCKED  { lappend unclocked [lindex $line 1] }
-        SPARE      { incr spares }
+        IDLE       { lappend idle [lindex $line 2] }
+        SPARE      { dict incr spares [lindex $line 1] }
         ERROR      { lappend faults "run      $mode $corner: [lrange $line 1 end]" }
         DONE       { set done 1 }
       }
     }
     if {[llength $unclocked]} {
-      lappend faults "clocks   $mode $corner: [llength $unclocked] sinks have no single clock, [lindex $unclocked 0] first"
+      lappend faults "clocks   $mode $corner: [llength $unclocked] sinks have no single clock [lrange $unclocked 0 4]"
     }
-    if {$spares} {
-      puts "NOTE  $mode $corner: $spares spare registers with their clock tied low left out"
+    if {[llength $idle]} {
+      lappend faults "idle     $mode $corner: [llength $idle] sinks clocked with every other input tied and no load [lrange $idle 0 4]"
+    }
+    if {[dict size $spares]} {
+      set kinds {}
+      set count 0
+      dict for {kind number} $spares {
+        lappend kinds "$number $kind"
+        incr count $number
+      }
+      puts "NOTE  $mode $corner: $count unused spare registers left out ([join $kinds {, }])"
     }
     if {$failed || !$done} {
       lappend faults "run      $mode $corner: the session did not finish\n[join [lrange [split $output \n] end-10 end] \n]"

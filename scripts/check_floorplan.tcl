@@ -337,6 +337,91 @@ if {$revision eq "eco"} {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# An unused spare has a tie cell on every input pin and no load on any output.
+# The test reads connections alone, so a spare that a metal-only change takes
+# into the logic is checked as logic. An open input counts as used, because no
+# cell of the kit may float one.
+proc tie_master {master} {
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] ne "OUTPUT"} { return 0 }
+    incr outputs
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [tie_master [[$other getInst] getMaster]]} { return 1 }
+  }
+  return 0
+}
+
+proc loaded {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} { return 1 }
+  }
+  return 0
+}
+
+proc unused {inst} {
+  set inputs  0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[loaded $iterm]} { return 0 }
+    } else {
+      incr inputs
+      if {![tied $iterm]} { return 0 }
+    }
+  }
+  return [expr {$inputs > 0 && $outputs > 0}]
+}
+
+set unused_cells {}
+set spare_kinds  {}
+foreach inst $cells {
+  if {[unused $inst]} {
+    dict set unused_cells [$inst getName] 1
+    dict incr spare_kinds [[$inst getMaster] getName]
+  }
+}
+set spare_ties 0
+foreach inst $cells {
+  if {![tie_master [$inst getMaster]]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { lappend loads "" }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} { lappend loads [[$other getInst] getName] }
+    }
+  }
+  set held 1
+  foreach load $loads {
+    if {![dict exists $unused_cells $load]} { set held 0 }
+  }
+  if {$held && [llength $loads]} { incr spare_ties }
+}
+set kinds {}
+foreach kind [lsort [dict keys $spare_kinds]] {
+  lappend kinds "[dict get $spare_kinds $kind] $kind"
+}
+set kinds [expr {[llength $kinds] ? " ([join $kinds {, }])" : ""}]
+puts [format "NOTE  %-14s %d unused spare cells%s, %d tie cells that hold only them" \
+        spares [dict size $unused_cells] $kinds $spare_ties]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 # The port behind a pin, through buffers, inverters and clock gates.
@@ -386,26 +471,18 @@ proc scan_loads {net} {
 
 # A flip-flop is one of the kit's sg13g2_df* and sg13g2_sdf* cells, or any
 # other sequential cell but the clock gates. A scan flop is an sg13g2_sdf*
-# cell with SCE on scan_en. A spare register (spare_*) whose SCE a tie cell
-# holds low waits for a metal-only change and is counted apart.
-proc tied_low {iterm} {
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [string match sg13g2_tielo* [[[$other getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-
+# cell with SCE on scan_en. Unused spare registers are counted apart.
 set flops {}
 set plain {}
 set loose_enable {}
-set spares {}
+set loose_clock {}
+set spare_flops 0
 foreach inst $cells {
   set master [$inst getMaster]
   set flop [regexp {^sg13g2_s?df} [$master getName]]
   if {!$flop && (![$master isSequential] || [string match *gcp* [$master getName]])} continue
-  if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]]} {
-    lappend spares [$inst getName]
+  if {[dict exists $unused_cells [$inst getName]]} {
+    incr spare_flops
     continue
   }
   lappend flops $inst
@@ -417,13 +494,19 @@ foreach inst $cells {
   if {$enable eq "NULL" || [root_port $enable] ne "scan_en"} {
     lappend loose_enable [$inst getName]
   }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [root_port $clock] ni {core_clk cfg_clk}} {
+    lappend loose_clock [$inst getName]
+  }
 }
 result scan [expr {[llength $flops] > 0 && ![llength $plain]}] \
   "[llength $flops] flip-flops, [llength $plain] not scan flops [lrange $plain 0 4]"
 result scan [expr {![llength $loose_enable]}] \
   "[llength $loose_enable] scan flops with SCE not driven from scan_en [lrange $loose_enable 0 4]"
-if {[llength $spares]} {
-  puts [format "NOTE  %-14s %d spare registers with SCE tied low, on no chain" scan [llength $spares]]
+result scan [expr {![llength $loose_clock]}] \
+  "[llength $loose_clock] scan flops with CLK not driven from core_clk or cfg_clk [lrange $loose_clock 0 4]"
+if {$spare_flops} {
+  puts [format "NOTE  %-14s %d unused spare registers, on no chain" scan $spare_flops]
 }
 
 set missing {}
@@ -450,6 +533,7 @@ if {!$stitched} {
   result chains 1 "not stitched yet, every SCD is tied"
 } else {
   set on_chain 0
+  set chained {}
   for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set out  [$block findBTerm "scan_out\[$chain\]"]
@@ -467,6 +551,7 @@ if {!$stitched} {
         break
       }
       set next [lindex $data 0]
+      dict set chained [$next getName] 1
       incr length
       lappend clocks [root_port [$next findITerm CLK]]
       set net [[$next findITerm Q] getNet]
@@ -476,7 +561,12 @@ if {!$stitched} {
     result chains [expr {$ended && $length > 0 && [llength $clocks] == 1 && [lindex $clocks 0] ne ""}] \
       "chain $chain: $length flops, clocks {$clocks}, [expr {$ended ? "ends" : "does not end"}] at scan_out\[$chain\]$broken"
   }
-  result chains [expr {$on_chain == [llength $flops]}] "$on_chain of [llength $flops] flip-flops on a chain"
+  set off_chain {}
+  foreach inst $flops {
+    if {![dict exists $chained [$inst getName]]} { lappend off_chain [$inst getName] }
+  }
+  result chains [expr {$on_chain == [llength $flops] && ![llength $off_chain]}] \
+    "$on_chain of [llength $flops] flip-flops on a chain, [llength $off_chain] on none [lrange $off_chain 0 4]"
 }
 
 # ------------------------------------------------------------------------------

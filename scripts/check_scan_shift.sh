@@ -62,13 +62,126 @@ done
 [ $((core_max - core_min)) -le 1 ] || fail "core_clk chains run from $core_min to $core_max flops"
 [ "$sum" = "$total" ] || fail "chain lengths add up to $sum, the report's total is $total"
 
-# Every scan flop of the netlist must be in a chain, but for the spare
-# flops (spare_*), which wait unconnected for a metal-only change.
-counts=$(awk '/^ *sg13g2_/ { spare = ($2 ~ /^\\?spare_/) }
-              /\.SCD\(/ { if (spare) spares++; else flops++ }
-              END { print flops + 0, spares + 0 }' "$netlist")
-read -r scan_flops spare_flops <<< "$counts"
-echo "scan flops: $scan_flops in chains expected, $spare_flops spare"
+# ------------------------------------------------------------------------------
+# Spare cells and chain members
+# ------------------------------------------------------------------------------
+# A cell is an unused spare when a tie cell (outputs, no input) drives every
+# input pin and no output has a load. The test is made on connections alone,
+# so a spare taken into the logic by a metal-only change counts as logic. An
+# open input is taken as used, because no cell of the kit may float one.
+awk -v kit="$cells" '
+  # Pin directions of the kit cells
+  FILENAME == kit {
+    if ($1 == "module") { module = $2; sub(/\(.*/, "", module); next }
+    if ($1 == "endmodule") { module = ""; next }
+    if (module != "" && ($1 == "input" || $1 == "output" || $1 == "inout")) {
+      line = $0
+      sub(/^[ \t]*(input|output|inout)[ \t]*/, "", line)
+      count = split(line, names, /[ \t,;]+/)
+      for (i = 1; i <= count; i++) {
+        if (names[i] == "") continue
+        direction[module, names[i]] = $1
+        pins[module] = pins[module] " " names[i]
+        if ($1 == "output") outputs[module]++; else inputs[module]++
+      }
+    }
+    next
+  }
+
+  # Netlist statements, one instance each
+  { text = text " " $0 }
+  !/;/ { next }
+  {
+    statement = text
+    text = ""
+    split(statement, words, " ")
+    if (words[1] == "output") {
+      port = words[words[2] ~ /^\[/ ? 3 : 2]
+      sub(/;$/, "", port)
+      output_port[port] = 1
+      next
+    }
+    if (words[1] == "assign") {
+      source = statement
+      sub(/^.*=[ \t]*/, "", source)
+      sub(/[ \t]*;.*$/, "", source)
+      assigned[source] = 1
+      next
+    }
+    if (!((words[1]) in pins)) next
+    cell++
+    master[cell] = words[1]
+    name[cell] = words[2]
+    while (match(statement, /\.[A-Za-z0-9_]+\([^()]*\)/)) {
+      connection = substr(statement, RSTART + 1, RLENGTH - 2)
+      statement = substr(statement, RSTART + RLENGTH)
+      pin = connection
+      sub(/\(.*/, "", pin)
+      net = connection
+      sub(/^[^(]*\(/, "", net)
+      gsub(/[ \t]/, "", net)
+      if (net == "") continue
+      net_of[cell, pin] = net
+      if (direction[words[1], pin] == "output" && !inputs[words[1]]) tie_net[net] = 1
+      if (direction[words[1], pin] != "output") loads[net]++
+    }
+  }
+
+  function loaded(net,   base) {
+    base = net
+    sub(/\[[0-9]+\]$/, "", base)
+    return loads[net] || (net in assigned) || (base in output_port)
+  }
+
+  # Unused spares, and the clock of every other scan flop
+  END {
+    for (i = 1; i <= cell; i++) {
+      kind = master[i]
+      if (!inputs[kind] || !outputs[kind]) continue
+      unused = 1
+      count = split(pins[kind], list, " ")
+      for (p = 1; p <= count && unused; p++) {
+        net = ((i, list[p]) in net_of) ? net_of[i, list[p]] : ""
+        if (direction[kind, list[p]] == "output")
+          unused = net == "" || !loaded(net)
+        else
+          unused = net != "" && (net in tie_net)
+      }
+      if (unused) {
+        print "SPARE", kind, name[i]
+      } else if (direction[kind, "SCD"] == "input") {
+        clock = ((i, "CLK") in net_of) ? net_of[i, "CLK"] : ""
+        print "FLOP", name[i], clock == "" ? "open" : (clock in tie_net) ? "tied" : "net"
+      }
+    }
+  }' "$cells" "$netlist" > "$out/cells.txt" || fail "cannot read $netlist"
+
+spare_kinds=$(awk '$1 == "SPARE" { print $2 }' "$out/cells.txt" | LC_ALL=C sort | uniq -c |
+              awk '{ printf "%s%d %s", (NR > 1 ? ", " : ""), $1, $2 }')
+spares=$(grep -c '^SPARE ' "$out/cells.txt")
+scan_flops=$(grep -c '^FLOP ' "$out/cells.txt")
+echo "unused spare cells: $spares${spare_kinds:+ ($spare_kinds)}"
+echo "scan flops: $scan_flops in chains expected"
+
+# Every scan flop in use must be listed on a chain with its clock pin off the
+# ties, and the report must list nothing else.
+awk '$1 ~ /^[0-9]+$/ && $2 ~ /^[0-9]+$/ && NF == 5 { flop = $5; gsub(/\\/, "", flop); print flop }' \
+  "$report" | LC_ALL=C sort > "$out/chain_flops.txt"
+awk '$1 == "FLOP" { flop = $2; gsub(/\\/, "", flop); print flop }' "$out/cells.txt" | LC_ALL=C sort > "$out/scan_flops.txt"
+faults=0
+while read -r flop; do
+  echo "SCAN FAIL: scan flop $flop is on no chain of $report"
+  faults=$((faults + 1))
+done < <(LC_ALL=C comm -23 "$out/scan_flops.txt" "$out/chain_flops.txt")
+while read -r flop; do
+  echo "SCAN FAIL: chain flop $flop is no scan flop in use in $netlist"
+  faults=$((faults + 1))
+done < <(LC_ALL=C comm -13 "$out/scan_flops.txt" "$out/chain_flops.txt")
+while read -r _ flop clock; do
+  echo "SCAN FAIL: scan flop ${flop#\\} has its clock pin $clock"
+  faults=$((faults + 1))
+done < <(awk '$1 == "FLOP" && $3 != "net"' "$out/cells.txt")
+[ "$faults" -eq 0 ] || fail "$faults faults in the scan flops in use"
 [ "$scan_flops" -eq "$sum" ] || fail "the netlist has $scan_flops scan flops and the chains $sum"
 
 # ------------------------------------------------------------------------------

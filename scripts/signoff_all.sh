@@ -68,6 +68,7 @@ check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
 check floorplan          make --no-print-directory check-floorplan CHECK_DB=$base.odb
 check clock-tree         make --no-print-directory check-clock-tree CLOCK_TREE_DB=$base.odb
+check spares-bad         make --no-print-directory check-spares-bad
 check tm2                make --no-print-directory check-tm2 FINAL_GDS=$base.gds
 
 # ------------------------------------------------------------------------------
