@@ -77,12 +77,13 @@ check-reset-x-bad:
 	  grep -E '^RESET-X FAIL: [0-9]+ unknown or wrong' $(CHECK_BUILD)/$$case.log || exit 1; \
 	done
 
-# A copy of the RTL whose STATUS.BACKPRESSURE ignores CLEAR must fail the
-# backpressure run, and the committed RTL must pass it.
+# A copy of the RTL whose STATUS.BACKPRESSURE ignores CLEAR, and one whose
+# DROPS wraps, must fail the backpressure run, and the committed RTL must
+# pass it. The 1.1 RTL of the base flow must pass it with +drops_wrap.
 BENCH_BAD = $(CHECK_BUILD)/backpressure_bad
 
 .PHONY: check-bench-bad
-check-bench-bad:
+check-bench-bad: base-rtl
 	rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)/rtl
 	cp $(RTL_FILES) $(BENCH_BAD)/rtl/
 	patch -s -d $(BENCH_BAD) -p1 < tests/cases/backpressure_bad.patch
@@ -90,7 +91,16 @@ check-bench-bad:
 	  +test=backpressure +seed=7 > $(BENCH_BAD).log 2>&1 || { echo "backpressure_bad: the check passed"; exit 1; }
 	grep -E '^ERROR cycle [0-9]+ \[backpressure\] after CLEAR: STATUS [0-9a-f]{8}, BACKPRESSURE expected 0$$' $(BENCH_BAD).log
 	grep '^CHECK-BENCH FAIL: .*: the bench failed$$' $(BENCH_BAD).log
+	rm -rf $(CHECK_BUILD)/drops_wrap_bad && mkdir -p $(CHECK_BUILD)/drops_wrap_bad/rtl
+	cp $(RTL_FILES) $(CHECK_BUILD)/drops_wrap_bad/rtl/
+	patch -s -d $(CHECK_BUILD)/drops_wrap_bad -p1 < tests/cases/drops_wrap_bad.patch
+	! scripts/check_bench.sh $(CHECK_BUILD)/drops_wrap_bad/out $(addprefix $(CHECK_BUILD)/drops_wrap_bad/,$(RTL_FILES)) \
+	  +test=backpressure +seed=7 > $(CHECK_BUILD)/drops_wrap_bad.log 2>&1 || { echo "drops_wrap_bad: the check passed"; exit 1; }
+	grep -E '^ERROR cycle [0-9]+ \[backpressure\] one drop over 65535: DROPS 00000000, expected 65535$$' $(CHECK_BUILD)/drops_wrap_bad.log
+	grep '^CHECK-BENCH FAIL: .*: the bench failed$$' $(CHECK_BUILD)/drops_wrap_bad.log
 	scripts/check_bench.sh $(CHECK_BUILD)/backpressure_good $(RTL_FILES) +test=backpressure +seed=7
+	scripts/check_bench.sh $(CHECK_BUILD)/drops_wrap_base $(addprefix $(BASE_RTL)/,$(RTL_NAMES)) \
+	  +test=backpressure +seed=7 +drops_wrap
 
 # Scan shift through every chain, on the stitched netlist
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_stitch.v

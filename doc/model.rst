@@ -25,6 +25,13 @@ stream. The model has no clock, so a stall is an event of the stimulus
 high and ``res_tready`` low. It sets the sticky bit, which CLEAR and a core
 reset clear and a cfg reset leaves as it is, like the other sticky bits.
 
+DROPS counts dropped ROIs up to 65535 and then holds that value, as in
+register-map revision 1.3, while TARGETS wraps at 65536 because the sequence
+number is its low byte. CLEAR and a core reset zero DROPS, and a cfg reset
+leaves it. The model takes events in order, so a drop given after a CLEAR
+counts from 0. This is also the outcome of a drop in the core cycle in which
+CLEAR acts.
+
 Each beat is written to the bank pair of its ROI type, beat ``b`` of row
 ``r`` to the west bank at ``4r + b`` for ``b`` below 4 and to the east bank
 at ``4r + b - 4`` otherwise. The model also keeps the ROI as 64 rows of
@@ -48,6 +55,7 @@ centers, overlay and TIS                            3.1
 lane scores                                         4.1
 peak, lowest lane on a tie, fraction, FIT           4.2
 register map, fields, reset values                  5
+DROPS held at 65535, TARGETS wraps at 65536         5
 STATUS.BACKPRESSURE set by a result stall            5
 responses, range checks, strobes, addresses         5.1
 what each reset clears and keeps                    6
@@ -79,10 +87,12 @@ The self-check covers the fraction against exact rational rounding at
 20,000 random points and at the hand cases of section 4, the peak on either
 edge lane and on a tie, a synthetic target whose eight centers must lie
 within a pixel of the drawn ones (they come within 0.2 pixel), every
-response code of the register port, the framing drops, the wrap of TARGETS,
-DROPS and the sequence number, CLEAR, each reset alone and together, and
-BACKPRESSURE (clear after words without a stall, set by one stall, kept by a
-cfg reset, cleared by CLEAR and by a core reset).
+response code of the register port, the framing drops, the wrap of TARGETS
+and the sequence number, DROPS held at 65535 (from 65,534 set directly) and
+cleared by CLEAR and by a core reset but not by a cfg reset, CLEAR, each
+reset alone and together, and BACKPRESSURE (clear after words without a
+stall, set by one stall, kept by a cfg reset, cleared by CLEAR and by a core
+reset).
 
 3 Synthetic targets
 ===================
@@ -257,8 +267,10 @@ model's self-check covers them instead or the bench must.
 * A case cannot give the bench's random stalls, so BACKPRESSURE in a case
   shows the held words alone. Whether a single random stall sets it, and
   whether a cfg reset keeps it, is checked by the bench's backpressure run.
-* The wrap of TARGETS and DROPS at 65,536 would need files of several
-  megabytes. The cases wrap only the 8-bit sequence number.
+* The wrap of TARGETS at 65,536 and the hold of DROPS at 65,535 would need
+  files of several megabytes. The cases wrap only the 8-bit sequence number,
+  and the bench's backpressure run reaches the hold of DROPS with its own
+  traffic.
 * Expected words carry no mask, so every word of a case must be fully
   determined, and the outcomes that section 2.5 leaves free are not tested.
 * The LANES that a case was written for is given only in its first line.

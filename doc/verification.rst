@@ -115,7 +115,8 @@ Run                                  Case      Gaps   What it checks            
                                                       states and reset order       5.2
 ``+test=backpressure +seed=7``       none      own    STATUS.BACKPRESSURE set,     3, 5, 6   none
                                                       held and cleared (section
-                                                      3.4)
+                                                      3.4), then DROPS held at
+                                                      65535 (section 3.5)
 ==================================== ========= ====== ============================ ========= =======
 
 Findings DR6 (outline area) and the timing half of DR2 (the ``res_tready``
@@ -210,6 +211,50 @@ The reset runs check the bit as well. After a cfg reset in random traffic
 the bit must equal the derived value where that is known. In the cfg reset
 sweep the bit is kept across the reset and cleared exactly when a FLUSH with
 CLEAR acted. After every core reset it reads 0.
+
+3.5 DROPS saturation
+--------------------
+
+DROPS counts dropped ROIs up to 65535 and then holds that value until CLEAR
+or a core reset clears it, while TARGETS still wraps (interface
+specification, section 5). The backpressure run checks this after its
+backpressure steps and reaches the limit by traffic alone. It sends ROIs of
+one beat, each a first beat with ``pix_tlast``, which the writer drops as it
+takes them at one a cycle. They are sent in type order 0 to 7, so every
+eighth closes a target of eight dropped ROIs, and every word of these
+targets is compared. The run reaches 65535 three times and checks the steps
+below.
+
+==================================== ==================================================
+Step                                 Outcome checked
+==================================== ==================================================
+CLEAR sweep at low counts            the cycle in which a drop counts after CLEAR
+                                     (below)
+65,534 drops, then one more          DROPS 65534, then 65535
+17 more drops                        DROPS still 65535, TARGETS 8,194, every target's
+                                     words, STATUS.DROPPED set and LAST_DROPPED 0xFF
+cfg reset of 4 cfg_clk cycles        WINDOW back to 12, DROPS still 65535, TARGETS kept
+CLEAR at 65535, a drop in the cycle  DROPS 0 and STATUS.DROPPED 0, then 8 after eight
+before it                            more drops
+65535 again, CLEAR with a drop in    DROPS 1 and STATUS.DROPPED 1, then 9 after eight
+its own cycle                        more drops
+65535 a third time, core reset of    DROPS 0, TARGETS 0, STATUS clear, then 8 after
+4 core_clk cycles                    eight more drops
+==================================== ==================================================
+
+The cycle in which CLEAR acts is not seen at the ports, so the run finds it
+first, at counts far below the limit. Each step of the sweep starts a CLEAR
+write 14 core_clk cycles after a common point, offers a one-beat ROI of
+type 0 after a delay of 0 to 23 cycles and closes the ROI's target by FLUSH.
+STATUS.DROPPED, whose rule is unchanged, shows whether the drop fell before
+the CLEAR or in or after its cycle, and DROPS must agree with it (0 or 1).
+The sweep must give both outcomes, in order of delay, and the first delay
+that counts after the CLEAR is the CLEAR's own cycle. At 65535 the run uses
+that delay and the one before it. An RTL that loses the drop of the CLEAR's
+cycle at the limit then reads DROPS 0 with STATUS.DROPPED 1.
+
+The run takes 217,631 core_clk cycles in all, of which about 199,650 are
+the DROPS steps (bench run of ``signoff_x``, section 6).
 
 4 Reset run
 ===========
@@ -308,33 +353,42 @@ CLEAR in the same cycle as a stalled edge is not stated in the interface
 specification, so the bench takes BACKPRESSURE as unknown after it. A FLUSH
 with a first beat in the input buffer is avoided in every case, and is met on
 purpose only in the FLUSH sweep (section 3.3) and in the random traffic of
-the reset run, whose results are not compared.
+the reset run, whose results are not compared. The wrap of TARGETS at 65536
+would take 65,536 targets, about 524,000 one-beat ROIs, so the bench does not
+reach it, and only the model's self-check shows it.
 
 6 Coverage and mutants
 ======================
 
 The sign-off command measures coverage and mutants on the RTL over all
 runs. The table below gives the figures of the sign-off runs of release 1.0
-(eleven runs) and of the runs made with STATUS.BACKPRESSURE (twelve runs),
-with mutants from the default draw and from ``--seed 2``. The later figures
-come from ``signoff run signoff/overlay_engine.toml -j 3`` with ``--only
-lock,design,bench,coverage`` (folder ``build/signoff/fe_cov``) and ``--only
-lock,design,bench,mutants`` (folders ``build/signoff/fe_mut`` and, with
-``--seed 2``, ``build/signoff/fe_mut_seed2``). The run with ``--only
-lock,design,bench`` (``build/signoff/fe_bench``) passed all twelve runs.
+(eleven runs), of the runs made with STATUS.BACKPRESSURE (twelve runs) and
+of the runs with the DROPS steps of section 3.5 on the RTL of register-map
+revision 1.3 (twelve runs), with mutants from the default draw and from
+``--seed 2``. The BACKPRESSURE figures come from ``signoff run
+signoff/overlay_engine.toml -j 3`` with ``--only lock,design,bench,coverage``
+(folder ``build/signoff/fe_cov``) and ``--only lock,design,bench,mutants``
+(folders ``build/signoff/fe_mut`` and, with ``--seed 2``,
+``build/signoff/fe_mut_seed2``). The run with ``--only lock,design,bench``
+(``build/signoff/fe_bench``) passed all twelve runs. The revision 1.3
+figures come from ``signoff run signoff/overlay_engine.toml -j 2`` with
+``--only lock,design,bench,coverage,mutants`` (folder ``signoff_x``) and
+with ``--only lock,design,bench,mutants --seed 2`` (folder
+``signoff_x2``), both in a build folder outside the checkout, and both
+passed all twelve runs.
 
-============================== ================= ================= ==========
-Measure                        Release 1.0       BACKPRESSURE      Bar
-============================== ================= ================= ==========
-lines                          450 of 450        452 of 452        90%
-branches                       221 of 221        221 of 221        90%
-mutants over all modules       29 and 29 of 30   29 and 29 of 30   26 of 30
-mutants in control logic       20 and 20 of 20   20 and 20 of 20   14 of 20
-============================== ================= ================= ==========
+============================== ================= ================= ================= ==========
+Measure                        Release 1.0       BACKPRESSURE      Revision 1.3      Bar
+============================== ================= ================= ================= ==========
+lines                          450 of 450        452 of 452        452 of 452        90%
+branches                       221 of 221        221 of 221        221 of 221        90%
+mutants over all modules       29 and 29 of 30   29 and 29 of 30   29 and 30 of 30   26 of 30
+mutants in control logic       20 and 20 of 20   20 and 20 of 20   20 and 20 of 20   14 of 20
+============================== ================= ================= ================= ==========
 
-No coverage exclusion is needed. Each draw leaves one survivor, the same in
-both columns, and neither changes an output under any input in function
-mode.
+No coverage exclusion is needed. Up to release 1.1 each draw leaves one
+survivor, the same in both columns. The default draw still leaves the first
+of them in revision 1.3, and the ``--seed 2`` draw now leaves none.
 
 * The SCE pin of the fitter's tree clock gate inverted. The gate then stays
   open and the compare tree also loads while the fitter is idle. The tree is
@@ -342,20 +396,24 @@ mode.
   the scores in the first cycles after every score load, so what it holds
   while idle never reaches an output.
 * ``target_close`` forced high when a first beat opens a target while none is
-  open. The close then goes to the slot of the previous target, which is
-  already closed or free, and the opening of a slot clears its closed flag
-  before it is read.
+  open. The close then goes to the slot of the previous target, which was
+  taken to be already closed or free, with the opening of a slot clearing
+  its closed flag before it is read.
 
-Neither survivor can be caught by the testbench, which sees only the ports.
-With ``scan_en`` high the inverted SCE lets the tree gate follow the fitter's
-busy flag, which is the gate's behaviour in function mode, and the RTL has no
-scan chain that could shift the tree out. The inverted SCE is caught on the
-stitched netlist instead. ``make check-scan-shift-bad`` ties that one SCE pin
-low in a copy of the stitched netlist (case ``sce`` of
+The inverted SCE can't be caught by the testbench, which sees only the
+ports. With ``scan_en`` high the inverted SCE lets the tree gate follow the
+fitter's busy flag, which is the gate's behaviour in function mode, and the
+RTL has no scan chain that could shift the tree out. The inverted SCE is
+caught on the stitched netlist instead. ``make check-scan-shift-bad`` ties
+that one SCE pin low in a copy of the stitched netlist (case ``sce`` of
 ``tests/cases/scan_bad/break_chain.tcl``), and the scan shift simulation
 fails on it (15 chain checks), because the tree flops do not shift while the
-fitter is idle. The stray close changes no output in any mode, so
-it remains a survivor of the ``--seed 2`` draw.
+fitter is idle. The stray close was taken to change no output, but the
+DROPS steps catch it. With a one-beat ROI taken in every cycle, word 0 of
+the targets of eight dropped ROIs shows ROIs 0 to 2 alone (DROPPED mask
+0x07, MISSING mask 0xF8) in the errors printed, and the backpressure run
+fails with 24,580 errors. How the close reaches a live slot at that rate
+was not analysed.
 
 Neither draw places a mutant on the BACKPRESSURE register or on its place in
 the STATUS read. The checks of section 3.4 were therefore run once against
@@ -370,6 +428,23 @@ BACKPRESSURE never set             backpressure, csr                10, 4
 BACKPRESSURE not cleared by CLEAR  backpressure, csr, reset seed 1  7, 2, 7
 set by ``res_tready`` low alone    backpressure, csr                11, 5
 ================================== ================================ ==================
+
+Neither draw of revision 1.3 places a mutant on the saturation term of DROPS
+either. The DROPS steps were therefore run once against two altered copies
+of that term, kept outside the repository and run with
+``scripts/check_bench.sh``. The wrap of release 1.1 is the committed bad
+input of section 7.3. Each copy fails the backpressure run as listed below.
+
+================================== ====== ==================================================
+Copy of the RTL                    Errors First error
+================================== ====== ==================================================
+term without ``clear_edge``        2      CLEAR at 65535 with a drop in its own cycle: DROPS
+                                          0 with STATUS.DROPPED set
+``clear_edge`` inverted in the     5      one drop over 65535: DROPS 0
+term
+DROPS wraps at 65536               5      one drop over 65535: DROPS 0
+(``drops_wrap_bad.patch``)
+================================== ====== ==================================================
 
 7 Own checks
 ============
@@ -430,8 +505,9 @@ disturbance of base 1.1     base revision 1.1 touches at most 1% of the     a co
                             start's instances without fill, spares apart    (``check-disturbance-bad``)
                             (``make check-disturbance-base``)
 ``make check-bench-bad``    the backpressure run fails on an RTL copy       ``tests/cases/backpressure_bad.patch``
-                            whose BACKPRESSURE ignores CLEAR, and passes    (bit never cleared)
-                            on ``rtl/``
+                            whose BACKPRESSURE ignores CLEAR and on one     (bit never cleared),
+                            whose DROPS wraps at 65536, and passes on       ``tests/cases/drops_wrap_bad.patch``
+                            ``rtl/``                                        (the DROPS line of release 1.1)
 =========================== =============================================== ==========================================
 
 The own scan shift, floorplan and clock tree checks count a ``spare_*``

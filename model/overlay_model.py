@@ -49,6 +49,10 @@ STICKY_STRAY = 1 << 7
 # CLEAR acts is either counted after it or cleared with it.
 CLEAR_ZEROES_COUNTERS = True
 
+# DROPS holds at this value from register-map revision 1.3. TARGETS wraps,
+# because the sequence number is its low byte.
+DROPS_MAX = 0xFFFF
+
 PASS0_OPEN = "pass0_open"
 PASS0_CLOSED = "pass0_closed"
 PASS180_OPEN = "pass180_open"
@@ -294,7 +298,7 @@ class OverlayEngine:
     def drop_roi(self):
         roi = self.roi
         roi.target.dropped |= 1 << roi.roi_type
-        self.drops = (self.drops + 1) & 0xFFFF
+        self.drops = min(self.drops + 1, DROPS_MAX)
         self.sticky |= STICKY_DROPPED
         self.roi = None
         self.emit_ready()
@@ -579,13 +583,13 @@ def check_framing_and_counters(lanes):
 
     # 65,535 is poked in to see TARGETS and the sequence number wrap.
     engine.targets = 0xFFFF
-    engine.drops = 0xFFFF
+    engine.drops = DROPS_MAX
     send_roi(engine, image, 6)
     engine.pixel_beat(0, 8 | 3, 1)
     engine.csr_write(CONTROL, FLUSH)
     check(engine.words[5] >> 24 & 0xFF == 0xFF, "sequence number before wrap")
     check(engine.words[10] >> 24 & 0xFF == 0, "sequence number after wrap")
-    check(engine.targets == 1 and engine.drops == 0, "TARGETS and DROPS wrap")
+    check(engine.targets == 1 and engine.drops == DROPS_MAX, "TARGETS wraps and DROPS holds")
     check(engine.words[6] == to_word(-engine.roi_log[-2].center), "overlay X of outer X 180 alone")
 
     engine.csr_write(CONTROL, CLEAR)
@@ -613,6 +617,35 @@ def check_backpressure(lanes):
     engine.result_stall()
     engine.reset_core()
     check(engine.status_word() == INPUT_EMPTY, "core reset clears BACKPRESSURE")
+
+
+def check_drops(lanes):
+    engine = OverlayEngine(lanes)
+
+    # 65,534 is poked in, because the model keeps every ROI with its pixels.
+    engine.drops = DROPS_MAX - 1
+    engine.pixel_beat(0, 8 | 0, 1)
+    check(engine.csr_read(DROPS) == (OKAY, DROPS_MAX), "DROPS reaches 65535")
+    for roi_type in range(1, 8):
+        engine.pixel_beat(0, 8 | roi_type, 1)
+    check(engine.drops == DROPS_MAX and engine.targets == 1, "DROPS holds, TARGETS counts")
+    check(engine.status_word() & STICKY_DROPPED, "DROPPED set")
+
+    engine.reset_cfg()
+    check(engine.drops == DROPS_MAX, "cfg reset keeps DROPS")
+    engine.csr_write(CONTROL, CLEAR)
+    check(engine.drops == 0, "CLEAR at 65535")
+    engine.pixel_beat(0, 8 | 0, 1)
+    check(engine.drops == 1, "DROPS counts again after CLEAR")
+
+    engine.drops = DROPS_MAX
+    engine.csr_write(CONTROL, CLEAR)
+    engine.pixel_beat(0, 8 | 1, 1)
+    check(engine.drops == 1, "a drop after CLEAR at 65535 counts from 0")
+
+    engine.drops = DROPS_MAX
+    engine.reset_core()
+    check(engine.drops == 0, "core reset at 65535")
 
 
 def check_resets(lanes):
@@ -654,6 +687,7 @@ def main():
         checks.append((f"target at LANES {lanes}", lambda lanes=lanes: check_target(lanes)))
         checks.append((f"registers at LANES {lanes}", lambda lanes=lanes: check_registers(lanes)))
         checks.append((f"framing at LANES {lanes}", lambda lanes=lanes: check_framing_and_counters(lanes)))
+        checks.append((f"DROPS at LANES {lanes}", lambda lanes=lanes: check_drops(lanes)))
         checks.append((f"resets at LANES {lanes}", lambda lanes=lanes: check_resets(lanes)))
         checks.append((f"backpressure at LANES {lanes}", lambda lanes=lanes: check_backpressure(lanes)))
 

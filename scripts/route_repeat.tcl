@@ -1,13 +1,23 @@
 # ==============================================================================
 # route_repeat.tcl   One repair round's route, for the repeatability test
 # ==============================================================================
-# Reads a routed database (ROUTE_DB), gives every net that matches ROUTE_NETS
+# Reads a routed database (ROUTE_DB), optionally with Liberty (ROUTE_LIBS),
+# constraints and extracted wires (ROUTE_SDC, ROUTE_SPEF) and a first route
+# in the session (ROUTE_FIRST) as stage 5_2 has them, gives every net that matches ROUTE_NETS
 # (a glob) a strong buffer beside its driver as the flow's strong round does,
 # legalizes the new cells, routes the changed nets again globally and in
 # detail, and writes the result as DEF (ROUTE_DEF). Two runs that should
 # agree are compared by their NETS sections (scripts/compare_routes.py).
 set_thread_count $::env(ROUTE_THREADS)
+if {[info exists ::env(ROUTE_LIBS)]} {
+  foreach lib $::env(ROUTE_LIBS) { read_liberty $lib }
+}
 read_db $::env(ROUTE_DB)
+if {[info exists ::env(ROUTE_SPEF)]} {
+  read_sdc $::env(ROUTE_SDC)
+  read_spef $::env(ROUTE_SPEF)
+  report_worst_slack -max
+}
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
@@ -15,6 +25,11 @@ foreach {layer adjustment} {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
 }
 if {![grt::have_routes]} {
   error "$::env(ROUTE_DB) holds no global route"
+}
+
+# A first route in the session, as stage 5_2 makes before its rounds
+if {[info exists ::env(ROUTE_FIRST)]} {
+  detailed_route -droute_end_iter 64 -verbose 1
 }
 
 # Strong buffers

@@ -30,6 +30,7 @@ module overlay_engine_tb;
   localparam int STATUS_OPEN         = 1;
   localparam int STATUS_INPUT_EMPTY  = 2;
   localparam int STATUS_BACKPRESSURE = 3;
+  localparam int STATUS_DROPPED      = 4;
   localparam int STATUS_STRAY        = 7;
 
   // Sticky bits and the two masks, which only CLEAR and core reset change
@@ -1836,6 +1837,210 @@ module overlay_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // DROPS saturation
+  // --------------------------------------------------------------------------
+  // A one-beat ROI is dropped as the writer takes it, so DROPS reaches 65535
+  // at one ROI a cycle. Sent in type order, every eighth closes a target of
+  // eight dropped ROIs.
+  localparam int DROPS_MAX    = 65535;
+  localparam int CLEAR_DELAYS = 24;
+
+  int drop_type;
+  int drop_targets;
+  int drops_count;
+
+  // The RTL of releases before 1.3 wraps DROPS at 65536, and the layouts of
+  // release 1.2 are judged with +drops_wrap.
+  bit drops_wrap = $test$plusargs("drops_wrap");
+
+  task automatic send_drops(input int count);
+    for (int i = 0; i < count; i++) begin
+      send_beat({1'b1, 3'(drop_type)}, 1'b1, 64'd0);
+      if (drop_type == 7)
+        drop_targets = drop_targets + 1;
+      drop_type = (drop_type + 1) % 8;
+      if (drops_wrap)
+        drops_count = (drops_count + 1) % (DROPS_MAX + 1);
+      else if (drops_count < DROPS_MAX)
+        drops_count = drops_count + 1;
+    end
+  endtask
+
+  task automatic check_drop_targets(input string label);
+    logic [159:0] expected;
+    logic [32:0] word;
+    wait_words(5 * drop_targets, 30000);
+    if (word_queue.size() != 5 * drop_targets) begin
+      fail($sformatf("%s: %0d words for %0d targets", label, word_queue.size(), drop_targets));
+      word_queue.delete();
+      drop_targets = 0;
+      return;
+    end
+    for (int t = 0; t < drop_targets; t++) begin
+      expected = masked_target_words(8'hFF, 8'hFF, 12, 12, targets_seen);
+      for (int i = 0; i < 5; i++) begin
+        word = word_queue.pop_front();
+        if (word !== {i == 4, expected[32*i +: 32]})
+          fail($sformatf("%s: target %0d word %0d expected %0x%08x seen %0x%08x", label,
+                         targets_seen, i, i == 4, expected[32*i +: 32], word[32], word[31:0]));
+      end
+      targets_seen = targets_seen + 1;
+    end
+    drop_targets = 0;
+  endtask
+
+  task automatic expect_drops(input string label, input int value);
+    logic [31:0] data;
+    if (!drops_wrap && value != drops_count)
+      fail($sformatf("bench: %s: %0d drops counted, %0d given", label, drops_count, value));
+    wait_input_empty();
+    read_value(ADDR_DROPS, data);
+    if (data !== drops_count)
+      fail($sformatf("%s: DROPS %08x, expected %0d", label, data, drops_count));
+  endtask
+
+  // A one-beat ROI of type 0 is offered the given number of cycles after a
+  // common point, and a CLEAR is written from 14 cycles after it. The cycle
+  // in which CLEAR acts is not seen at the ports, so STATUS.DROPPED tells on
+  // which side of it the drop fell, and DROPS must agree.
+  task automatic clear_trial(input string label, input int delay, output bit after);
+    logic [159:0] expected;
+    logic [31:0] status;
+    logic [31:0] drops;
+
+    wait_idle();
+    cfg_tick();
+    fork
+      begin
+        cfg_ticks(6);
+        write_expect(ADDR_CONTROL, 32'h2, OKAY);
+      end
+      begin
+        core_ticks(delay);
+        send_beat(4'h8, 1'b1, 64'd0);
+      end
+    join
+    targets_seen = 0;
+    flush_now();
+    expected = masked_target_words(8'h01, 8'h01, 12, 12, 0);
+    check_target(label, expected, expected);
+    wait_idle();
+    read_value(ADDR_STATUS, status);
+    read_value(ADDR_DROPS, drops);
+    after = status[STATUS_DROPPED];
+    if (drops !== {31'd0, after})
+      fail($sformatf("%s: DROPS %08x with STATUS %08x", label, drops, status));
+    if ((status & ~(32'h1 << STATUS_DROPPED)) !== 32'h0001_FE24)
+      fail($sformatf("%s: STATUS %08x, expected 0001fe24 apart from DROPPED", label, status));
+    read_expect(ADDR_TARGETS, 1, 32'hFFFF_FFFF);
+    drops_count = after;
+  endtask
+
+  task automatic clear_sweep(output int boundary);
+    bit after;
+    boundary = -1;
+    for (int delay = 0; delay < CLEAR_DELAYS; delay++) begin
+      clear_trial($sformatf("CLEAR sweep, delay %0d", delay), delay, after);
+      if (after && boundary < 0)
+        boundary = delay;
+      else if (!after && boundary >= 0)
+        fail($sformatf("CLEAR sweep: drop counted after the CLEAR at delay %0d, before it at %0d",
+                       boundary, delay));
+    end
+    if (boundary < 1) begin
+      fail("CLEAR sweep: the delays do not reach both sides of the CLEAR");
+      boundary = 1;
+    end
+    $display("CLEAR sweep: a one-beat ROI offered at delay %0d or later counts after the CLEAR",
+             boundary);
+  endtask
+
+  task automatic run_drops;
+    logic [31:0] data;
+    int boundary;
+    bit after;
+
+    words_mode = WORDS_QUEUE;
+    word_queue.delete();
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    response_delay_max = 0;
+    drop_type = 0;
+    drop_targets = 0;
+
+    // Cycle in which CLEAR acts
+    clear_sweep(boundary);
+
+    // Up to 65535 and held there
+    wait_idle();
+    write_expect(ADDR_CONTROL, 32'h2, OKAY);
+    targets_seen = 0;
+    drops_count = 0;
+    send_drops(65534);
+    expect_drops("65534 one-beat ROIs", 65534);
+    send_drops(1);
+    expect_drops("65535 one-beat ROIs", 65535);
+    send_drops(1);
+    expect_drops("one drop over 65535", 65535);
+    send_drops(16);
+    expect_drops("17 drops over 65535", 65535);
+    check_drop_targets("targets up to 65535 drops");
+    wait_idle();
+    read_expect(ADDR_STATUS, 32'h00FF_0014, 32'hFFFF_FFFF);
+    read_expect(ADDR_TARGETS, targets_seen, 32'hFFFF_FFFF);
+
+    // cfg reset keeps it
+    write_expect(ADDR_WINDOW, 5, OKAY);
+    cfg_tick();
+    cfg_reset_pulse(4);
+    read_value(ADDR_WINDOW, data);
+    if (data !== 12)
+      fail($sformatf("cfg reset not seen: WINDOW %08x", data));
+    expect_drops("held DROPS after a cfg reset", 65535);
+    read_expect(ADDR_TARGETS, targets_seen, 32'hFFFF_FFFF);
+
+    // CLEAR at 65535, the last drop in the cycle before it
+    clear_trial("CLEAR at 65535, drop the cycle before", boundary - 1, after);
+    if (after)
+      fail("CLEAR at 65535: the drop of the cycle before counted after the CLEAR");
+    send_drops(8);
+    expect_drops("8 drops after CLEAR", 8);
+    check_drop_targets("target after CLEAR");
+
+    // CLEAR at 65535 with a drop in its own cycle
+    send_drops(65527);
+    expect_drops("65535 drops again", 65535);
+    send_drops(1);
+    expect_drops("one drop over 65535 again", 65535);
+    check_drop_targets("targets up to 65535 drops again");
+    clear_trial("CLEAR at 65535, drop in the same cycle", boundary, after);
+    if (!after)
+      fail("CLEAR at 65535: the drop of the CLEAR's cycle counted before it");
+    send_drops(8);
+    expect_drops("9 drops after CLEAR", 9);
+    check_drop_targets("target after the second CLEAR");
+
+    // core reset clears it
+    send_drops(65528);
+    expect_drops("65535 drops a third time", 65535);
+    check_drop_targets("targets up to 65535 drops a third time");
+    wait_idle();
+    core_tick();
+    core_reset_pulse(4);
+    core_ticks(8);
+    targets_seen = 0;
+    drops_count = 0;
+    expect_drops("after a core reset", 0);
+    read_expect(ADDR_TARGETS, 0, 32'hFFFF_FFFF);
+    read_expect(ADDR_STATUS, 32'h0, ~32'h4);
+    send_drops(8);
+    expect_drops("8 drops after a core reset", 8);
+    check_drop_targets("target after a core reset");
+    core_ticks(100);
+    expect_no_words("after the DROPS steps");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
   task automatic report_target_cycles;
@@ -1949,8 +2154,10 @@ module overlay_engine_tb;
       end
       "reset":
         run_resets();
-      "backpressure":
+      "backpressure": begin
         run_backpressure();
+        run_drops();
+      end
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
