@@ -4,15 +4,51 @@
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
 
+# ------------------------------------------------------------------------------
+# Session
+# ------------------------------------------------------------------------------
+# Each session makes at most one detailed route and saves the database, and
+# make starts the next session until the stage is done (flow/backend.mk).
+# A route that follows another one in the same session starts from a global
+# route whose order of nets follows their memory addresses, which the first
+# route's threads leave in another state on every run: two builds from
+# identical databases parted there (runs/release_1_2.rst). In a new session
+# the nets lie in memory in the order the database gives, as in the first
+# route, which repeats.
+set state_file [file join $::build_dir 5_2_state.tcl]
+set ::step 0
+set ::phase route
+set ::antenna_round 1
+set ::pass 0
+set ::routes {}
+set ::strong_index 0
+if {[file exists $state_file]} {
+  source $state_file
+}
+
 set ::clock_tree_built 1
-open_stage 5_1_global_route
+open_stage [expr {$::step ? "5_2_step_$::step" : "5_1_global_route"}]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-if {![grt::have_routes]} {
+if {$::step == 0 && ![grt::have_routes]} {
   error "5_1_global_route.odb holds no global route"
+}
+
+# The next step's database and state, after a route
+proc save_step {phase} {
+  incr ::step
+  save_stage 5_2_step_$::step
+  set channel [open $::state_file.part w]
+  foreach name {step antenna_round pass routes strong_index} {
+    puts $channel [list set ::$name [set ::$name]]
+  }
+  puts $channel [list set ::phase $phase]
+  close $channel
+  file rename -force $::state_file.part $::state_file
+  exit
 }
 
 # ------------------------------------------------------------------------------
@@ -223,7 +259,6 @@ proc violations_left {tag} {
 # the resizer's round, its cells 186 um apart and its wire some 900 um. Such a
 # net gets a strong buffer beside its driver, or its buffer is sized up.
 set ::strong_buffer sg13g2_buf_8
-set ::strong_index 0
 proc strengthen {nets} {
   global block
   foreach name $nets {
@@ -310,15 +345,27 @@ proc repair_round {kind {nets {}}} {
   route
 }
 
-# Every route is counted and timed, since each is one more place where two
-# builds can part.
-set ::routes 0
+# Each antenna diode and the net that it is on
+proc diodes {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        dict set found [$inst getName] [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Every route is counted and timed.
 proc route {} {
   global route_args
   set start [clock seconds]
   detailed_route {*}$route_args
-  incr ::routes
-  puts [format "Detailed route %d: %d s" $::routes [expr {[clock seconds] - $start}]]
+  lappend ::routes [expr {[clock seconds] - $start}]
+  puts [format "Detailed route %d: %d s" [llength $::routes] [lindex $::routes end]]
 }
 
 # ------------------------------------------------------------------------------
@@ -334,7 +381,10 @@ set route_args [list -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
                      -output_drc           [report_file 5_2_route_drc.rpt] \
                      -drc_report_iter_step 5 \
                      -verbose 1]
-route
+if {$::phase eq "route"} {
+  route
+  save_step first
+}
 
 # ------------------------------------------------------------------------------
 # First repair on the routed wires
@@ -350,43 +400,35 @@ route
 # route's estimate reads some nets well under their routed value (2.4 times
 # on u_bank6.memory_address[2] in release 1.1), so no margin there can spare
 # this round, but it needs only one more route.
-extract_at_corners 5_2_routed
-report_electrical routed
-set over [over_limit_nets routed]
-puts "Nets over a slew or capacitance limit, or near one: [llength $over] $over"
-# The nets that gain a diode here are routed again in the round, with their
-# diodes, since their wires don't reach them.
-proc diodes {} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        dict set found [$inst getName] [[$iterm getNet] getName]
+if {$::phase eq "first"} {
+  extract_at_corners 5_2_routed
+  report_electrical routed
+  set over [over_limit_nets routed]
+  puts "Nets over a slew or capacitance limit, or near one: [llength $over] $over"
+
+  # The nets that gain a diode here are routed again in the round, with
+  # their diodes, since their wires don't reach them.
+  set ::diode_nets {}
+  set antenna_nets [check_antennas]
+  if {$antenna_nets} {
+    set known [diodes]
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    dict for {diode net} [diodes] {
+      if {![dict exists $known $diode] && $net ni $::diode_nets} {
+        lappend ::diode_nets $net
       }
     }
+    puts "Nets that gained a diode: [llength $::diode_nets]"
   }
-  return $found
-}
-
-set ::diode_nets {}
-set antenna_nets [check_antennas]
-if {$antenna_nets} {
-  set known [diodes]
-  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  dict for {diode net} [diodes] {
-    if {![dict exists $known $diode] && $net ni $::diode_nets} {
-      lappend ::diode_nets $net
-    }
+  set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+  set hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+  puts [format "Routed: %d antenna nets, setup %.3f ns, hold %.3f ns" $antenna_nets $setup $hold]
+  set ::phase antennas
+  if {$antenna_nets || [llength $over] || [violations_left routed]
+      || $setup < $::env(ROUTE_REPAIR_SETUP_MARGIN) || $hold < $::env(ROUTE_REPAIR_HOLD_MARGIN)} {
+    repair_round first $over
+    save_step antennas
   }
-  puts "Nets that gained a diode: [llength $::diode_nets]"
-}
-set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-set hold  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "Routed: %d antenna nets, setup %.3f ns, hold %.3f ns" $antenna_nets $setup $hold]
-if {$antenna_nets || [llength $over] || [violations_left routed]
-    || $setup < $::env(ROUTE_REPAIR_SETUP_MARGIN) || $hold < $::env(ROUTE_REPAIR_HOLD_MARGIN)} {
-  repair_round first $over
 }
 
 # ------------------------------------------------------------------------------
@@ -397,22 +439,23 @@ if {$antenna_nets || [llength $over] || [violations_left routed]
 # again (on the third pass u_bank5.read_data[16] came to 317 fF against
 # 300 fF), so the wires are extracted once more after the rounds, and a net
 # that is over gets a strong driver and another set of rounds, twice at most.
-proc antenna_rounds {} {
-  for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+if {$::phase eq "antennas"} {
+  set ::diode_nets {}
+  if {$::antenna_round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {
     repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     route
+    incr ::antenna_round
+    save_step antennas
   }
-}
-
-set pass 0
-while 1 {
-  antenna_rounds
-  extract_at_corners 5_2_antennas_$pass
-  report_electrical antennas_$pass
-  set over [over_limit_nets antennas_$pass]
+  extract_at_corners 5_2_antennas_$::pass
+  report_electrical antennas_$::pass
+  set over [over_limit_nets antennas_$::pass]
   puts "Nets over a slew or capacitance limit after the antenna rounds: [llength $over] $over"
-  if {![llength $over] || [incr pass] > 2} break
-  repair_round strong $over
+  if {[llength $over] && [incr ::pass] <= 2} {
+    set ::antenna_round 1
+    repair_round strong $over
+    save_step antennas
+  }
 }
 
 # A net that the rounds leave over a ratio stays so: on the third pass one net
@@ -425,6 +468,6 @@ check_antennas -report_file [report_file 5_2_antennas.rpt]
 # Result
 # ------------------------------------------------------------------------------
 puts "Router violations: [router_markers]"
-puts "Detailed routes: $::routes"
+puts "Detailed routes: [llength $::routes], [expr [join $::routes +]] s ([join $::routes {, }] s)"
 global_connect
 save_stage 5_2_detail_route
