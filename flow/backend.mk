@@ -100,20 +100,9 @@ do-5_1_global_route: do-4_cts
 	$(call run_stage,5_1_global_route,$(STAMPS)/4_cts $(FLOW_DIR)/global_route.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/5_1_global_route.odb,$(call openroad_stage,global_route))
 
-# Stage 5_2 makes one detailed route a session (detail_route.tcl says why),
-# and a new session starts from the last one's database until the stage's
-# own database is written, twenty sessions at most.
-DETAIL_ROUTE_SESSIONS = ( rm -f $(FLOW_BUILD)/5_2_state.tcl $(FLOW_BUILD)/5_2_step_*.odb \
-                            $(FLOW_BUILD)/5_2_detail_route.odb && \
-                          for session in $$(seq 1 20); do \
-                            echo "=== session $$session"; \
-                            $(call openroad_stage,detail_route) || exit 1; \
-                            test -f $(FLOW_BUILD)/5_2_detail_route.odb && exit 0; \
-                          done; echo "5_2: no result after 20 sessions"; exit 1 )
-
 do-5_2_detail_route: do-5_1_global_route
 	$(call run_stage,5_2_detail_route,$(STAMPS)/5_1_global_route $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/electrical.tcl $(BACKEND_COMMON), \
-	  $(FLOW_BUILD)/5_2_detail_route.odb,$(DETAIL_ROUTE_SESSIONS))
+	  $(FLOW_BUILD)/5_2_detail_route.odb,$(call openroad_stage,detail_route))
 
 # Design rules and timing repaired on the extracted wires, and the changed nets
 # routed again.

@@ -62,8 +62,20 @@ endef
 
 # A stage script is read whole before it runs (run_script.tcl), at one fixed
 # path and environment (fixed_path.sh).
-FIXED_PATH     = PROJECT_DIR=$(PROJECT_DIR) $(FLOW_DIR)/fixed_path.sh
-openroad_stage = $(FIXED_PATH) env STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl
+FIXED_PATH       = PROJECT_DIR=$(PROJECT_DIR) $(FLOW_DIR)/fixed_path.sh
+openroad_session = $(FIXED_PATH) env STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl
+openroad_stage   = $(if $(filter detail_route,$(1)),$(DETAIL_ROUTE_SESSIONS),$(call openroad_session,$(1)))
+
+# Stage 5_2 makes one detailed route a session (detail_route.tcl says why),
+# and a new session starts from the last one's database until the stage's
+# own database is written, twenty sessions at most.
+DETAIL_ROUTE_SESSIONS = ( rm -f $(FLOW_BUILD)/5_2_state.tcl $(FLOW_BUILD)/5_2_step_*.odb \
+                            $(FLOW_BUILD)/5_2_detail_route.odb && \
+                          for session in $$(seq 1 20); do \
+                            echo "=== session $$session"; \
+                            $(call openroad_session,detail_route) || exit 1; \
+                            test -f $(FLOW_BUILD)/5_2_detail_route.odb && exit 0; \
+                          done; echo "5_2: no result after 20 sessions"; exit 1 )
 
 # ------------------------------------------------------------------------------
 # Run-time views
