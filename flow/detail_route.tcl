@@ -19,6 +19,7 @@ set state_file [file join $::build_dir 5_2_state.tcl]
 set ::step 0
 set ::phase route
 set ::antenna_round 1
+set ::antenna_last 1000000
 set ::pass 0
 set ::routes {}
 set ::strong_index 0
@@ -42,7 +43,7 @@ proc save_step {phase} {
   incr ::step
   save_stage 5_2_step_$::step
   set channel [open $::state_file.part w]
-  foreach name {step antenna_round pass routes strong_index} {
+  foreach name {step antenna_round antenna_last pass routes strong_index} {
     puts $channel [list set ::$name [set ::$name]]
   }
   puts $channel [list set ::phase $phase]
@@ -137,12 +138,20 @@ proc take_off_diodes {} {
 # where the repair split it; the net's wires are routed again. A diode whose
 # net is gone is an error, because removing a diode in this session left the
 # antenna repair reading a freed instance (a crash in setDiodeLoc).
+# A diode on a net that gained a strong driver goes on the buffer's output,
+# the net that reaches the loads it guards: left on the driver's side, it
+# kept the driver's wire as long as before (u_bank4.read_data[12] at 0.298 pF
+# behind its strong driver in the first build of release 1.2).
+set ::load_nets {}
 proc put_back_diodes {diodes} {
   global block pins_before
   set unchanged 0
   set changed 0
   foreach diode $diodes {
     lassign $diode inst iterm name
+    if {[dict exists $::load_nets $name]} {
+      set name [dict get $::load_nets $name]
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "antenna diode [$inst getName] was on $name, which the repair removed"
@@ -284,6 +293,7 @@ proc strengthen {nets} {
     set index [incr ::strong_index]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::strong_buffer] strong_$index]
     set output [odb::dbNet_create $block strong_${index}_net]
+    dict set ::load_nets [$db_net getName] [$output getName]
     foreach iterm [$db_net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -440,8 +450,13 @@ if {$::phase eq "first"} {
 # 300 fF), so the wires are extracted once more after the rounds, and a net
 # that is over gets a strong driver and another set of rounds, twice at most.
 if {$::phase eq "antennas"} {
+  # The rounds stop when one leaves as many nets as the round before, since
+  # a net whose diodes can't reach it keeps its fault through every round.
   set ::diode_nets {}
-  if {$::antenna_round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {
+  set antenna_nets [check_antennas]
+  if {$::antenna_round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets
+      && $antenna_nets < $::antenna_last} {
+    set ::antenna_last $antenna_nets
     repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     route
     incr ::antenna_round
@@ -453,6 +468,7 @@ if {$::phase eq "antennas"} {
   puts "Nets over a slew or capacitance limit after the antenna rounds: [llength $over] $over"
   if {[llength $over] && [incr ::pass] <= 2} {
     set ::antenna_round 1
+    set ::antenna_last 1000000
     repair_round strong $over
     save_step antennas
   }

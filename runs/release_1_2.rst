@@ -1,0 +1,92 @@
+.. ============================================================================
+.. release_1_2.rst   Release 1.2, a flow whose layouts repeat
+.. ============================================================================
+
+=====================================
+Run: release 1.2, layouts that repeat
+=====================================
+
+1 Question
+==========
+
+Three builds of one commit in three folders gave three layouts of release
+1.1 (runs/repeatability.rst), so no later change could be shown to keep a
+release's masks. Release 1.2 builds the 1.1 RTL afresh, with the spare
+clusters placed by the flow (stage 3_2_spares, before legalization and the
+clock tree), and its layouts must repeat in folders of any path.
+
+2 Tests of the detailed router
+==============================
+
+Each test routed a copy of the release 1.1 start's stage 5_2 database
+(``scripts/route_repeat.tcl``) at 8 threads and compared the wires and vias
+of every net (``scripts/compare_routes.py``). All runs were made on this
+machine, under other load.
+
+=============================================== =================================== ===========
+Test                                            Runs compared                       Nets apart
+=============================================== =================================== ===========
+512 bank_data nets rerouted, one route, a       same folder twice                   0
+session each                                    folder with a path 45 characters    0
+                                                longer
+                                                ``setarch -R``, both folders        0
+111 nets given a strong buffer, then the        same folder twice                   0
+incremental global and detailed route, absolute folder 45 characters longer          0
+paths and FLOW_BUILD set as the flow has them   ``setarch -R``, both folders        0
+512 strong buffers, incremental global route    4 runs, and 3 with ``setarch -R``   0 (guides)
+only, guides compared
+=============================================== =================================== ===========
+
+No single route in a session of its own parted, whatever the path, the
+environment or address-space randomization. A run at one thread was lost,
+since its script was changed while openroad read it line by line.
+
+The whole stage then ran twice, in two clean clones of c8b4f4f at paths of
+different length, both through ``flow/fixed_path.sh`` (below), so that the
+tools saw one path and one environment. Both builds were identical up to
+stage 5_1 and through the first detailed route (the same violations in
+every iteration, the same 36 antenna nets and 118 nets in the first repair
+round, whose edits matched line for line). They parted at the incremental
+global route of that round, in the same session as the first route:
+
+.. code-block:: text
+
+    build a  [INFO DRT-0157] Number of guides:     386590
+    build b  [INFO DRT-0157] Number of guides:     386593
+    build a  [INFO DRT-0199]   Number of violations = 4684.
+    build b  [INFO DRT-0199]   Number of violations = 4430.
+
+and after the next route 31 against 34 nets broke an antenna ratio.
+
+3 Cause
+=======
+
+The global router's incremental mode routes again the nets that the
+database reports as changed, and keeps them ordered by their memory
+address. In a fresh session the database's nets lie in memory in the order
+the file gives, and new nets follow them, so that order repeats (the guide
+test above). After a detailed route in the same session, whose eight
+threads allocate and free memory in an order of their own, the nets that a
+repair round creates land elsewhere on every run, and the incremental route
+takes the changed nets in another order. The three builds of release 1.1
+parted at the same point, the route after a repair round in the session of
+the first route. A path of another length moves the heap as well, but no
+test parted on the path alone.
+
+4 Fix
+=====
+
+Two changes were made, each on its own reason:
+
+* ``flow/fixed_path.sh`` runs every openroad stage and the ECO in a mount
+  namespace of its own, with the checkout and the build folder bound at
+  /tmp/eclogite-ovl, from a fixed folder and with only the variables of
+  ``flow/stage_variables.txt``, rewritten to those paths. The floorplan
+  reads the synthesized netlist without its src attributes. No string that
+  the tools hold then depends on where the checkout lies. On its own this
+  did not make the stage repeat (section 2).
+* Stage 5_2 makes one detailed route a session (``flow/detail_route.tcl``
+  with its loop of sessions in ``flow/flow.mk``). A session reads the last
+  one's database and state, extracts, repairs, routes once and saves the
+  next database, so every incremental global route starts in a fresh
+  session.
