@@ -1,14 +1,14 @@
 # ==============================================================================
-# overlay_engine.toml   Sign-off configuration of the base revision
+# overlay_engine.toml   Sign-off configuration of base revision 1.3
 # ==============================================================================
 include = ["signoff/overlay_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# Base revision 1.1 is the functional ECO on the start, the base layout of
-# release 1.0, and equivalence is proved against the synthesized 1.1 RTL.
+# Base revision 1.3 is the metal-only ECO (DROPS saturation) on base
+# revision 1.2, and equivalence is proved against the synthesized 1.3 RTL.
 [vars]
-odb   = "build/functional_eco/6_final.odb"
-gds   = "build/functional_eco/6_final.gds"
+odb   = "build/metal_eco/base/6_final.odb"
+gds   = "build/metal_eco/base/6_final.gds"
 start = "build/flow/6_final.odb"
 
 [files]
@@ -19,16 +19,14 @@ gds   = "$gds"
 # ------------------------------------------------------------------------------
 # Frozen start
 # ------------------------------------------------------------------------------
-# The functional ECO adds cells on free sites and moves none. Excepted from
-# the clock tree: the new register, whose clock pin is a new sink of one
-# leaf, and the spare registers, which the tree counts as added though their
-# clock pins are tied low. The fill cells taken out where new cells stand
-# are no part of signoff's placement check.
+# The change uses spare cells, wires and vias alone. The layers listed here
+# keep every shape of base revision 1.2, so only the masks of Metal1 to
+# Metal4 and Via1 to Via3 may be made again.
 [frozen]
 start  = "$start"
-keep   = ["ports", "clock_tree", "outline", "pins", "placement"]
-except = ["u_combiner.status_backpressure$_SDFF_PN0_", "spare_*_flop"]
-reason = "the functional ECO of release 1.1 adds STATUS.BACKPRESSURE, whose register is the one new sink of the clock tree, and spare cells with tied clocks, without moving a cell or changing the clock tree's cells, the ports or the pins"
+keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 is a metal-only ECO on base revision 1.2: the same cells in the same places, fill, tie and tap cells included, the same ports, pins, outline and clock tree, and new shapes on Metal1 to Metal4 and Via1 to Via3 only"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,5 +1,5 @@
 # ==============================================================================
-# overlay_engine_eco.toml   Sign-off configuration of the ECO revision
+# overlay_engine_eco.toml   Sign-off configuration of ECO revision 1.3
 # ==============================================================================
 # The ECO budgets come first, because the first port entry that matches binds
 # and included files are read in order.
@@ -8,10 +8,11 @@ include = ["signoff/overlay_engine_eco_budgets.limits.toml",
            "signoff/power_sources.toml"]
 design  = "design.json"
 
+# ECO revision 1.3 is the same metal-only change on ECO revision 1.2.
 [vars]
-odb  = "build/eco/6_final.odb"
-gds  = "build/eco/6_final.gds"
-base = "build/functional_eco/6_final.odb"
+odb   = "build/metal_eco/eco/6_final.odb"
+gds   = "build/metal_eco/eco/6_final.gds"
+start = "build/eco/6_final.odb"
 
 [files]
 synth = "build/synth_release/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
@@ -19,17 +20,16 @@ odb   = "$odb"
 gds   = "$gds"
 
 # ------------------------------------------------------------------------------
-# Frozen base
+# Frozen start
 # ------------------------------------------------------------------------------
-# The ECO moves res_* to the north edge and may size, buffer and move logic
-# cells. The key placement can't hold the SRAMs alone, because its exceptions
-# would have to name every cell that the ECO moves, so the own check
-# scripts/check_sram_placement.tcl compares the SRAMs with the base.
+# As for base revision 1.3, against ECO revision 1.2. The result-stream ECO's
+# own frozen table against base revision 1.2 runs in
+# signoff/overlay_engine_eco_1_2.toml.
 [frozen]
-start  = "$base"
-keep   = ["ports", "logic", "clock_tree", "outline", "pins"]
-except = ["res_*"]
-reason = "the ECO on the routed base moves the result stream's pins to the north edge and keeps the RTL, the clock tree, the outline and every other pin"
+start  = "$start"
+keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 is a metal-only ECO on ECO revision 1.2: the same cells in the same places, fill, tie and tap cells included, the same ports, pins, outline and clock tree, and new shapes on Metal1 to Metal4 and Via1 to Via3 only"
 
 # ------------------------------------------------------------------------------
 # Modes
