@@ -241,3 +241,79 @@ finding is listed below with its fix and the run that covers it.
      - low
      - the frozen exceptions are the names that a frozen run on a trial printed (``u_combiner.status_backpressure$_SDFF_PN0_``, ``spare_*_flop``); the fill taken out is no part of signoff's placement check and is given in the ECO's report. The disturbance check gives the count without spares, as the release 1.1 change asks, and the spares beside it
      - signoff's frozen check on base revision 1.1, and ``make check-disturbance-base``
+
+5 Findings of the release 1.3 review
+====================================
+
+The metal-only change of section 11.3 of the specification was read beside
+the requirements, the RTL change, the stage (``metal_eco/``, with
+``eco/common.tcl`` and ``eco/clock_wires.tcl``), the make rules and the
+sign-off configurations of release 1.3. Scratch scripts evaluated the 16
+DROPS next states from the prototype's final netlists with the kit's cell
+functions over all 2^19 values of the count, roi_drop, clear_strobe and
+clear_seen (equal to the 1.3 RTL on both revisions, and 0 under core
+reset), timed the prototype's base layout at slow with its extracted
+wires, and compared pins and wires of the changed nets with the start. No
+finding concerns the function. Each finding is listed below with its fix
+and the run that covers it; none of the covering runs has been made yet,
+since release 1.3 waits for the layouts of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Weight
+     - Fix
+     - Covering run
+   * - G1
+     - The worst new path (+0.404 ns at slow, +0.401 ns in the ECO revision) runs from clear_strobe (cfg_clk) through the hub's nor2 and mux2 into the carry root and along all 15 carry stages to drops[15]. The carry root (``_70275_``) already ANDs ~clear_edge, so only the bit 0 sum pin needs the clear term
+     - medium
+     - the carry root's pin takes roi_drop & ~&drops and only the bit 0 sum pin the term with clear_edge, 18 gates in all; the stage's own state check covers both nets. The same wiring gives the 1.3 next state on all 2^19 states of both prototype netlists, and the new worst path is estimated at about +1.0 ns
+     - the stage on both 1.2 layouts, its path report, and signoff's equiv against the 1.3 synthesis
+   * - G2
+     - ``make signoff`` neither builds release 1.3 nor runs its two configurations, and the own scan shift, clock wire, clock tree, floorplan and TopMetal2 checks never see a 1.3 layout, although they are the only checks of shift mode and of clock wires
+     - high
+     - once the 1.2 layouts are released, ``make signoff`` gains ``.WAIT metal-eco``, and ``scripts/signoff_all.sh`` runs both 1.3 configurations and the own checks on ``build/metal_eco/base`` and ``eco``, the clock wires against each 1.2 start with no grown net
+     - ``make -n signoff`` and a clean-clone ``make signoff`` with four configurations passing
+   * - G3
+     - Both 1.3 configurations freeze against the 1.2 layouts as ``make`` rebuilds them. A rebuild that differs from the released 1.2 in one Metal5 wire would pass, while the new Metal1 to Metal4 masks no longer fit the reused ones
+     - high
+     - the stage and the 1.3 sign-off first hold both starts to the committed 1.2 fingerprints (``make check-fingerprint``) and fail on any difference
+     - ``make check-fingerprint`` on both starts, and ``check-fingerprint-bad``
+   * - G4
+     - The ECO routes signals on Metal2 to Metal5, its router rips up neighbours, and a jumper lifts Metal4 to Metal5, while both 1.3 configurations freeze Via4 and Metal5. The stage checks no layer, so such a change is first seen by signoff. Section 11.3.4 speaks of a possible fifth metal mask, against the frozen layers list
+     - medium
+     - the metal ECO and its antenna rounds route on Metal2 to Metal4, and the stage compares every net's shapes on Via4 and above with the start and fails on a difference; the sentence on a fifth mask goes
+     - the stage's layer report and signoff's frozen layer items on both revisions
+   * - G5
+     - The stage reports 32 nets routed again, its route log 41 and signoff 46: ``_32599_`` and the eight tie nets are missing from its list, and the five neighbours that the router moved appear in no report, while fast hold is +0.016 ns in the flow's read
+     - medium
+     - the changed set is taken from every net's wires compared with the start, and the nets that the router moved on its own are reported apart and bounded
+     - the stage's count equal to signoff's nets_rerouted on both revisions
+   * - G6
+     - x1 spare gates drive wires longer than the 300 um repeater distance of section 10.3 (spare_12_mux2_out 633 um from a mux2_1, 0.783 ns slew at spare_4_nor2/Y at slow), the stage fails only within 5% of the 2.507 ns limit, and each used cluster's buf_4 stays free
+     - medium
+     - new nets are held to a stated slew (0.5 ns at slow) and length, with the clusters' buf_4 on the longest ones
+     - the stage's report of slew and length for every new net
+   * - G7
+     - The no-diode antenna repair is unproven (no jumper was inserted in the trial), a jumper on Metal4 goes to Metal5, more rounds make more routes in one session, no round re-times, and the fallback of a spare buffer near the sink is impossible since spares do not move. The kit's ratio allows about 240 um of gate-side metal on an x1 input, and new nets run to 633 um
+     - medium
+     - each new net's gate-side length per layer is bounded from the LEF ratios when the clusters are chosen; a violation gets one route a session on Metal2 to Metal4, then extraction and timing again
+     - a planted violation on a copy, committed under tests/cases, that the stage clears with Via4 and above unchanged
+   * - G8
+     - Cluster 32 is the only cluster south of the lane strip, and 1.3 uses all its two-input gates and those of clusters 4 and 3. The stage treats a partly used cluster as unusable, so a later change near the register port or the combiner would reach clusters 501 and 657 um away. The plan gives no inventory after 1.3
+     - low
+     - the spare table of section 10.6 gains one or two clusters in the south gap at the next full-mask release, the stage takes a cluster's free gates one by one, and section 11.3.2 gets the inventory left after 1.3
+     - the own floorplan check's spare count on the next full-mask layout, and the inventory read from the 1.3 databases
+   * - G9
+     - ``rtl/`` holds the 1.3 RTL, and the 1.1 RTL of the frozen design is made by taking ``metal_eco/drops_saturation.patch`` back out of a copy, the reverse of a patch applied forward to a copy of the frozen RTL
+     - low
+     - kept as the reverse, which the release 1.3 change request allows (as release 1.1 did it): ``make base-rtl`` writes the 1.1 copy and holds it to ``metal_eco/base_rtl.sha256``, and ``check-base-rtl-bad`` fails a patch that brings back another RTL
+     - ``make base-rtl`` and ``check-base-rtl-bad`` in CI
+   * - G10
+     - The prototype ran at 4 threads from starts outside ``build/``, the stage's stamps hash neither the SDC, the Liberty files nor the thread count, its finishing session may route several times, and no two builds of the metal ECO were compared
+     - medium
+     - the SDC and Liberty files join the stage's inputs and the thread count its stamp, the finishing session routes once a session, and two builds at different paths are compared by fingerprint
+     - two builds of ``make metal-eco`` with equal fingerprints on both revisions
