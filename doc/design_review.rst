@@ -262,11 +262,11 @@ since release 1.3 waits for the layouts of release 1.2.
    :header-rows: 1
    :widths: 6 34 8 30 22
 
-   * - Finding
+   * - Item
      - Failing case
-     - Weight
+     - Severity
      - Fix
-     - Covering run
+     - Test or run
    * - G1
      - The worst new path (+0.404 ns at slow, +0.401 ns in the ECO revision) runs from clear_strobe (cfg_clk) through the hub's nor2 and mux2 into the carry root and along all 15 carry stages to drops[15]. The carry root (``_70275_``) already ANDs ~clear_edge, so only the bit 0 sum pin needs the clear term
      - medium

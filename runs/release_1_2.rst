@@ -90,3 +90,24 @@ Two changes were made, each on its own reason:
   one's database and state, extracts, repairs, routes once and saves the
   next database, so every incremental global route starts in a fresh
   session.
+
+5 Test of the fix
+=================
+
+Both clones were built again from stage 5_2 at 09a0303, with one route a
+session, the stages before kept (their stamps unchanged). The two builds
+made the same 11 routes with the same violations in every iteration and
+the same guides in every session (386,660 in the second), and their final
+layouts were identical: ``scripts/check_fingerprint.py`` passed on all 32
+items (instances, pins, and the signal and special shapes of every layer
+from Metal1 to TopMetal2), and the two 6_final.def files were equal byte for
+byte. The same stage without the change had parted at its second route
+(section 2).
+
+That build still left one pin over its limit
+(u_bank5.read_data[12]$_DFF_P_/Q at 0.3032 pF against 0.300 pF in the flow's
+reading) after the two strong-driver passes of stage 5_2. The diode of a
+net that gained a strong driver went back on the driver's side and kept its
+long wire, so the same nets came back in every pass. The diode now goes on
+the buffer's output, and antenna rounds stop once a round leaves no fewer
+nets (0dd37be onward); the release is built from that.

@@ -84,5 +84,11 @@ foreach inst $locked {
 }
 global_connect
 global_route -end_incremental
+
+# The guides alone (ROUTE_GUIDES), or the detailed route
+if {[info exists ::env(ROUTE_GUIDES)]} {
+  write_guides $::env(ROUTE_GUIDES)
+  exit
+}
 detailed_route -droute_end_iter 64 -verbose 1
 write_def $::env(ROUTE_DEF)
