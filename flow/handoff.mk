@@ -2,7 +2,7 @@
 # handoff.mk   Hand-off views of both revisions
 # ==============================================================================
 # The views are written from each revision's final files, which no rule here
-# rebuilds. The base comes from build/functional_eco (make functional-eco)
+# rebuilds. The base comes from build/flow (make final)
 # and the ECO from build/eco (make eco), or from the folders that
 # HANDOFF_BASE_SOURCE and HANDOFF_ECO_SOURCE name.
 
@@ -10,7 +10,7 @@ HANDOFF_BUILD       ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS         = $(HANDOFF_BUILD)/logs
 HANDOFF_WORK         = $(HANDOFF_BUILD)/work
 HANDOFF_THREADS     ?= 1
-HANDOFF_BASE_SOURCE ?= $(PROJECT_DIR)/build/functional_eco
+HANDOFF_BASE_SOURCE ?= $(PROJECT_DIR)/build/flow
 HANDOFF_ECO_SOURCE  ?= $(PROJECT_DIR)/build/eco
 
 HANDOFF_REVISIONS = base eco

@@ -68,7 +68,7 @@ def base_counts(database, spare_prefix):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", default="build/signoff/overlay_engine_eco/report.json")
-parser.add_argument("--base", default="build/functional_eco/6_final.odb")
+parser.add_argument("--base", default="build/flow/6_final.odb")
 parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="percent of the base without fill")
 parser.add_argument("--revision", help="the revised database, whose new spare cells are counted apart")
 parser.add_argument("--spare-prefix", default="spare_")
