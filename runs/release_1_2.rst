@@ -111,3 +111,30 @@ net that gained a strong driver went back on the driver's side and kept its
 long wire, so the same nets came back in every pass. The diode now goes on
 the buffer's output, and antenna rounds stop once a round leaves no fewer
 nets (0dd37be onward); the release is built from that.
+
+6 Detailed routes
+=================
+
+Stage 5_2 of the release 1.1 start (clean clone of 5bc1bb3) ran the
+detailed router 15 times in one session: after the resizer round, after
+each strong-driver round and in each antenna round. Release 1.2 puts the
+antenna diodes, strong drivers, the resizer's repair and timing repair of
+the first route into one round, skips a round that has nothing to do, and
+stops the antenna rounds once a round leaves no fewer nets. The counts and
+times are listed below; the stage times are wall times on this machine
+under the load of two builds side by side.
+
+=========================== ============= ============= ==================
+Build                       Routes in 5_2 Stage 5_2     Router time
+=========================== ============= ============= ==================
+1.1 start, 5bc1bb3          15            53 min        not taken apart
+1.2, first build (09a0303)  11            52 min        2,766 s
+1.2, release build          9 (+1 in 5_3) 38 min        2,031 s in 5_2
+=========================== ============= ============= ==================
+
+The first route (540 s) and the first round's route (230 s) are the long
+ones. The rest follow a strong-driver round or an antenna round, each
+routing a few nets again. The count is still set by the antenna rounds:
+the first round's diodes, placed on the first route's wires, fixed 3 of
+36 nets, since their nets were routed again in the round, and each
+strong-driver round brings new faults on the nets that it routes again.
