@@ -443,14 +443,17 @@ picture-placed: place
 	openroad -no_init -exit scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/placed.boxes runs/pictures/placed.png 1000
 
-# The base revision by unit, and the congestion map of its global route.
+# The base revision by unit, and the congestion map of its global route,
+# named by release.
+PICTURE_RELEASE ?= 1_2
+
 .PHONY: picture-final
 picture-final:
 	mkdir -p build/pictures
 	PICTURE_DB=$(BASE_FINAL_DB) PICTURE_BOXES=build/pictures/final.boxes \
 	openroad -no_init -exit scripts/dump_placement.tcl
-	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final.boxes runs/pictures/final.png 1000
-	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route.png
+	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final.boxes runs/pictures/final_$(PICTURE_RELEASE).png 1000
+	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route_$(PICTURE_RELEASE).png
 
 # The ECO layout, its repeaters and strong buffers in black
 .PHONY: picture-eco
@@ -458,4 +461,4 @@ picture-eco:
 	mkdir -p build/pictures
 	PICTURE_DB=build/eco/6_final.odb PICTURE_BOXES=build/pictures/final_eco.boxes \
 	openroad -no_init -exit scripts/dump_placement.tcl
-	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final_eco.boxes runs/pictures/final_eco.png 1000
+	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/final_eco.boxes runs/pictures/final_eco_$(PICTURE_RELEASE).png 1000
