@@ -13,6 +13,20 @@ overlay_engine,setup_slack_ns,0.078869
 overlay_engine,synth_cells,42955
 overlay_engine,timed_endpoints,25638
 overlay_engine,wire_length_um,2.97425e+06
+overlay_engine_1_2,bench_target_cycles,6453
+overlay_engine_1_2,cell_area_um2,869147
+overlay_engine_1_2,core_area_um2,3.06902e+06
+overlay_engine_1_2,die_area_um2,3.16366e+06
+overlay_engine_1_2,excepted_endpoints,510
+overlay_engine_1_2,exceptions,6
+overlay_engine_1_2,hold_slack_ns,0.050474
+overlay_engine_1_2,max_delays_ns,7.3
+overlay_engine_1_2,period_ns,7.3
+overlay_engine_1_2,power_mw,57.4607
+overlay_engine_1_2,setup_slack_ns,0.156147
+overlay_engine_1_2,synth_cells,42955
+overlay_engine_1_2,timed_endpoints,25632
+overlay_engine_1_2,wire_length_um,2.99604e+06
 overlay_engine_eco,bench_target_cycles,6453
 overlay_engine_eco,cell_area_um2,871422
 overlay_engine_eco,core_area_um2,3.06902e+06
@@ -27,3 +41,17 @@ overlay_engine_eco,setup_slack_ns,0.177546
 overlay_engine_eco,synth_cells,42955
 overlay_engine_eco,timed_endpoints,25638
 overlay_engine_eco,wire_length_um,3.03758e+06
+overlay_engine_eco_1_2,bench_target_cycles,6453
+overlay_engine_eco_1_2,cell_area_um2,872376
+overlay_engine_eco_1_2,core_area_um2,3.06902e+06
+overlay_engine_eco_1_2,die_area_um2,3.16366e+06
+overlay_engine_eco_1_2,excepted_endpoints,510
+overlay_engine_eco_1_2,exceptions,6
+overlay_engine_eco_1_2,hold_slack_ns,0.050407
+overlay_engine_eco_1_2,max_delays_ns,7.3
+overlay_engine_eco_1_2,period_ns,7.3
+overlay_engine_eco_1_2,power_mw,57.5022
+overlay_engine_eco_1_2,setup_slack_ns,0.15319
+overlay_engine_eco_1_2,synth_cells,42955
+overlay_engine_eco_1_2,timed_endpoints,25632
+overlay_engine_eco_1_2,wire_length_um,3.0611e+06
