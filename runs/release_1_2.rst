@@ -138,3 +138,87 @@ routing a few nets again. The count is still set by the antenna rounds:
 the first round's diodes, placed on the first route's wires, fixed 3 of
 36 nets, since their nets were routed again in the round, and each
 strong-driver round brings new faults on the nets that it routes again.
+
+7 Release run
+=============
+
+Clone b (the longer path) was pulled to cb4e967, which changed no stage
+input, and ``make signoff NUM_CORES=8`` kept every stage and signed off
+both layouts in 41 minutes: SIGNOFF PASS for ``overlay_engine_1_2`` (29
+passed; frozen, rebuilt, levels, faults and record not applicable) and
+``overlay_engine_eco_1_2`` (30 passed), and every own check passed, the
+fingerprints of both layouts against ``runs/fingerprints/`` among them.
+Its record was committed as f7e2598, and ``make release NUM_CORES=8`` ran
+in the same clone at that commit, again keeping every stage: SIGNOFF PASS
+with ``--release`` for ``overlay_engine_1_2`` (30 passed) and
+``overlay_engine_eco_1_2`` (31 passed), the record check among them, the
+same figures, and every own check passing.
+
+The figures of both revisions against release 1.1 are listed below (slow
+corner unless named; port budgets under the ECO's 4.75 and 3.65 ns, read
+by ``make port-slack`` on the base before the move).
+
+=============================== ================== ================== ================== ==================
+Figure                          Base 1.2           ECO 1.2            Base 1.1           ECO 1.1
+=============================== ================== ================== ================== ==================
+setup func slow / typ / fast    +0.156 / +2.305 /  +0.153 / +1.274 /  +0.079 / +2.224 /  +0.178 / +1.334 /
+                                +2.739 ns          +1.655 ns          +2.699 ns          +1.697 ns
+setup shift slow                +4.062 ns          +4.062 ns          +4.003 ns          +4.003 ns
+hold slow / typ / fast          +0.218 / +0.119 /  +0.219 / +0.119 /  +0.193 / +0.116 /  +0.171 / +0.103 /
+                                +0.050 ns          +0.050 ns          +0.038 ns          +0.031 ns
+pixel in, pix_tready            +0.579, +1.021 ns  +0.580, +1.020 ns  +0.686, +1.390 ns  +0.688, +1.387 ns
+res_tready, result out          +0.961, +2.163 ns  +0.335, +0.237 ns  +0.962, +2.095 ns  +0.358, +0.359 ns
+insertion, skew (own check)     2.585, 0.545 ns    2.588, 0.543 ns    2.654, 0.555 ns    2.675, 0.555 ns
+IR drop, worst rail             0.162%             0.162%             0.108%             0.108%
+utilization (own check)         52.6%              52.7%              52.6%              52.7%
+power, workload                 57.46 mW           57.50 mW           56.75 mW           56.81 mW
+LVS instances, nets             176,704, 51,987    176,825, 52,201    177,217, 51,992    177,214, 52,206
+ECO cells added, nets rerouted  none               214, 293           434, 329           214 (+9 resized),
+                                                                                         339
+=============================== ================== ================== ================== ==================
+
+The worst setup path of every layout is still u_sequencer.read_start[0]
+to u_feeder.g_group[1].g_pixel[15].below[1]: +0.156 ns in the base, 77 ps
+more than in 1.1, and +0.153 ns in the ECO revision, which takes 3 ps of
+it. The worst hold path at fast is u_fitter's winner[15] to a lane's score
+scan input, +0.050 ns in both revisions (+0.038 and +0.031 ns in 1.1).
+The ECO revision needed no sizing step: no base path was within its 0.15 ns
+margin.
+
+8 res_tvalid
+============
+
+The result-out slack of the ECO revision fell from +0.424 (1.0) and +0.359
+(1.1) to +0.237 ns. Its path at slow, from the ECO's port report:
+
+.. code-block:: text
+
+    2.260  u_combiner.out_valid/CLK          leaf 116 of core_clk
+    3.173  out_valid/Q  sdfrbpq_1   0.912 ns, 4 loads, 0.136 pF, 0.860 ns slew
+    3.772  output15019/X  buf_1     0.599 ns into the first repeater's wire
+    5.494  res_tvalid  seven buf_4 repeaters, 1.722 ns along the bus's route
+
+The loss against the base (+2.163 ns before the move) is the bus's wire,
+which the repeaters cut into 300 um pieces, and two weak cells ahead of it:
+the register is an x1 flop with four loads, and the port's output buffer is
+a buf_1 that now drives a long wire to the first repeater. The ECO sizes a
+cell only on a path that misses or lies within its margin, so neither was
+touched. Sizing the register to sdfrbpq_2 and the buffer to buf_4, which
+the ECO's frozen table allows, is the mend; it was not made in this
+release.
+
+9 What failed on the way and what was not checked
+=================================================
+
+* The first build at the fixed path parted at its second route (section
+  2). The second build, one route a session, left one pin 3.2 fF over its
+  capacitance limit (section 5). The third stopped at the GDS merge,
+  because the fixed environment left out GDS_ALLOW_EMPTY, which the merge
+  script reads. The fourth failed signoff's antenna check on
+  u_bank0.write_data[7] (ratio 270 on Metal2 at a scan input), which the
+  flow's rounds had left, until stage 5_3 gave it one more round.
+* The repeatability of the stages before 5_2 rests on the two builds here
+  and on runs/repeatability.rst; a run at one thread was lost (section 2).
+* The stamps do not hash the thread count, so a stage rerun at another
+  count would not be seen; every build here ran at 8 threads.
+* A build on another machine was not made.

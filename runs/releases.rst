@@ -22,9 +22,17 @@ Release Commit  Content                            Run of its figures           
 1.1     4078fbd STATUS.BACKPRESSURE and spare      ``make signoff`` on a clean clone, runs/functional_eco.rst
                 cells by functional ECO on the     started at 5bc1bb3 and run again
                 1.0 base, the ECO revision on it   at 4078fbd
+1.2     f7e2598 the 1.1 design as a new full-mask  ``make signoff`` and               runs/release_1_2.rst
+                layout by a flow that repeats,     ``make release`` on clean clone
+                spares placed by the flow, both    b, layouts built at f919abb to
+                revisions                          c977872
 ======= ======= ================================== ================================== =======================
 
-The commits after 4078fbd change only documents and run records.
+Release 1.1 is built from 4078fbd and release 1.0 from bf3afdc; the commits
+after 4078fbd up to the release 1.2 work change only documents and run
+records. Release 1.2's layouts are those of the fingerprints in
+runs/fingerprints/, which two clean builds at paths of different length
+gave alike.
 
 2 Release 1.0
 =============
@@ -225,46 +233,69 @@ layout. The start of this run had setup +0.090 ns (func, slow) against
 4 Open items
 ============
 
-The north-edge pin order rests on an assumed host-interface order, which
-must be checked once that block's order is issued (``eco/north_pins.txt``).
-It is not part of the sign-off.
+- Release 1.3 (DROPS saturation by a metal-only ECO) is not made: its one
+  trial on base revision 1.2 missed setup on the new CLEAR path by
+  0.366 ns and drew on Metal5 (runs/release_1_3.rst); findings G1 to G10
+  of the design review, section 5, are open.
+- res_tvalid keeps +0.237 ns in ECO revision 1.2 (runs/release_1_2.rst,
+  section 8).
+- The north-edge pin order rests on an assumed host-interface order, which
+  must be checked once that block's order is issued (``eco/north_pins.txt``).
+  It is not part of the sign-off.
 
 5 Weaknesses
 ============
 
-The weaknesses below are known and not fixed at release 1.1.
+The weaknesses below are known and not fixed at release 1.2. The ones of
+release 1.1 that 1.2 closed are listed in section 6.
 
-- Detailed routing does not repeat bit for bit (section 3.4). The measured
-  spread is 7 of 51,368 nets and 1.5 ps of hold between two builds with the
-  same repair decisions, 24 instances and 10 ps of setup when the repair
-  decisions differ (the start of release 1.1), and 36 ps of setup in the
-  ECO revision on another machine. The ECO revision of release 1.1 keeps
-  +0.178 ns of setup.
-- The clock nets keep their wires in both ECOs, but new signal wires beside
-  them add coupling capacitance, so insertion delay can still move. It is
-  2.654 ns in base 1.1 and 2.675 ns in ECO 1.1 against the start's
-  2.653 ns, and runs/eco_clock_wires.rst found coupling, not moved wires,
-  behind most of release 1.0's rise. Skew is 0.555 ns against 0.6 ns in
-  every layout.
-- Hold at the fast corner is +0.038 ns (base 1.1) and +0.031 ns (ECO 1.1).
+- Stage 5_2 makes 9 detailed routes and stage 5_3 one more, most of them
+  antenna and strong-driver rounds. The first round's diodes, placed on the
+  first route's wires, fix few nets, since the round routes their nets
+  again, and each strong-driver round brings new antenna faults.
+- Repeatability was shown by two builds on one machine at 8 threads. The
+  stamps do not hash the thread count, and the result-stream ECO routes
+  more than once in its session when it needs repair or antenna rounds,
+  which release 1.2 did not.
+- The clock nets keep their wires in the ECO, but new signal wires beside
+  them add coupling capacitance, so insertion delay can still move
+  (2.585 ns in base 1.2 and 2.588 ns in ECO 1.2). Skew is 0.543 to
+  0.545 ns against 0.6 ns.
+- Hold at the fast corner is +0.050 ns in both revisions of 1.2.
 - The clock-wire hold was run for one route a session. A second
-  repair_antennas after a held route stopped with SIGSEGV, so the
-  functional ECO runs its antenna rounds in a second session, and the
-  result-stream ECO's repair rounds after its route, which this release did
-  not need, are untested with the hold.
+  repair_antennas after a held route stopped with SIGSEGV in release 1.1,
+  and the result-stream ECO's repair rounds are untested with the hold.
 - The resizer can't repair a database read back from disk (RSZ-0074), so
-  both ECOs size and buffer by hand.
-- The own scan shift, floorplan and clock tree checks leave ``spare_*``
-  registers with tied clock and scan enable out by name. No bad input shows
-  a wrongly wired spare register being caught.
-- The core reset of the new register comes from a reset net 564 um away,
-  the nearest with room for one more load.
+  the ECO sizes and buffers by hand.
+- Own checks tell used from unused spare cells by their connections; a
+  spare gate with an input left open, or wired with no load, is taken as
+  logic and flagged by none of them.
 - The hand-off SDC names internal clock pins with ``-reference_pin``, so it
   is read with the netlist.
 - One mutant (a stray target_close on a slot already closed or free)
-  changes no output and survives.
+  survives the default draw. The DROPS run of release 1.3's bench catches
+  it, so the record that it changes no output was wrong.
 - DRC density was not checked.
-- The logic count is 34,026 at LANES = 24 in release 1.0 and 34,002 in
-  release 1.1, at the lower end of the accepted range and about 10% over
-  the planned 31,000. The count at each lane count is in
-  runs/synthesis_lanes.rst.
+- The logic count is 34,002 at LANES = 24, at the lower end of the
+  accepted range and about 10% over the planned 31,000
+  (runs/synthesis_lanes.rst).
+
+6 Release 1.2
+=============
+
+``make signoff NUM_CORES=8`` and then ``make release NUM_CORES=8`` ran on
+clean clone b, whose layouts a clean clone a at a path of other length
+built alike in every layer. The run, the figures against release 1.1, the
+cause of the spread and its fix are given in runs/release_1_2.rst.
+
+The weaknesses of release 1.1 that release 1.2 closed:
+
+- Detailed routing now repeats: two clean builds gave identical final
+  layouts of both revisions (section 5 of runs/release_1_2.rst), where
+  three builds of 1.1 gave three layouts.
+- The own scan shift, floorplan and clock tree checks no longer leave
+  ``spare_*`` out by name, and check-spares-bad shows a spare register
+  wired into the logic, clocked but otherwise tied, or off the chains
+  failing them.
+- The functional ECO of release 1.1, its reset net 564 um away and its
+  second antenna session are gone: release 1.2 is built from the 1.1 RTL.

@@ -26,4 +26,8 @@ ECO, release 1.0          bf3afdc  sign-off       +0.075  0       +0.035  none  
 start of 1.1, clean clone 5bc1bb3  sign-off       +0.090  0       +0.038  0         none  1.608        repeatability
 base revision 1.1         4078fbd  sign-off       +0.079  0       +0.038  none      0     1.614        functional_eco
 ECO revision 1.1          4078fbd  sign-off       +0.178  0       +0.031  none      0     1.617        functional_eco
+1.2 builds a and b, 1st    09a0303  GDS            none    none    none    0         none  none         release_1_2
+base revision 1.2         f7e2598  sign-off       +0.156  0       +0.050  none      0     1.615        release_1_2
+ECO revision 1.2          f7e2598  sign-off       +0.153  0       +0.050  none      0     1.618        release_1_2
+1.3 trial on base 1.2     cb4e967  stage failed   -0.366  none    none    none      none  none         release_1_3
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

@@ -14,115 +14,123 @@ It is delivered in two revisions. The base revision has the result stream
 on the east edge. The ECO revision (`eco/eco.tcl`, run on the routed base
 database) moves the result stream to the west half of the north edge and
 tightens the pixel and result budgets to 4.75 and 3.65 ns. The current
-release, 1.1 (commit 4078fbd), adds STATUS bit 3, BACKPRESSURE, and 34
-clusters of spare cells to both by a functional ECO on the routed base of
-release 1.0 (`functional_eco/functional_eco.tcl`), and its ECO revision is
-the result-stream ECO run again on that. Every release, with its commit,
-runs, figures and weaknesses, is listed in `runs/releases.rst`.
+release, 1.2, is a new full-mask layout of the release 1.1 design (STATUS
+bit 3, BACKPRESSURE, and 34 clusters of spare cells): both revisions are
+built afresh from the 1.1 RTL by a flow whose layouts repeat, with the spare
+clusters placed by the flow (stage `3_2_spares`). It is not the base layers
+of release 1.1. Every release, with its commit, runs, figures and
+weaknesses, is listed in `runs/releases.rst`.
 
-| Base revision 1.1 | ECO revision 1.1 |
+| Base revision 1.2 | ECO revision 1.2 |
 |---|---|
-| ![Base layout](runs/pictures/final.png) | ![ECO layout](runs/pictures/final_eco.png) |
+| ![Base layout](runs/pictures/final_1_2.png) | ![ECO layout](runs/pictures/final_eco_1_2.png) |
 
-The pictures show the routed layouts of release 1.1 with their cells
+The pictures show the routed layouts of release 1.2 with their cells
 colored by unit: lanes orange, mirror feeder green, peak fitter blue,
 combiner magenta, pixel port cyan, bank registers yellow, register port red
-and SRAMs grey. The cells of the functional change are black and the spare
-cells bright red, both drawn larger than they are; the register of the
-change sits at the east pins beside the result slice, and its repeaters run
-along the south of the strip and down to the register port. In the ECO
-revision the result pins sit at the top of the central gap and the ECO's
-repeaters are black too. Repair and clock buffers and cells renamed by flat
-synthesis are grey.
+and SRAMs grey. The spare cells are bright red and drawn larger than they
+are. In the ECO revision the result pins sit at the top of the central gap
+and the ECO's repeaters are black. Repair and clock buffers and cells
+renamed by flat synthesis are grey.
 
 ## Targets and measured results
 
 The targets of the specification against the measured results of both
-revisions of release 1.1 are listed below, with release 1.0 beside them.
-The 1.1 figures come from `make signoff` on a clean clone, started at
-5bc1bb3 and run again at 4078fbd (`runs/functional_eco.rst`). The 1.0
-figures come from `make release` on bf3afdc, which kept the base stages of
-the clean rebuild of 3c254b9 (`runs/closure.rst`, `runs/eco.rst`).
+revisions of release 1.2 are listed below, with release 1.1 beside them.
+The 1.2 figures come from `make signoff NUM_CORES=8` on a clean clone (b)
+whose layouts were built at f919abb to c977872 and whose sign-off ran at
+cb4e967; a second clean clone (a) at a path of other length built the same
+layouts, equal in every layer (`runs/release_1_2.rst`). The 1.1 figures
+come from `make signoff` on a clean clone at 4078fbd
+(`runs/functional_eco.rst`).
 
-| Target | Limit | Base 1.1 | ECO 1.1 | Base 1.0 | ECO 1.0 |
+| Target | Limit | Base 1.2 | ECO 1.2 | Base 1.1 | ECO 1.1 |
 |---|---|---|---|---|---|
-| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.079 / +2.224 / +2.699 ns | +0.178 / +1.334 / +1.697 ns | +0.100 / +2.231 / +2.703 ns | +0.075 / +1.330 / +1.695 ns |
-| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +4.003 / +5.326 / +6.073 ns | +4.003 / +5.326 / +6.073 ns | +3.990 / +5.320 / +6.074 ns | +3.990 / +5.320 / +6.074 ns |
+| Setup at 7.30 ns, func, slow / typ / fast | >= 0 ns | +0.156 / +2.305 / +2.739 ns | +0.153 / +1.274 / +1.655 ns | +0.079 / +2.224 / +2.699 ns | +0.178 / +1.334 / +1.697 ns |
+| Setup, shift at 40 ns, slow / typ / fast | >= 0 ns | +4.062 / +5.278 / +5.942 ns | +4.062 / +5.278 / +5.942 ns | +4.003 / +5.326 / +6.073 ns | +4.003 / +5.326 / +6.073 ns |
 | TNS, every mode and corner | 0 | 0 | 0 | 0 | 0 |
-| Hold, both modes, slow / typ / fast | >= 0 ns | +0.193 / +0.116 / +0.038 ns | +0.171 / +0.103 / +0.031 ns | +0.206 / +0.125 / +0.041 ns | +0.187 / +0.113 / +0.035 ns |
-| Pixel port budget, in and out (func) | 3.65 ns base, 4.75 ns ECO | met (sign-off); under 4.75 ns: in +0.686, out +1.390 ns | in +0.688, out +1.387 ns | met; under 4.75 ns: +0.682, +1.394 ns | +0.679, +1.397 ns |
-| Result stream budget, in and out (func) | 2.92 ns base, 3.65 ns ECO | met (sign-off); under 3.65 ns: in +0.962, out +2.095 ns | in +0.358, out +0.359 ns | met; under 3.65 ns: +1.019, +2.184 ns | +0.407, +0.424 ns |
-| Clock insertion delay (own check, slow) | <= 2.7 ns | 2.654 ns (start 2.653) | 2.675 ns | 2.654 ns | 2.674 ns |
-| Clock skew, registers and SRAM clock pins (own check, slow) | <= 0.6 ns | 0.555 ns | 0.555 ns | 0.555 ns | 0.555 ns |
-| Clock nets' wires against the layout the ECO started from (own check) | unchanged, one leaf may grow | 1,944 nets, 1 leaf grown by its branch | 1,944 unchanged | none | 9 nets moved |
-| Static IR drop, worst rail | <= 3% | 0.108% | 0.108% | 0.108% | 0.108% |
+| Hold, both modes, slow / typ / fast | >= 0 ns | +0.218 / +0.119 / +0.050 ns | +0.219 / +0.119 / +0.050 ns | +0.193 / +0.116 / +0.038 ns | +0.171 / +0.103 / +0.031 ns |
+| Pixel port budget, in and out (func) | 3.65 ns base, 4.75 ns ECO | met (sign-off); under 4.75 ns: in +0.579, out +1.021 ns | in +0.580, out +1.020 ns | met; under 4.75 ns: +0.686, +1.390 ns | +0.688, +1.387 ns |
+| Result stream budget, in and out (func) | 2.92 ns base, 3.65 ns ECO | met (sign-off); under 3.65 ns: in +0.961, out +2.163 ns | in +0.335, out +0.237 ns | met; under 3.65 ns: +0.962, +2.095 ns | +0.358, +0.359 ns |
+| Clock insertion delay (own check, slow) | <= 2.7 ns | 2.585 ns | 2.588 ns | 2.654 ns | 2.675 ns |
+| Clock skew, registers and SRAM clock pins (own check, slow) | <= 0.6 ns | 0.545 ns | 0.543 ns | 0.555 ns | 0.555 ns |
+| Clock nets' wires against the base (own check) | unchanged | none | 1,954 unchanged | 1 leaf grown (against the start) | 1,944 unchanged |
+| Static IR drop, worst rail | <= 3% | 0.162% | 0.162% | 0.108% | 0.108% |
 | Router violations | 0 | 0 | 0 | 0 | 0 |
 | DRC (kit deck), LVS | clean | 0 markers, pass | 0 markers, pass | 0 markers, pass | 0 markers, pass |
 | Antenna | clean | 0 nets | 0 nets | 0 nets | 0 nets |
 | Slew, capacitance, fanout | within limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| Utilization at 1.4:1 (own check, no fill, spares counted) | 52% planned, <= 60% | 52.6% | 52.7% | 52.4% | 52.5% |
+| Utilization at 1.4:1 (own check, no fill, spares counted) | 52% planned, <= 60% | 52.6% | 52.7% | 52.6% | 52.7% |
 | Die area | <= 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 |
-| Instances touched (own check, without fill) | <= 1% of the start (1.1 base), <= 4% (ECO) | 26 (0.05% of 51,343); 408 spares apart | 226 (0.44% of 51,781) | none | 214 (0.42% of 51,319) |
-| Frozen table | unchanged | ports, clock tree, outline, pins, placement; 0 moved or removed | logic, clock tree, outline, pins; res_* excepted | none | logic, clock tree, outline, pins |
-| Equivalence to the synthesized netlist | proved | 76 outputs, 6,007 registers (1.1 RTL) | 76 outputs, 6,007 registers (1.1 RTL) | 76 outputs, 6,006 registers | 76 outputs, 6,006 registers |
-| Logic cells (signoff's size) | about 31,000 (62,000 ceiling) | 34,002 at LANES = 24 | the same netlist | 34,026 | the same netlist |
-| Power, sustained workload | none | 56.75 mW | 56.81 mW | 56.7 mW | 56.8 mW |
+| Instances touched (own check, without fill) | <= 4% of the base (ECO) | new layout | 214 (0.41% of 51,854) | 26 of the start, spares apart | 226 (0.44% of 51,781) |
+| Frozen table | unchanged | none (full mask) | logic, clock tree, outline, pins; res_* excepted | ports, clock tree, outline, pins, placement | logic, clock tree, outline, pins |
+| Layout fingerprint (own check, every layer) | equal to the committed one | equal (runs/fingerprints/base_1_2.txt) | equal (runs/fingerprints/eco_1_2.txt) | none | none |
+| Equivalence to the synthesized netlist | proved | 76 outputs, 6,007 registers (1.1 RTL) | 76 outputs, 6,007 registers | 76 outputs, 6,007 registers | 76 outputs, 6,007 registers |
+| Logic cells (signoff's size) | about 31,000 (62,000 ceiling) | 34,002 at LANES = 24 | the same netlist | 34,002 | the same netlist |
+| Power, sustained workload | none | 57.46 mW | 57.50 mW | 56.75 mW | 56.81 mW |
 | Mean cycles a target, sustained workload | <= 10,500 | 6,453 | 6,453 | 6,453 | 6,453 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7% (29 of 30), 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Scan shift through eight chains, final netlist | every bit in place | pass, 6,007 flops | pass, 6,007 flops | pass, 6,006 flops | pass, 6,006 flops |
+| Scan shift through eight chains, final netlist | every bit in place | pass, 6,007 flops | pass, 6,007 flops | pass, 6,007 flops | pass, 6,007 flops |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | 0 shapes | 0 shapes |
 
-Release 1.1 is signed off on both revisions, SIGNOFF PASS for
-`overlay_engine` and `overlay_engine_eco`. Every own check of both layouts
-passed but `make check-start` (below).
+Release 1.2 is signed off on both revisions: `make signoff` gave SIGNOFF
+PASS for `overlay_engine_1_2` (29 passed) and `overlay_engine_eco_1_2` (30
+passed), and `make release` in the same clone at f7e2598 gave SIGNOFF PASS
+with `--release` (30 and 31 passed, the record among them), with every own
+check of both layouts passing in both runs. The worst setup path
+is still u_sequencer.read_start[0] to the feeder's pixel registers, +0.156
+ns in the base (+0.079 ns in 1.1) and +0.153 ns in the ECO revision.
 
 ## Open
 
-- `make check-start` fails. The detailed route of the start differs from
-  build to build at 8 threads, so the start holds 51,343 instances without
-  fill against release 1.0's 51,319 (`runs/repeatability.rst`). The cause
-  inside the router was not found.
+- Release 1.3 (DROPS holds at 65535, register-map revision 1.3) is not
+  made. The RTL, bench, model and documents hold it, and the metal-only
+  stage (`metal_eco/`) passed on the layouts of release 1.1, but its one
+  trial on base revision 1.2 missed setup on the new CLEAR path by 0.366 ns
+  at slow and drew 2 shapes on Metal5, which the 1.3 frozen table keeps
+  (`runs/release_1_3.rst`). Findings G1 to G10 of the design review,
+  section 5, are open; `make signoff` does not yet build or judge 1.3.
+- res_tvalid keeps +0.237 ns under the 3.65 ns budget in ECO revision 1.2
+  (+0.359 ns in 1.1, +0.424 ns in 1.0): traced in `runs/release_1_2.rst`,
+  not mended.
+- Stage 5_2 still makes 9 detailed routes (15 in release 1.1), most of them
+  antenna and strong-driver rounds, and stage 5_3 one more.
 - The north-edge pin order rests on an assumed host-interface order, which
   must be checked once that block's order is issued (`eco/north_pins.txt`).
   It is not part of the sign-off.
-- Releases 1.2 and 1.3 are planned and not built (Overlay target
-  registration engine, section 11). Release 1.2 implements the 1.1 design
-  afresh by a flow that repeats, with spare cells placed by the flow.
-  Release 1.3 makes DROPS hold at 65535 instead of wrapping, by a
-  metal-only ECO on the layouts of release 1.2.
-- The known weaknesses of release 1.1 are listed in `runs/releases.rst`,
-  section 5.
+- The known weaknesses are listed in `runs/releases.rst`, section 5.
 
 ## Test command
 
 CI runs `bash .ci/run`, which calls `make ci` (scripts/ci.sh). It runs, in
-order: the tools' presence, the case generator's check, the model's
-self-check, `signoff run signoff/overlay_engine.toml --only
-lock,design,bench,mutants,coverage`, the four-state reset simulation on the
-RTL and on its two bad inputs, the BACKPRESSURE bench bad input, the DR5
-check's bad input, the electrical report reader on its good and bad
-tables, `make start-rtl` and its bad patch, the synthesis of the 1.1 RTL,
-the flow of the start through global placement and scan stitching (`make
-ci-flow`, which fails on an unconstrained endpoint, an SDC name that
-matches nothing, an illegal macro or an unconnected supply, and holds the
-placed database to the floorplan), the DR5 check and the four-state reset
-simulation on the 1.1 netlist, the floorplan check's bad inputs
-(utilization among them), the TopMetal2 check's bad input, the scan shift
-simulation, and `signoff run --early` on the placed database. It ends with
-a line `ci: N passed, N failed`; a dry run of commit b8c1fe5 on a clean
-clone with an empty HOME passed 19 of 19 in about 12 minutes on 8 threads.
+order: the tools' presence (a mount namespace among them), the case
+generator's check, the model's self-check, `signoff run
+signoff/overlay_engine.toml --only lock,design,bench,mutants,coverage` on
+the RTL in `rtl/`, the four-state reset simulation on the RTL and on its
+two bad inputs, the bench's bad inputs (BACKPRESSURE and a DROPS that
+wraps), the DR5 check's bad input, the electrical report reader, `make
+base-rtl` and its bad patch, the synthesis of `rtl/`, the flow through
+placement (`make ci-flow`), the DR5 check and the four-state reset
+simulation on that synthesis, the constraint check's bad input (a register
+taken off its clock), the floorplan check's bad inputs, the TopMetal2
+check's bad input, the scan shift simulation, and `signoff run --early` on
+the placed database. It ends with a line `ci: N passed, N failed`; a dry
+run of cb4e967 on a clean clone with an empty HOME passed 20 of 20 in about
+17 minutes on 4 threads.
 
-`make signoff` builds the start from the committed files, base revision
-1.1 on it (`make functional-eco`), the ECO revision on that (`make eco`),
-then runs both sign-off configurations side by side and the own checks on
-both layouts and the start (`scripts/signoff_all.sh`). Its stage times are
-given in `runs/releases.rst`, section 3.1. `make release` runs the same
-with `signoff run --release`, which compares the figures with
-`runs/signoff.csv` that `make signoff` writes. `make handoff` writes the
-hand-off views of both revisions (Overlay engine: integration notes,
-section 7). `make picture-final` and `make picture-eco` draw the layout
-pictures.
+`make signoff` builds base revision 1.2 from the committed files (the base
+flow on the 1.1 RTL that `make base-rtl` writes), the ECO revision on it
+(`make eco`), then runs both sign-off configurations of release 1.2 side by
+side and the own checks on both layouts, the fingerprints against
+`runs/fingerprints/` among them (`scripts/signoff_all.sh`). It took 41
+minutes on the built layouts. `make release` runs the same with `signoff
+run --release`, which compares the figures with `runs/signoff.csv` that
+`make signoff` writes. Every openroad stage runs through
+`flow/fixed_path.sh`, at one fixed path and environment. `make handoff`
+writes the hand-off views of both revisions (Overlay engine: integration
+notes, section 7). `make picture-final` and `make picture-eco` draw the
+layout pictures.
 
 ## Tools
 
@@ -151,8 +159,8 @@ stage is rebuilt from the committed files by `make`.
 | `tests/cases/` | generated bench cases and bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func` and `shift` and of the flow |
 | `flow/` | flow settings, stage scripts and hand-off views |
-| `functional_eco/` | functional ECO of release 1.1, the start's RTL patch, hashes and fingerprint |
+| `metal_eco/` | metal-only ECO of release 1.3, the RTL patch that the base flow takes back out and the 1.1 RTL's hashes |
 | `eco/` | result-stream ECO script, shared ECO procedures, clock-wire hold, north-edge pin order and the ECO's func SDC |
 | `scripts/` | own checks and the CI script |
-| `signoff/` | sign-off configurations of both revisions, the ECO budgets and the locked limits |
-| `runs/` | run table, run records and the releases by commit |
+| `signoff/` | sign-off configurations of both revisions of releases 1.2 (`*_1_2.toml`) and 1.3, the ECO budgets and the locked limits |
+| `runs/` | run table, run records, the releases by commit and the layout fingerprints |
