@@ -632,8 +632,10 @@ gap north of the strip below the keep-out, clear of the result bus's route
 clusters, 306 spare gates (0.9% of the 34,026 logic cells of the
 synthesized netlist) and 102 ties, named ``spare_<cluster>_<cell>`` and
 marked dont_touch. The spare register's clock and reset are tied low, so it
-holds its reset, and it is in no chain: the scan shift check leaves
-``spare_*`` out of its count. Utilization (own floorplan check) counts the
+holds its reset, and it is in no chain. The own scan shift, floorplan and
+clock tree checks count an unused spare (every input on a tie, no load)
+apart, and hold a used one to the rules of any other cell, by its
+connections and not by its name. Utilization (own floorplan check) counts the
 spares, and the result-stream ECO legalizes its repeaters around them,
 since every cell other than its own stays locked.
 
@@ -719,8 +721,15 @@ The outline, pins, budgets and clocks stay those of release 1.1.
 The metal-only change of release 1.3 edits the layouts of release 1.2, so
 ``make`` must rebuild them exactly from the committed files. The flow of
 release 1.1 does not repeat its detailed route from build to build at 8
-threads (runs/repeatability.rst), and the flow of release 1.2 must repeat
-it.
+threads (runs/repeatability.rst). In release 1.2 every openroad stage runs
+at one fixed path and environment (``flow/fixed_path.sh``), and stage 5_2
+makes one detailed route a session, each session starting from the last
+one's database, because a route that follows another in the same session
+took its nets in an order of memory addresses that changed from run to
+run. The spare clusters are placed by stage 3_2_spares on the grid of
+section 10.6. A fingerprint of every layer of both layouts is committed in
+``runs/fingerprints/``, and ``make check-fingerprint`` holds a build to it
+(runs/release_1_2.rst).
 
 11.2 Release 1.3
 ----------------
