@@ -18,8 +18,10 @@ release, 1.2, is a new full-mask layout of the release 1.1 design (STATUS
 bit 3, BACKPRESSURE, and 34 clusters of spare cells): both revisions are
 built afresh from the 1.1 RTL by a flow whose layouts repeat, with the spare
 clusters placed by the flow (stage `3_2_spares`). It is not the base layers
-of release 1.1. Every release, with its commit, runs, figures and
-weaknesses, is listed in `runs/releases.rst`.
+of release 1.1. `rtl/` holds the RTL of register-map revision 1.3 (DROPS
+holds at 65535), which release 1.3 is to make by a metal-only ECO; `make
+base-rtl` writes the 1.1 RTL that the base flow builds. Every release, with
+its commit, runs, figures and weaknesses, is listed in `runs/releases.rst`.
 
 | Base revision 1.2 | ECO revision 1.2 |
 |---|---|
