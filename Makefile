@@ -410,14 +410,16 @@ check-fingerprint-bad:
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: early ci help signoff release
-# Rebuilds the base revision and the ECO revision on it from the committed
-# files, and runs the whole sign-off and the project's own checks on both.
-# release runs the same against the release bars. The ECO takes its base as
-# it stands, so .WAIT holds it back until the base is done under -j.
-signoff: synth-release final .WAIT eco
+# Rebuilds both layouts of release 1.2 (the base revision and the ECO
+# revision on it) from the committed files, makes release 1.3 on each by the
+# metal-only change, and runs the whole sign-off and the project's own checks
+# on all four layouts (scripts/signoff_all.sh). release judges the two 1.3
+# configurations against the release bars and runs the own checks again.
+# Each step takes its start as it stands, so .WAIT holds it back under -j.
+signoff: synth-release final .WAIT eco .WAIT metal-eco
 	bash scripts/signoff_all.sh
 
-release: synth-release final .WAIT eco
+release: synth-release final .WAIT eco .WAIT metal-eco
 	bash scripts/signoff_all.sh --release
 
 early: place
@@ -456,6 +458,22 @@ picture-final:
 	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route_$(PICTURE_RELEASE).png
 
 # The ECO layout, its repeaters and strong buffers in black
+# Both layouts of release 1.3, with the spare cells that the change used
+# drawn apart from the free ones, and the wires of the nets whose pins it
+# moved.
+.PHONY: picture-metal-eco
+picture-metal-eco:
+	mkdir -p build/pictures
+	for revision in base eco; do \
+	  PICTURE_DB=build/metal_eco/$$revision/6_final.odb PICTURE_BOXES=build/pictures/metal_$$revision.boxes \
+	  PICTURE_NETS=build/metal_eco/$$revision/reports/pin_changes.txt \
+	    openroad -no_init -exit scripts/dump_placement.tcl || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/metal_base.boxes runs/pictures/final_1_3.png 1000 \
+	  build/metal_eco/base/reports/used_spares.txt
+	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/metal_eco.boxes runs/pictures/final_eco_1_3.png 1000 \
+	  build/metal_eco/eco/reports/used_spares.txt
+
 .PHONY: picture-eco
 picture-eco:
 	mkdir -p build/pictures

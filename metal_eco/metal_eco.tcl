@@ -38,6 +38,14 @@ read_results start
 record_state
 array set start_state [array get before]
 routing_setup
+
+# The change routes its signals on the lower layers only, up to
+# METAL_ECO_TOP_LAYER (Metal4), so that Via4 and every layer above keep the
+# masks of the start (design review, G4). The clock nets are held as they
+# stand. make checks every layer against the committed fingerprint of the
+# start afterwards.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(METAL_ECO_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -67,6 +75,20 @@ foreach {key prefix} $register_prefixes {
     error "register $prefix*: [expr {[info exists registers($key)] ? [llength $registers($key)] : 0}] matches"
   }
   set registers($key) [lindex $registers($key) 0]
+}
+
+# Worst slack into the counter on the start's wires, beside which the
+# routed change is read
+set drops_d {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend drops_d {*}[get_pins "[$registers(drops$bit) getName]/D"]
+}
+set start_paths {}
+foreach corner {slow fast} {
+  set setup [worst_slack $corner max [list -to $drops_d]]
+  set hold  [worst_slack $corner min [list -to $drops_d]]
+  lappend start_paths [format "%-20s %-4s setup %8.3f  hold %8.3f ns (start)" drops_d $corner $setup $hold]
+  puts [format "Start paths drops_d %-4s setup %8.3f  hold %8.3f ns" $corner $setup $hold]
 }
 
 proc q_net {key} {
@@ -455,27 +477,35 @@ proc tree_cost {polarities gates target} {
   return $tree_costs($key)
 }
 
-# The hub's gates below its last gate and the last gate's form, for hub
-# items of the given polarities: the last gate takes the clear term and the
-# rest, and the final gate gives roi_drop & ~hold, as a mux2 with the hold
-# on S or an and2 with its complement.
+# The hub's gates. The counter's adder reads roi_drop on the carry into bit 1
+# and on the sum of bit 0. The carry's own gate already ANDs ~clear_edge, so
+# the carry pin takes the gated copy without the clear term,
+#
+#     carry = roi_drop & ~&drops
+#     sum   = roi_drop & ~(~clear_edge & &drops) = roi_drop & (clear_edge | ~&drops)
+#
+# and clear_edge, the latest input, reaches only the sum of bit 0 (design
+# review, finding G1). The rest of the hub's gates form the AND of all 16
+# bits, as P (&drops) where the carry gate is a mux2 (~S & A0) and as N where
+# it is an and2. The hold gate ANDs the clear leaf into it, and the sum gate
+# is the other of mux2 and and2. Each plan is {cost carry sum hold form
+# clear_slot all_polarity gates}.
 set gate_names {and2 mux2 nand2 nor2 or2}
 proc hub_plans {polarities} {
   global forms gate_names clear_polarity
   set plans {}
-  foreach {final hold} {mux2 P and2 N} {
-    set below [lsearch -all -inline -not -exact $gate_names $final]
-    foreach last $below {
-      foreach form [dict get $forms $last] {
+  foreach {carry all sum hold} {mux2 P and2 N and2 N mux2 P} {
+    set free [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $gate_names $carry] $sum]
+    foreach kind $free {
+      foreach form [dict get $forms $kind] {
         lassign $form first second output pins
         if {$output ne $hold || $second eq "-"} continue
-        foreach {clear_slot rest_slot} {0 1 1 0} {
-          if {![fits $clear_polarity [lindex $form $clear_slot]]} continue
-          set rest_target [lindex $form $rest_slot]
-          set gates [lsearch -all -inline -not -exact $below $last]
-          set cost [tree_cost $polarities $gates $rest_target]
+        foreach {clear_slot all_slot} {0 1 1 0} {
+          if {![fits $clear_polarity [lindex $form $clear_slot]] || [lindex $form $all_slot] ne $all} continue
+          set gates [lsearch -all -inline -not -exact $free $kind]
+          set cost [tree_cost $polarities $gates $all]
           if {$cost >= 0} {
-            lappend plans [list [expr {$cost + 2}] $final $last $form $clear_slot $rest_target $gates]
+            lappend plans [list [expr {$cost + 3}] $carry $sum $kind $form $clear_slot $all $gates]
           }
         }
       }
@@ -537,7 +567,7 @@ proc better {a b} {
 # bits nearest to it, the next the six nearest of those left, and the hub the
 # rest. Bits are then moved and swapped while that saves a gate or wire.
 set node_count 0
-set plain_bits [lsearch -all -inline -not -exact {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} $clear_bit]
+set plain_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set best_cost {}
 for {set count 2} {$count <= 4} {incr count} {
   set chosen [concat $hub [lmap pair [lrange $by_register 0 $count-1] {lindex $pair 0}]]
@@ -599,7 +629,7 @@ if {[lindex $best_cost 0] >= 1000} {
 }
 set assignment $best_assignment
 lassign $best_cost gate_count register_wire outputs hub_plan
-lassign $hub_plan - hub_final hub_last hub_form clear_slot rest_target rest_gates
+lassign $hub_plan - hub_carry hub_sum hub_hold hub_form clear_slot all_polarity rest_gates
 set far [lmap {cluster bits} $assignment {expr {$cluster == $hub || ![llength $bits] ? [continue] : $cluster}}]
 puts [format "Assignment: %d gates, %.0f um from registers to clusters, %s" $gate_count $register_wire \
         [join [lmap {cluster bits} $assignment {concat "cluster $cluster: bits $bits"}] {; }]]
@@ -611,7 +641,7 @@ foreach cluster $far {
                             [dict get $outputs $cluster]]
   lappend hub_items [list c$cluster [dict get $outputs $cluster]]
 }
-set steps_of($hub) [least_inverters $hub_items $rest_gates $rest_target]
+set steps_of($hub) [least_inverters $hub_items $rest_gates $all_polarity]
 
 # ------------------------------------------------------------------------------
 # Connections
@@ -669,30 +699,48 @@ proc realize {cluster} {
   }
 }
 
+# A far cluster whose output runs more than METAL_ECO_BUFFER_DISTANCE to the
+# hub drives it through its own buffer (the cluster's buf), since an x1 gate
+# on such a wire gave 0.69 to 0.77 ns of slew at slow (design review, G6).
+set buffered {}
 foreach cluster $far {
-  dict set net_of c$cluster [realize $cluster]
+  set net [realize $cluster]
+  set buffer [$block findInst spare_${cluster}_buf]
+  set length [distance [dict get $cluster_point $cluster] [dict get $cluster_point $hub]]
+  if {$length > $::env(METAL_ECO_BUFFER_DISTANCE)} {
+    if {$buffer eq "NULL" || ![spare_free $buffer]} {
+      error "cluster $cluster lies [format %.0f $length] um from the hub and has no free buffer"
+    }
+    set net [spare_gate $buffer {A} [list $net] X]
+    lappend buffered $cluster
+  }
+  dict set net_of c$cluster $net
 }
-set rest_net [realize $hub]
-lassign $hub_form - - - last_pins last_output
-set last_nets [expr {$clear_slot == 0 ? [list $clear_net $rest_net] : [list $rest_net $clear_net]}]
-set hold_net [spare_gate [dict get $clusters($hub) $hub_last] $last_pins $last_nets $last_output]
+puts "Far cluster outputs driven by their cluster's buffer: $buffered"
+set all_net [realize $hub]
+lassign $hub_form - - - hold_pins hold_output
+set hold_nets [expr {$clear_slot == 0 ? [list $clear_net $all_net] : [list $all_net $clear_net]}]
+set hold_net [spare_gate [dict get $clusters($hub) $hub_hold] $hold_pins $hold_nets $hold_output]
 
-set final_inst [dict get $clusters($hub) $hub_final]
-if {$hub_final eq "mux2"} {
-  set counted [spare_gate $final_inst {S A0} [list $hold_net $roi_net] X]
-} else {
-  set counted [spare_gate $final_inst {A B} [list $roi_net $hold_net] X]
+# roi_drop & ~OPERAND as a mux2 (OPERAND of polarity P on S, A0 from
+# roi_drop), roi_drop & OPERAND as an and2 (OPERAND of polarity N)
+proc gate_roi {kind operand} {
+  set inst [dict get $::clusters($::hub) $kind]
+  if {$kind eq "mux2"} {
+    return [spare_gate $inst {S A0} [list $operand $::roi_net] X]
+  }
+  return [spare_gate $inst {A B} [list $::roi_net $operand] X]
 }
-foreach iterm $roi_pins {
-  reconnect $iterm $counted
-}
-puts "Gated roi_drop: [$final_inst getName] ($hub_final), [llength $roi_pins] adder pins moved, [llength $used] spare gates"
+set carry_net [gate_roi $hub_carry $all_net]
+set counted [gate_roi $hub_sum $hold_net]
+puts "Gated roi_drop: [$counted getName] with the clear term ($hub_sum), [$carry_net getName] without it\
+      ($hub_carry), [llength $used] spare gates"
 
 # ------------------------------------------------------------------------------
-# Check of the gated net
+# Checks of the gated nets and of the counter's next state
 # ------------------------------------------------------------------------------
-# The gated net must equal roi_drop & (clear_edge | ~&drops) on the
-# corners of the hold condition and on random states.
+# States of the check: the corners of the hold condition and random counts,
+# each with all eight values of roi_drop, clear_strobe and clear_seen.
 set drops_names [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {[q_net drops$bit] getName}]
 set states [list 65535 0 65534]
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -702,32 +750,312 @@ expr {srand(13)}
 for {set index 0} {$index < 24} {incr index} {
   lappend states [expr {int(rand() * 65536)}]
 }
+
+# Value of a net for the values in value_of, from the cell functions
+array set value_of {}
+proc cone_value {net} {
+  global value_of functions
+  set name [$net getName]
+  if {[info exists value_of($name)]} {
+    return $value_of($name)
+  }
+  set source [driver $net]
+  if {$source eq "NULL" || ![dict exists $functions [[[$source getInst] getMaster] getName]]} {
+    error "net $name has neither a value nor a cell function"
+  }
+  set inst [$source getInst]
+  lassign [dict get $functions [[$inst getMaster] getName]] output expression
+  array set v {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is open"
+      }
+      set v([[$iterm getMTerm] getName]) [cone_value [$iterm getNet]]
+    }
+  }
+  set value_of($name) [expr $expression ? 1 : 0]
+  return $value_of($name)
+}
+
+proc set_values {state pattern} {
+  global value_of
+  array unset value_of
+  set value_of([$::roi_net getName]) [expr {$pattern & 1}]
+  set value_of($::strobe_net) [expr {($pattern >> 1) & 1}]
+  set value_of($::seen_net) [expr {($pattern >> 2) & 1}]
+  foreach name $::drops_names bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    set value_of($name) [expr {($state >> $bit) & 1}]
+  }
+}
+
+# Both gated nets against their functions
 set mismatches 0
 foreach state $states {
   foreach pattern {0 1 2 3 4 5 6 7} {
-    set values [dict create [$roi_net getName] [expr {$pattern & 1}] $strobe_net [expr {($pattern >> 1) & 1}] \
-                  $seen_net [expr {($pattern >> 2) & 1}]]
-    foreach name $drops_names bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-      dict set values $name [expr {($state >> $bit) & 1}]
-    }
+    set_values $state $pattern
+    set roi [expr {$pattern & 1}]
     set clear [expr {(($pattern >> 1) & 1) && !(($pattern >> 2) & 1)}]
-    set expected [expr {($pattern & 1) && ($clear || $state != 65535)}]
-    if {[net_value $counted $values] != $expected} {
+    if {[cone_value $counted] != ($roi && ($clear || $state != 65535))
+        || [cone_value $carry_net] != ($roi && $state != 65535)} {
       incr mismatches
     }
   }
 }
+set cases [expr {8 * [llength $states]}]
 if {$mismatches} {
-  error "[$counted getName] differs from roi_drop & (clear_edge | ~&drops) in $mismatches of [expr {8 * [llength $states]}] cases"
+  error "the gated nets differ from roi_drop & (clear_edge | ~&drops) and roi_drop & ~&drops in $mismatches of $cases cases"
 }
-puts "Gated roi_drop: equal to roi_drop & (clear_edge | ~&drops) in [expr {8 * [llength $states]}] cases"
+puts "Gated roi_drop: [$counted getName] equal to roi_drop & (clear_edge | ~&drops),\
+      [$carry_net getName] to roi_drop & ~&drops, in $cases cases"
+
+# Next state of the counter, as a list of 16-bit words over the states, the
+# patterns and every value of the other nets that the D pins read (the
+# domain's reset)
+set d_nets [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {[$registers(drops$bit) findITerm D] getNet}]
+array unset support
+set others {}
+foreach net $d_nets {
+  foreach name [net_support $net] {
+    if {$name ni $drops_names && $name ni [list [$roi_net getName] $strobe_net $seen_net]} {
+      lappend others $name
+    }
+  }
+}
+set others [lsort -unique $others]
+if {[llength $others] > 4} {
+  error "the counter's next state reads [llength $others] other nets: [join $others {, }]"
+}
+puts "Other nets that the counter's next state reads: [join $others {, }]"
+proc next_words {} {
+  set words {}
+  foreach state $::states {
+    foreach pattern {0 1 2 3 4 5 6 7} {
+      for {set other 0} {$other < (1 << [llength $::others])} {incr other} {
+        set_values $state $pattern
+        foreach name $::others index [lsearch -all $::others *] {
+          set ::value_of($name) [expr {($other >> $index) & 1}]
+        }
+        set word 0
+        foreach net $::d_nets bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+          set word [expr {$word | ([cone_value $net] << $bit)}]
+        }
+        lappend words $word
+      }
+    }
+  }
+  return $words
+}
+
+# Every pin first takes the copy with the clear term, the function of the
+# 1.3 RTL. That next state must equal the 1.3 count for some value of the
+# other nets (reset inactive).
+foreach iterm $roi_pins {
+  reconnect $iterm $counted
+}
+set reference [next_words]
+set combos [expr {1 << [llength $others]}]
+set matching {}
+for {set other 0} {$other < $combos} {incr other} {
+  set index $other
+  set equal 1
+  foreach state $states {
+    foreach pattern {0 1 2 3 4 5 6 7} {
+      set roi [expr {$pattern & 1}]
+      set clear [expr {(($pattern >> 1) & 1) && !(($pattern >> 2) & 1)}]
+      set gated [expr {$roi && ($clear || $state != 65535)}]
+      set expected [expr {$clear ? $gated : (($state + $gated) & 65535)}]
+      if {[lindex $reference $index] != $expected} {
+        set equal 0
+      }
+      incr index $combos
+    }
+  }
+  if {$equal} {
+    lappend matching $other
+  }
+}
+if {![llength $matching]} {
+  error "with the gated copy on every adder pin, the counter's next state is not the 1.3 count"
+}
+
+# Then each pin moves to the copy without the clear term where the next
+# state stays the same on every case.
+set carry_pins {}
+foreach iterm $roi_pins {
+  reconnect $iterm $carry_net
+  if {[next_words] eq $reference} {
+    lappend carry_pins $iterm
+  } else {
+    reconnect $iterm $counted
+  }
+}
+if {![llength $carry_pins]} {
+  error "no adder pin can take roi_drop & ~&drops"
+}
+if {[next_words] ne $reference} {
+  error "the pins moved together change the counter's next state"
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+puts "Next state: the 1.3 count on [llength $reference] cases; pins on [$carry_net getName]:\
+      [lmap iterm $carry_pins {pin_name $iterm}]; on [$counted getName]:\
+      [lmap iterm $roi_pins {expr {$iterm in $carry_pins ? [continue] : [pin_name $iterm]}}]"
+
+# ------------------------------------------------------------------------------
+# Spare inventory
+# ------------------------------------------------------------------------------
+# Every spare cell but the ties, by cluster and kind: used where this change
+# connected it, free where each input is still on a tie and the output is
+# open, and taken where an earlier change holds it (design review, G8).
+array set inventory {}
+set kinds {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([a-z0-9_]+)$} [$inst getName] -> cluster kind]} continue
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set state [expr {$inst in $used ? "used" : ([spare_free $inst] ? "free" : "taken")}]
+  lappend inventory($state,$kind) $cluster
+  lappend kinds $kind
+}
+set kinds [lsort -unique $kinds]
+set channel [open [report_file spare_inventory.rpt] w]
+puts $channel "Spare cells after the DROPS change, by kind (scripts: metal_eco/metal_eco.tcl)"
+puts $channel [format "%-8s %6s %6s %6s  %s" kind used free taken "clusters used"]
+foreach kind $kinds {
+  set counts [lmap state {used free taken} {
+    expr {[info exists inventory($state,$kind)] ? [llength $inventory($state,$kind)] : 0}}]
+  puts $channel [format "%-8s %6d %6d %6d  %s" $kind {*}$counts \
+                   [expr {[info exists inventory(used,$kind)] ? [join [lsort -integer $inventory(used,$kind)] { }] : "-"}]]
+}
+puts $channel ""
+puts $channel "Used: [join [lmap inst $used {concat [$inst getName] ([[$inst getMaster] getName])}] {, }]"
+close $channel
+set channel [open [report_file used_spares.txt] w]
+foreach inst $used {
+  puts $channel [$inst getName]
+}
+close $channel
+set channel [open [report_file spare_inventory.rpt]]
+puts [read $channel]
+close $channel
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 # No cell moves, so only the nets whose pins changed are routed again, and
 # every clock net is held as it stands.
+# The detailed router keeps to the same layers. It stops at any guide above
+# its top layer (DRT-0155), and the untouched nets keep theirs, so every
+# net that the change leaves and that has a wire or a guide above
+# METAL_ECO_TOP_LAYER is held through the route as the clock nets are
+# (eco/clock_wires.tcl): made special with exactly its shapes, its guides
+# put aside, and given back unchanged afterwards, which release checks. The
+# clock tree's net list is widened by them for that one route.
+set top_level [[[$block getTech] findLayer $::env(METAL_ECO_TOP_LAYER)] getRoutingLevel]
+proc above_top {layer} {
+  return [expr {[$layer getRoutingLevel] > $::top_level
+                || ([$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > $::top_level)}]
+}
+set held_upper {}
+set pin_changed {}
+set tree_nets [dict create]
+foreach net [clock_tree_nets] {
+  dict set tree_nets [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $tree_nets $name]} continue
+  set state [list [net_pins $net] [concat {*}[lmap bterm [$net getBTerms] {pin_boxes $bterm}]]]
+  if {![info exists pins_before($name)] || $pins_before($name) ne $state} {
+    lappend pin_changed $net
+    continue
+  }
+  set upper 0
+  foreach guide [$net getGuides] {
+    if {[above_top [$guide getLayer]]} {
+      set upper 1
+      break
+    }
+  }
+  if {!$upper && [$net getWire] ne "NULL"} {
+    lassign [wire_paths [$net getWire]] segments vias
+    foreach segment $segments {
+      if {[above_top [lindex $segment 0]]} {
+        set upper 1
+        break
+      }
+    }
+    foreach via $vias {
+      if {$upper} break
+      set upper [above_top [[lindex $via 0] getTopLayer]]
+    }
+  }
+  if {$upper} {
+    lappend held_upper $net
+  }
+}
+puts "Nets held for the route besides the clock nets, with wires or guides above $::env(METAL_ECO_TOP_LAYER):\
+      [llength $held_upper]"
+rename clock_tree_nets clock_nets_of_tree
+proc clock_tree_nets {} {
+  return [concat [clock_nets_of_tree] $::held_upper]
+}
+
+# The incremental global route does not keep to the layer range: in a trial
+# it gave spare_12_buf_out a guide on Metal5. Before the detailed route,
+# each changed net's guides above the top layer come down: a wire guide one
+# level above it goes two levels down, to the layer of the same direction,
+# and a via guide into that level one level down. A guide higher up fails
+# the stage.
+proc lower_guides {args} {
+  set tech [[ord::get_db_block] getTech]
+  set layer_at [dict create]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set layer_at [$layer getRoutingLevel] $layer
+    }
+  }
+  set top $::top_level
+  set lowered 0
+  foreach net $::pin_changed {
+    set guides [net_guides $net]
+    set high [lmap saved $guides {expr {[above_top [lindex $saved 1]] ? $saved : [continue]}}]
+    if {![llength $high]} continue
+    set renewed {}
+    foreach saved $guides {
+      lassign $saved layer via_layer x1 y1 x2 y2 congested jumper on_term
+      set level [$layer getRoutingLevel]
+      set via_level [$via_layer getRoutingLevel]
+      if {$via_level <= $top} {
+        lappend renewed $saved
+      } elseif {$level == $top + 1 && $via_level == $top + 1} {
+        set down [dict get $layer_at [expr {$top - 1}]]
+        lappend renewed [list $down $down $x1 $y1 $x2 $y2 $congested $jumper $on_term]
+      } elseif {$level == $top && $via_level == $top + 1} {
+        lappend renewed [list [dict get $layer_at [expr {$top - 1}]] $layer $x1 $y1 $x2 $y2 $congested $jumper $on_term]
+      } else {
+        error "[$net getName] has a guide on [$layer getName] to [$via_layer getName], which can't be lowered"
+      }
+    }
+    $net clearGuides
+    foreach saved [lreverse $renewed] {
+      lassign $saved layer via_layer x1 y1 x2 y2 congested jumper on_term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $on_term
+    }
+    incr lowered [llength $high]
+    puts "Guides lowered below $::env(METAL_ECO_TOP_LAYER): [$net getName], [llength $high]"
+  }
+  puts "Guides lowered below $::env(METAL_ECO_TOP_LAYER): $lowered"
+}
+trace add execution detailed_route enter lower_guides
 set grown [route_changes metal]
+trace remove execution detailed_route enter lower_guides
+rename clock_tree_nets {}
+rename clock_nets_of_tree clock_tree_nets
 if {[llength $grown]} {
   error "clock nets changed pins: $grown"
 }
@@ -744,6 +1072,12 @@ foreach net [$block getNets] {
   }
 }
 
+set channel [open [report_file pin_changes.txt] w]
+foreach net $changed_nets {
+  puts $channel [$net getName]
+}
+close $channel
+
 # Centre-line length of a routed wire, from its segments
 proc wire_length {net} {
   if {[$net getWire] eq "NULL"} {
@@ -756,31 +1090,18 @@ proc wire_length {net} {
   }
   return [um $length]
 }
-set lengths {}
-foreach net $changed_nets {
-  lappend lengths [list [$net getName] [wire_length $net] [driver $net]]
-}
-set channel [open [report_file metal_eco_wires.rpt] w]
-puts $channel [format "%-28s %10s  %s" net length_um driver]
-foreach entry [lsort -real -decreasing -index 1 $lengths] {
-  lassign $entry name length source
-  puts $channel [format "%-28s %10.1f  %s" $name $length \
-                   [expr {$source eq "NULL" ? "-" : "[[$source getInst] getName] ([[[$source getInst] getMaster] getName])"}]]
-}
-close $channel
-
 extract_at_corners metal_routed
 set faults [read_results routed]
 
 # ------------------------------------------------------------------------------
 # Paths of the change
 # ------------------------------------------------------------------------------
-set drops_d {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend drops_d {*}[get_pins "[$registers(drops$bit) getName]/D"]
-}
 set channel [open [report_file metal_eco_paths.rpt] w]
-foreach {tag selection} [list drops_d [list -to $drops_d] gated [list -through [get_nets [$counted getName]]]] {
+foreach line $start_paths {
+  puts $channel $line
+}
+foreach {tag selection} [list drops_d [list -to $drops_d] gated [list -through [get_nets [$counted getName]]] \
+                             carry [list -through [get_nets [$carry_net getName]]]] {
   foreach corner {slow fast} {
     set setup [worst_slack $corner max $selection]
     set hold  [worst_slack $corner min $selection]
@@ -797,8 +1118,45 @@ foreach cluster $far {
   puts $channel [format "%-20s slow setup %8.3f ns" [$net getName] $setup]
 }
 close $channel
+report_checks -to $drops_d -corner slow -fields {slew cap fanout} -digits 3 > [report_file metal_eco_worst_path.rpt]
 report_checks -through [get_nets [$counted getName]] -corner slow -fields {slew cap fanout} -digits 3 \
-  > [report_file metal_eco_worst_path.rpt]
+  >> [report_file metal_eco_worst_path.rpt]
+report_checks -through [get_nets [$carry_net getName]] -corner slow -fields {slew cap fanout} -digits 3 \
+  >> [report_file metal_eco_worst_path.rpt]
+# Length and slew at slow of every net whose pins changed. The nets that the
+# spare gates drive are held to METAL_ECO_MAX_SLEW (design review, G6).
+proc net_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [expr {max($slew, [get_property $pin $property])}]
+    }
+  }
+  return $slew
+}
+set rows {}
+foreach net $changed_nets {
+  lappend rows [list $net [wire_length $net] [driver $net] [net_slew $net]]
+}
+set channel [open [report_file metal_eco_wires.rpt] w]
+puts $channel [format "%-28s %10s %9s  %-6s %s" net length_um slew_ns check driver]
+set slow_nets 0
+foreach row [lsort -real -decreasing -index 1 $rows] {
+  lassign $row net length source slew
+  set spare [expr {$source ne "NULL" && [$source getInst] in $used}]
+  set verdict [expr {!$spare ? "-" : ($slew <= $::env(METAL_ECO_MAX_SLEW) ? "pass" : "FAIL")}]
+  if {$verdict eq "FAIL"} {
+    incr slow_nets
+  }
+  puts $channel [format "%-28s %10.1f %9.3f  %-6s %s" [$net getName] $length $slew $verdict \
+                   [expr {$source eq "NULL" ? "-" : "[[$source getInst] getName] ([[[$source getInst] getMaster] getName])"}]]
+}
+puts $channel "spare gate outputs over $::env(METAL_ECO_MAX_SLEW) ns at slow: $slow_nets"
+close $channel
+puts "Spare gate outputs over $::env(METAL_ECO_MAX_SLEW) ns of slew at slow: $slow_nets"
+incr faults $slow_nets
+
 set channel [open [report_file metal_eco_nets.rpt] w]
 close $channel
 foreach inst $used {
@@ -814,7 +1172,7 @@ foreach inst $used {
 # ------------------------------------------------------------------------------
 # The router keeps state from a route with held clock wires that makes a
 # later repair_antennas in the same session stop (SIGSEGV in
-# updateDirtyPAData), so the antenna rounds and views run in a session of
+# updateDirtyPAData), so the antenna check and the views run in a session of
 # their own.
 set channel [open [file join $::build_dir metal_eco_state.tcl] w]
 puts $channel [list set ::faults $faults]

@@ -16,20 +16,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::build_dir metal_eco_state.tcl]
 
 set block [ord::get_db_block]
-routing_setup
 
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-# No diode may be added, so repair_antennas only inserts jumpers, which lift
-# a stretch of the wire to the layer above, and the router routes the net
-# again.
-for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  repair_antennas -jumper_only -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  set held [hold_clock_wires {}]
-  detailed_route {*}$::route_args
-  release_clock_wires $held
-}
+# No diode may be added, and a jumper that repair_antennas inserts lifts the
+# wire to the layer above, which the change must leave as it is. This session
+# therefore routes nothing: a violation on the routed change fails the stage
+# (design review, G7).
 set antenna_nets [check_antennas -report_file [report_file eco_antennas.rpt]]
 puts "Antenna nets: $antenna_nets, router violations: [router_markers]"
 

@@ -67,6 +67,7 @@ step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
 step base-rtl          make --no-print-directory base-rtl
 step base-rtl-bad      make --no-print-directory check-base-rtl-bad
+step metal-changes-bad make --no-print-directory check-metal-changes-bad
 step synth-release     make --no-print-directory synth-release
 step flow              make --no-print-directory ci-flow
 step dr5               make --no-print-directory check-dr5

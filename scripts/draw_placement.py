@@ -2,7 +2,11 @@
 # ==============================================================================
 # draw_placement.py   Layout picture with cells colored by unit
 # ==============================================================================
-"""Usage: draw_placement.py BOXES OUT.png [WIDTH_PIXELS]"""
+"""Usage: draw_placement.py BOXES OUT.png [WIDTH_PIXELS [USED_SPARES]]
+
+USED_SPARES names the spare cells that a metal-only change connected, one a
+line. They are drawn apart from the free spares, and the wires that the box
+file gives ("NET wire ...", scripts/dump_placement.tcl) are drawn as lines."""
 
 import sys
 
@@ -23,13 +27,15 @@ UNITS = [
     ("eco",       "eco_",                "#000000"),
     ("new",       "bp_",                 "#000000"),
     ("new_flop",  "status_backpressure", "#000000"),
+    ("spare_used", None,                 "#000000"),
     ("spare",     "spare_",              "#ff0000"),
     ("other",     "",                    "#808080"),
+    ("wire",      None,                  "#0030ff"),
 ]
 
 # The few cells of the functional change and the spare clusters are drawn
 # larger than life, so that they show at the picture's scale.
-MARKED = {"new": 7.0, "new_flop": 7.0, "spare": 4.0}
+MARKED = {"new": 7.0, "new_flop": 7.0, "spare": 4.0, "spare_used": 9.0, "wire": 1.5}
 
 layout = db.Layout()
 layout.dbu = 0.01
@@ -46,6 +52,14 @@ def box(values):
     return db.DBox(x0, y0, x1, y1)
 
 
+used = set()
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as names:
+        used = {line.strip() for line in names if line.strip()}
+    if not used:
+        sys.exit(f"draw_placement.py: {sys.argv[4]} names no cell")
+
+drawn_used = set()
 with open(sys.argv[1]) as boxes:
     for line in boxes:
         name, master, *values = line.split()
@@ -55,7 +69,16 @@ with open(sys.argv[1]) as boxes:
         if master == "port":
             top.shapes(ports).insert(box(values).enlarged(4.0, 4.0))
             continue
+        if master == "wire":
+            top.shapes(layers["wire"]).insert(box(values).enlarged(MARKED["wire"], MARKED["wire"]))
+            continue
+        if name in used:
+            top.shapes(layers["spare_used"]).insert(box(values).enlarged(MARKED["spare_used"], MARKED["spare_used"]))
+            drawn_used.add(name)
+            continue
         for unit, pattern, _ in UNITS:
+            if pattern is None:
+                continue
             text = master if unit == "sram" else name
             if pattern in text:
                 shape = box(values)
@@ -86,6 +109,8 @@ for source, color in (("50/0", 0x000000), ("51/0", 0x000000)):
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
+if used - drawn_used:
+    sys.exit(f"draw_placement.py: {len(used - drawn_used)} used spares are not in {sys.argv[1]}")
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 view.save_image(sys.argv[2], width, int(width * 0.72))
 print(f"wrote {sys.argv[2]}")
