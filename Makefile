@@ -461,6 +461,12 @@ picture-final:
 # Both layouts of release 1.3, with the spare cells that the change used
 # drawn apart from the free ones, and the wires of the nets whose pins it
 # moved.
+# Hand-off views of both 1.3 layouts, beside those of release 1.2
+.PHONY: handoff-metal-eco
+handoff-metal-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_BASE_SOURCE=$(PROJECT_DIR)/build/metal_eco/base \
+	  HANDOFF_ECO_SOURCE=$(PROJECT_DIR)/build/metal_eco/eco HANDOFF_BUILD=$(PROJECT_DIR)/build/handoff_1_3
+
 .PHONY: picture-metal-eco
 picture-metal-eco:
 	mkdir -p build/pictures

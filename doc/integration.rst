@@ -19,7 +19,8 @@ engine, section 9). Everything else, the clocks, the supply pins and the
 other pins included, is the same in both. Release 1.1 adds STATUS bit 3,
 BACKPRESSURE, and spare cells to both revisions by a functional ECO on the
 routed base (section 8); pins, budgets and clocks are those of release 1.0.
-Releases 1.2 and 1.3 are planned (section 9).
+Release 1.2 builds both revisions afresh, and release 1.3 makes DROPS
+saturate by a metal-only change on them (section 9).
 
 Each revision is delivered as GDS, an abstract LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF at each RC corner and an
@@ -354,7 +355,10 @@ those of release 1.1, and every hand-off view of section 7 is delivered
 anew.
 
 Release 1.3 is a metal-only change on the base layers of release 1.2, in
-both revisions. Every layer below Metal1 is that of release 1.2, so the top
-can take release 1.3 into a metal-only revision of the chip. Its pins,
-outline and supply pins are those of release 1.2, and every hand-off view
-of section 7 is delivered anew.
+both revisions. Every layer below Metal1, and Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2, is that of release 1.2, so the masks that
+a chip revision must make anew for it are Metal1 to Metal4 and Via1 to
+Via3. Its pins, outline, supply pins and clock tree are those of release
+1.2. ``make handoff`` writes the views of section 7 from the 1.2 layouts,
+and ``make handoff-metal-eco`` the same views of both 1.3 layouts into
+``build/handoff_1_3``, each held to the hand-off check.

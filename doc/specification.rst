@@ -757,12 +757,15 @@ included. The base layers (every layer below Metal1) stay those of release
 11.3 Metal-only change
 ----------------------
 
-The plan below was drawn on the layouts of release 1.1, whose spare
-clusters lie on the grid that release 1.2 keeps, with the stage
-``metal_eco/metal_eco.tcl``. Cell and net names of release 1.2 differ, and
-the stage finds the adder, its operands and the clusters by function and
-distance, so its figures must be read again on the 1.2 layouts before
-release 1.3 is made.
+``make metal-eco`` makes the change on both layouts of release 1.2 with the
+stage ``metal_eco/metal_eco.tcl`` and ``metal_eco/metal_eco_finish.tcl``
+(section 11.3.8). The stage finds the counter, its adder, its operands and
+the spare clusters by function and distance, not by name, so the same
+script serves both revisions. The figures below come from the stage at
+f87c525, run on the release 1.2 layouts of a clean build (runs/release_1_3).
+A first form of the change, drawn on the layouts of release 1.1 and tried
+on base revision 1.2, is recorded there too; the design review (section 5)
+gives the findings that shaped this one.
 
 11.3.1 Change
 ~~~~~~~~~~~~~
@@ -774,279 +777,266 @@ increment is gated by its own all-ones term, and a CLEAR lets it through:
 
     drops <= (clear_edge ? 0 : drops) + (roi_drop & (clear_edge | ~&drops))
 
-At gate level the adder is left as it is and only its roi_drop input is
-replaced by a gated copy:
+The adder is left as it is. It reads roi_drop on two pins: the carry into
+bit 1 (a nand3 of ~clear_edge, drops[0] and roi_drop) and the sum of bit 0.
+The carry's own gate already ANDs ~clear_edge, so the two pins take two
+gated copies of roi_drop:
 
 .. code-block:: text
 
-    hold    = ~clear_edge & drops[0] & drops[1] & ... & drops[15]
-    counted = roi_drop & ~hold
+    all     = drops[0] & drops[1] & ... & drops[15]
+    carry   = roi_drop & ~all                           to the carry into bit 1
+    hold    = ~clear_edge & all
+    counted = roi_drop & ~hold                          to the sum of bit 0
 
-``counted`` equals ``roi_drop & (clear_edge | ~&drops)``, so the adder
-then computes the 1.3 function. The gated copy is built from spare gates
-and wires only. Every figure below comes from the prototype runs of
-``metal_eco/metal_eco.tcl`` on base revision 1.1 and ECO revision 1.1 of
-the release 1.1 clean build, whose spare clusters lie on the grid that
-release 1.2 keeps.
+``counted`` equals ``roi_drop & (clear_edge | ~&drops)``, and the carry
+pin's AND with ~clear_edge makes ``carry`` equal to it there, so the adder
+computes the 1.3 function. clear_edge, the latest input of the adder,
+reaches only the sum of bit 0 (design review, G1).
 
 11.3.1.1 Counter in the netlist
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The counter is 16 registers ``u_combiner.drops[k]$_SDFF_PN0_``
-(sg13g2_sdfrbpq_1) at x = 1,091 to 1,188 um, y = 170 to 246 um, in the
-central gap south of the lane strip. Its adder is a ripple carry chain
-whose root already ANDs in ~clear_edge. The nets and cells that the change
-touches in base revision 1.1 are listed below.
-
-=============================== ================================================ ==========================================
-Function                        Net or cell (base revision 1.1)                  Note
-=============================== ================================================ ==========================================
-roi_drop                        net ``roi_drop``, Q of                           5 loads, 2 of them in the adder
-                                ``u_pixel_port.roi_drop$_SDFF_PN0_``
-carry into bit 1                ``_70275_`` (nand3_1), pin C reads roi_drop      with ~clear_edge and drops[0]
-sum of bit 0                    ``_70352_`` (a21oi_1), pin B1 reads roi_drop     (~clear_edge & drops[0]) XOR roi_drop
-clear_edge                      ``_32543_`` from ``_70203_`` (nor2_1)            clear_strobe through hold buffer hold27685
-~clear_edge                     ``_32591_`` from ``_70265_`` (inv_2)             buffered four times for the adder
-~(~clear_edge & drops[2])       ``_32599_`` from ``_70273_`` (nand2_1)           clear term of the hold, 4.14 ns at slow
-~drops[4], ~drops[14]           ``_32597_``, ``_32590_`` (inv_1)                 negative operands of the AND
-&drops                          none                                             see below
-=============================== ================================================ ==========================================
-
-No net of the design equals &drops or the AND of any two bits without
-roi_drop. Every net of the counter's cone that depends on two or more bits
-lies on the carry chain, which carries roi_drop from its root (the carry
-into bit 15, ``_32638_``, is roi_drop & ~clear_edge & &drops[14:0]). Gating
-roi_drop with such a net closes a combinational loop. The all-ones term
-must therefore be built from single-bit nets.
+(sg13g2_sdfrbpq_1) in the central gap south of the lane strip. In base
+revision 1.2 the adder's roi_drop pins are ``_70247_/C`` (carry into bit 1,
+nand3_1) and ``_70326_/B1`` (sum of bit 0, a21oi_1). No net of the design
+equals &drops or the AND of any two bits without roi_drop: every
+multi-bit net of the counter lies on the carry chain, which carries
+roi_drop, so the all-ones term is built from single-bit nets. In release
+1.2 the only single-bit nets besides the register outputs carry
+~clear_edge as well (``_32586_`` = drops[4] & ~clear_edge, from the nor2b
+``_70257_``); there is no inverted bit, so inverters come from the spares.
 
 11.3.1.2 Gate-level change
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The hold term has 16 bit operands, and ~clear_edge rides on one of them
-(``_32599_``). With roi_drop that makes 17 inputs, so 16 two-input gates is
-the fewest that can form ``counted``. The kit's spare clusters hold no
-wider gate, and the mux2 serves as a two-input AND: with A0 left on its tie
-it gives S & A1, with A1 left on its tie ~S & A0. The chosen operands need
-no inverter.
-
-clear_edge comes from u_csr.clear_strobe (cfg_clk) through the hold buffer
-and is the latest input of the adder, so it enters at the hub's last gate.
-A first trial that let it enter in a far cluster left +0.109 ns on the
-CLEAR path to drops[15] before the new wires were extracted. Far clusters
-take only register outputs and ~drops nets, which arrive at about 2.8 ns.
-
-The 16 gates of base revision 1.1 are listed below. P is a positive partial
-AND and N its complement.
+The 16 bits are ANDed in three far clusters, each of which sends one net
+to the hub, the cluster nearest the adder's roi_drop pins. The hub forms
+``all``, ``hold`` from it and ``_32586_`` (the clear leaf, the net with
+~clear_edge that arrives first at slow), and the two gated copies. With the
+kit's two-input gates (a mux2 serves as an AND with one data pin on its
+tie) and without an inverted bit, the fewest gates that the stage's search
+found is 23: 18 two-input gates and 5 inverters. A far cluster's output
+runs 384 to 623 um to the hub, and a first run with the x1 gates driving
+those wires gave 0.69 and 0.77 ns of slew at slow, so each far cluster's
+buf_4 drives its output (design review, G6). That makes 26 spare cells,
+listed below for base revision 1.2; ECO revision 1.2 holds the same
+clusters, and the stage chose the same cells there.
 
 ================== ============================================== =================== ====
-Gate               Inputs                                         Output              Form
+Cell               Inputs                                         Output              Form
 ================== ============================================== =================== ====
-spare_4_and2       A drops[5], B drops[10]                        spare_4_and2_out    P
-spare_4_mux2       S drops[11], A1 drops[12] (A0 tied)            spare_4_mux2_out    P
+spare_4_and2       A drops[0], B drops[1]                         spare_4_and2_out    P
+spare_4_mux2       S drops[11], A1 drops[15] (A0 tied)            spare_4_mux2_out    P
 spare_4_nand2      A spare_4_and2_out, B spare_4_mux2_out         spare_4_nand2_out   N
-spare_4_or2        A ``_32597_``, B ``_32590_``                   spare_4_or2_out     N
+spare_4_inv_a      A drops[5]                                     spare_4_inv_a_out   N
+spare_4_inv_b      A drops[10]                                    spare_4_inv_b_out   N
+spare_4_or2        A spare_4_inv_a_out, B spare_4_inv_b_out       spare_4_or2_out     N
 spare_4_nor2       A spare_4_nand2_out, B spare_4_or2_out         spare_4_nor2_out    P
-spare_3_and2       A drops[0], B drops[1]                         spare_3_and2_out    P
-spare_3_mux2       S drops[3], A1 drops[15] (A0 tied)             spare_3_mux2_out    P
+spare_4_buf        A spare_4_nor2_out                             spare_4_buf_out     P
+spare_3_and2       A drops[2], B drops[3]                         spare_3_and2_out    P
+spare_3_mux2       S drops[12], A1 drops[13] (A0 tied)            spare_3_mux2_out    P
 spare_3_nand2      A spare_3_and2_out, B spare_3_mux2_out         spare_3_nand2_out   N
+spare_3_inv_a      A drops[4]                                     spare_3_inv_a_out   N
+spare_3_or2        A spare_3_inv_a_out, B spare_3_nand2_out       spare_3_or2_out     N
+spare_3_buf        A spare_3_or2_out                              spare_3_buf_out     N
 spare_12_and2      A drops[6], B drops[7]                         spare_12_and2_out   P
-spare_12_nand2     A drops[8], B drops[9]                         spare_12_nand2_out  N
-spare_12_mux2      S spare_12_nand2_out, A0 spare_12_and2_out     spare_12_mux2_out   P
-                   (A1 tied)
-spare_32_and2      A drops[13], B spare_4_nor2_out                spare_32_and2_out   P
-spare_32_nand2     A spare_12_mux2_out, B spare_32_and2_out       spare_32_nand2_out  N
-spare_32_or2       A spare_3_nand2_out, B spare_32_nand2_out      spare_32_or2_out    N
-spare_32_nor2      A ``_32599_``, B spare_32_or2_out              spare_32_nor2_out   hold
-spare_32_mux2      S spare_32_nor2_out, A0 roi_drop (A1 tied)     spare_32_mux2_out   counted
+spare_12_mux2      S drops[9], A1 drops[14] (A0 tied)             spare_12_mux2_out   P
+spare_12_nand2     A spare_12_and2_out, B spare_12_mux2_out       spare_12_nand2_out  N
+spare_12_inv_a     A drops[8]                                     spare_12_inv_a_out  N
+spare_12_or2       A spare_12_inv_a_out, B spare_12_nand2_out     spare_12_or2_out    N
+spare_12_buf       A spare_12_or2_out                             spare_12_buf_out    N
+spare_32_inv_a     A spare_4_buf_out                              spare_32_inv_a_out  N
+spare_32_or2       A spare_3_buf_out, B spare_12_buf_out          spare_32_or2_out    N
+spare_32_nor2      A spare_32_inv_a_out, B spare_32_or2_out       spare_32_nor2_out   all
+spare_32_nand2     A ``_32586_``, B spare_32_nor2_out             spare_32_nand2_out  ~hold
+spare_32_mux2      S spare_32_nor2_out, A0 roi_drop (A1 tied)     spare_32_mux2_out   carry
+spare_32_and2      A roi_drop, B spare_32_nand2_out               spare_32_and2_out   counted
 ================== ============================================== =================== ====
 
-``_70275_/C`` and ``_70352_/B1`` move from ``roi_drop`` to
-``spare_32_mux2_out``. The other three loads of roi_drop (two gates
-outside the counter and a scan input) keep the ungated net.
+``_70247_/C`` moves from ``roi_drop`` to ``spare_32_mux2_out`` and
+``_70326_/B1`` to ``spare_32_and2_out``. The other loads of roi_drop keep
+the ungated net. Before the route the stage evaluates both gated nets
+against their functions on 344 states (the corners of the hold condition
+and random counts, each with all values of roi_drop, clear_strobe and
+clear_seen), and the counter's 16 next states on 2,752 cases, also over
+every value of the three other nets that they read (core_rst_n, test_mode
+and the reset synchronizer's output): with both pins on ``counted`` the
+next state is the 1.3 count for the inactive reset, and moving a pin to
+``carry`` is kept only where no case changes (section 11.3.8).
 
 11.3.2 Spare cells
 ~~~~~~~~~~~~~~~~~~
 
-The hub, which gates roi_drop, is the free cluster nearest the adder's two
-roi_drop pins. The rest of the AND lies in the three free clusters nearest
-the register's centre (1,146, 209 um), with the bits shared out so that no
-inverter is needed and the wire from the registers is short. Cluster 4
-takes six bits in five gates, clusters 3 and 12 four bits in three gates
-each, and the hub the last bit and the clear term. The clusters used are
-listed below, with their distance from the register's centre.
+The hub is the free cluster nearest the adder's two roi_drop pins,
+cluster 32 (1,050, 159 um), 186 um from them. The AND lies in the three
+free clusters nearest the registers, with the bits shared out by the
+search for the fewest gates and then the shortest wire from register to
+cluster. The clusters used are listed below.
 
-======= ================= ============== =========== ===================================
-Cluster Centre (um)       Distance       Gates used  Bits
-======= ================= ============== =========== ===================================
-32      1,050, 159        145 um (hub)   5           13, clear term with bit 2
-4       1,180, 416        241 um         5           4, 5, 10, 11, 12, 14
-3       918, 417          436 um         3           0, 1, 3, 15
-12      1,181, 642        468 um         3           6, 7, 8, 9
-======= ================= ============== =========== ===================================
+======= ================= =========== ===================================
+Cluster Centre (um)       Cells used  Bits
+======= ================= =========== ===================================
+32      1,050, 159        6 (hub)     clear leaf (bit 4 with ~clear_edge)
+4       1,180, 416        8           0, 1, 5, 10, 11, 15
+3       918, 417          6           2, 3, 4, 12, 13
+12      1,181, 642        6           6, 7, 8, 9, 14
+======= ================= =========== ===================================
 
-The next free clusters, 5 (1,440, 416 um) and 11 (922, 642 um), lie 501
-and 657 um from the register. Every gate is x1. The longest new wire is
-633 um, spare_12_mux2_out, driven by the mux2_1 of cluster 12, and the
-longest branch added to a register output is 501 um on drops[9]
-(sg13g2_sdfrbpq_1). The kit limits these drivers to 0.3 pF and 2.507 ns,
-and after the route no pin of the design is within 5% of its slew or
-capacitance limit at either corner, so x1 gates up to 470 um from the
-register suffice. The buf_4 of each cluster stays free.
+The stage's inventory (``build/metal_eco/<revision>/reports/
+spare_inventory.rpt``) gives what is left after release 1.3 on each
+revision: of 34 clusters, 30 are untouched; cluster 4 has its flop left,
+cluster 32 its flop, inv_b and buf, and clusters 3 and 12 their flop, nor2
+and inv_b. By kind, 30 nand2, 32 nor2, 30 and2, 30 or2, 30 mux2, 63
+inverters, 31 buf_4 and 34 flops are free. The stage takes only clusters
+whose every gate is free, so the partly used clusters serve no later change
+as the stage stands (design review, G8); cluster 32 is the only cluster
+south of the lane strip.
 
 11.3.3 Ties
 ~~~~~~~~~~~
 
 A cluster's tielo cells stay in place and keep every input that the change
-leaves unused. Only the inputs that the change uses are taken off their tie
-net, as listed below.
-
-======= ============================================ ==========================================
-Cluster Inputs taken off the ties                    Inputs left on the ties
-======= ============================================ ==========================================
-32      tie1: all of nand2, nor2, and2, or2          tie2: mux2 A1; tie0: flop, inv_a, inv_b,
-        tie2: mux2 S, A0                             buf (tie1 drives no input)
-4       tie1: all of nand2, nor2, and2, or2          tie2: mux2 A0; tie0 as in cluster 32
-        tie2: mux2 S, A1                             (tie1 drives no input)
-3       tie1: and2 A, B; nand2 A, B                  tie1: nor2, or2; tie2: mux2 A0; tie0
-        tie2: mux2 S, A1
-12      tie1: and2 A, B; nand2 A, B                  tie1: nor2, or2; tie2: mux2 A1; tie0
-        tie2: mux2 S, A0
-======= ============================================ ==========================================
-
-A tie left without loads stays in place with its net, since no cell may be
-removed. signoff's structure check passes with them.
+leaves unused: the mux2's other data pin, the inputs of the unused gates
+and flop, and the tie nets with no load left. Only the inputs that the
+change uses are taken off their tie net. A tie left without loads stays in
+place with its net, since no cell may be removed; signoff's structure check
+passes with them.
 
 11.3.4 Wires and layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The route destroys and routes again the wires of the 41 nets whose pins
-change: the 16 gate outputs, the 13 register outputs and three single-bit
-nets that gain a load (``_32590_``, ``_32597_``, ``_32599_``), roi_drop,
-which loses two, and the eight tie nets. Every clock net is held as it
-stands (``eco/clock_wires.tcl``). The detailed router also moved the wires
-of five neighbouring signal nets (``_34721_``, ``net14972``, ``net5054`` and
-two ``u_feeder.g_word[*].east_pixels`` bits), in metal only. signoff's
-frozen check counts the nets changed on each layer of base revision 1.1 as
-listed below.
+The route destroys and routes again the wires of the 56 nets whose pins
+change: the 26 new outputs, the 16 register outputs, ``_32586_``, which
+gains a load, roi_drop, which gains two and loses two, and the tie nets.
+Every clock net is held as it stands (``eco/clock_wires.tcl``). The change
+routes on Metal2 to Metal4 only, so that Via4 and every layer above keep the
+masks of release 1.2 (design review, G4):
+
+* the global route and the detailed route get the signal layers Metal2 to
+  Metal4 (``set_routing_layers``);
+* the incremental global route does not keep to that range, and gave three
+  nets guides on Metal5 in a trial; the stage lowers each such guide before
+  the detailed route, a Metal5 wire guide to Metal3 (the same direction)
+  and a Metal4-to-Metal5 via guide to Metal3-to-Metal4;
+* the detailed router stops at any guide above its top layer (DRT-0155),
+  and untouched nets keep theirs, so the 824 nets (856 in the ECO revision)
+  that have a wire or a guide above Metal4 are held through the route as
+  the clock nets are, as special wires of exactly their shapes, and the
+  release step fails if any of them changed.
+
+``make metal-eco`` then compares each result with the committed
+fingerprint of its 1.2 layout and allows only Metal1 to Metal4 and Via1 to
+Via3 to differ, and ``metal_eco/metal_changes.py`` counts the nets whose
+wires changed from the two fingerprint listings (design review, G5). On
+each revision 64 nets changed: the 56 of the change and 8 neighbours that
+the router redrew (base: ``_24094_``, ``_34705_``, ``_34706_``, ``_34731_``,
+``net14955``, ``net23514``, ``net23666``, ``net26224``). The layers changed
+are listed below for base revision 1.2 (the ECO revision's counts are in
+its report).
 
 =========== ============
 Layer       Nets changed
 =========== ============
-Metal1                32
-Via1                  32
-Metal2                46
-Via2                  41
-Metal3                41
-Via3                  21
-Metal4                21
+Via1                  64
+Metal2                64
+Via2                  55
+Metal3                55
+Via3                  26
+Metal4                26
+Via4 and up            0
 =========== ============
 
-The change draws on Metal1 (the via enclosures at the cell pins) to Metal4
-and on Via1 to Via3. Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-and every base layer keep the shapes of the input, and the frozen table
-holds them (section 11.3.9). The router is free to use Metal5 for signals, so
-release 1.2 may need a fifth metal mask where its route differs.
+No Metal1 wire is drawn, but the vias on Via1 carry their Metal1
+enclosures, so the masks that the change remakes are Metal1 to Metal4 and
+Via1 to Via3. The longest new wire is ``spare_12_buf_out``, 621 um from a
+buf_4; the longest branches added to register outputs are about 500 um on
+drops[7], [8], [9], [13] and [14] (sg13g2_sdfrbpq_1), and roi_drop now runs
+513 um.
 
-11.3.5 Timing
-~~~~~~~~~~~~~
+11.3.5 Timing and electrical limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack from each start point of the new paths to the DROPS registers,
-on wires extracted before and after the change, is given below for base
-revision 1.1 (flow constraints, slow and fast corner).
+Worst slack of the new paths on extracted wires before and after the change
+is given below for base revision 1.2 (flow constraints; ECO revision in
+brackets).
 
-================== ================= ================= ================= =================
-Start point        Setup slow before Setup slow after  Hold fast before  Hold fast after
-================== ================= ================= ================= =================
-clear_strobe       +1.486 ns         +0.404 ns         +0.423 ns         +0.423 ns
-clear_seen         +2.749 ns         +1.641 ns         +0.427 ns         +0.427 ns
-roi_drop           +2.856 ns         +2.258 ns         +0.296 ns         +0.437 ns
-drops[*]           +2.985 ns         +1.057 ns         +0.262 ns         +0.263 ns
-whole design       +0.079 ns         +0.076 ns         +0.017 ns         +0.016 ns
-================== ================= ================= ================= =================
+=================================== ================== ==================
+Paths                               Setup, slow        Hold, fast
+=================================== ================== ==================
+into DROPS, on the start            +0.521 (+0.648) ns +0.264 (+0.264) ns
+into DROPS, after the change        +0.480 (+0.479) ns +0.318 (+0.319) ns
+through ``counted`` (clear term)    +3.111 (+3.080) ns +0.466 (+0.474) ns
+through ``carry``                   +0.989 (+0.948) ns +0.582 (+0.582) ns
+whole design, after the change      +0.156 (+0.139) ns +0.050 (+0.050) ns
+=================================== ================== ==================
 
-The CLEAR path binds. It runs from the cfg_clk register through the hold
-buffer (0.66 ns), the clear term and the hub's nor2 and mux2 into the root
-of the carry chain, and then along all 15 carry stages to drops[15]. The
-paths from the registers through cluster 12, the longest wires, keep
-+1.057 ns. The ECO revision gives +0.401 ns (CLEAR) and +1.014 ns (drops)
-at slow, and its worst design slack goes from +0.178 to +0.175 ns.
+The worst path into DROPS is an existing one, from u_combiner.clear_seen
+(0.218 pF on its Q, 1.37 ns of slew) through the clear edge, the carry
+root's ~clear_edge pin and the whole carry chain to drops[15]; it loses
+41 ps to the changed loads. The carry path from cluster 12 keeps +0.989 ns.
+The stage holds the spare cells' outputs to 0.5 ns of slew at slow; with
+the buffers the worst is 0.18 ns. Register outputs that gain a long branch
+are held only to the kit's limits with the stage's 5% margin: roi_drop
+reaches 0.65 ns and drops[9] 0.58 ns at slow, against limits of 2.5 ns.
 
 11.3.6 Antennas
 ~~~~~~~~~~~~~~~
 
-No diode may be added, so a violation must be cleared by the route itself
-or by a spare gate. This OpenROAD offers ``repair_antennas`` with
-``-jumper_only`` (a jumper lifts a stretch of the net to the layer above in
-the global route), ``-ratio_margin``, ``-iterations`` and
-``-allow_congestion``, and ``check_antennas``. ``detailed_route`` has no
-antenna option. The finishing script checks the routed change and, while
-a net violates, runs jumper rounds with the clock wires held, up to
-ANTENNA_ITERATIONS, and fails if a violation remains.
-
-On both revisions the check found 0 net and 0 pin violations, so no round
-ran. The jumper path is not proven. In a separate session on the routed
-base database, ``repair_antennas -jumper_only`` ran without error after
-the held route, but it inserted no jumper: at ``-ratio_margin 99`` it
-reported 7,991 violations, also after three of the new nets were routed
-again globally, and the following detailed route changed nothing. Where
-a violation appears in release 1.2, the fallback is a free buf_4 or
-inverter pair of a nearby cluster placed in the net near the sink, which
-cuts the antenna without a new cell.
+No diode may be added, and a jumper of ``repair_antennas -jumper_only``
+lifts a wire to the layer above, which the change must leave as it is. The
+finishing session therefore routes nothing: it checks the routed change,
+and a violation fails the stage. On both revisions the check found 0 net
+and 0 pin violations. A repair without diodes is not provided (design
+review, G7).
 
 11.3.7 ECO revision
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO revision of release 1.1 holds the counter, its adder and the spare
-clusters with the same names, masters and places as base revision 1.1, so
-the stage makes the same change with the same 16 gates there. Its route
-ends with 0 violations and 0 antenna violations, and its new paths keep the
-slack given in section 11.3.5.
+ECO revision 1.2 holds the counter, its adder and the spare clusters with
+the same names, masters and places as base revision 1.2, so the stage makes
+the same change with the same 26 cells there, and its route and new paths
+keep the figures given above in brackets.
 
 11.3.8 Stage
 ~~~~~~~~~~~~
 
-``make metal-eco`` runs ``metal_eco/metal_eco.tcl`` and
-``metal_eco/metal_eco_finish.tcl`` on each revision's final database
-(METAL_ECO_BASE_START and METAL_ECO_ECO_START) and writes the views to
-build/metal_eco/base and build/metal_eco/eco. The script takes nothing but
-the database. It finds the registers by name, the adder's roi_drop pins
-and the operand nets by evaluating the cone from the kit's Liberty
-functions, the clear term by its arrival at slow, and the clusters by
-distance. It checks the gated net against ``roi_drop & (clear_edge |
-~&drops)`` on 344 states before the route, and it fails if a cell of the
-input is added, moved, resized or removed, a clock net changes pins, or a
-new path, slew or capacitance fails. Cell and net names of release 1.2
-will differ from those above, so its figures must be read again on that
-build.
+``make metal-eco`` runs, for each revision:
+
+1. ``make check-fingerprint`` on the start against
+   ``runs/fingerprints/<revision>_1_2.txt``, which stops the stage unless
+   the start is the released 1.2 layout (design review, G3);
+2. ``metal_eco/metal_eco.tcl``: the change, its checks, the route and the
+   path, slew and wire reports, in one openroad session;
+3. ``metal_eco/metal_eco_finish.tcl``: the antenna check, the counts of
+   changed cells and the views, in a second session;
+4. ``make check-fingerprint`` on the result with only Metal1 to Metal4 and
+   Via1 to Via3 allowed to differ, and ``metal_eco/metal_changes.py``.
+
+The stage fails if a cell of the input is added, moved, resized or
+removed, a clock net changes pins, a gated net or the next state differs,
+a new path, slew or capacitance fails, a spare cell's output is above 0.5
+ns of slew at slow, an antenna or router violation remains, or a layer
+outside the list changes. Its thread count is pinned to 4 in
+``metal_eco/metal_eco.mk``, which is one of its inputs, with the SDC and
+the Liberty files (design review, G10). Its outputs are in
+``build/metal_eco/base`` and ``build/metal_eco/eco``: the views, and in
+``reports/`` the changes (``eco_changes.rpt``, ``wire_changes.rpt``), paths,
+wires, spare inventory and used spares.
 
 11.3.9 Checks
 ~~~~~~~~~~~~~
 
-The prototype's layouts were checked with ``signoff run`` on copies of the
-two sign-off configurations whose files name the prototype's views, whose
-``files.synth`` is a synthesis of the 1.3 RTL (``make synth-release``), and
-whose [frozen] table keeps base_layers, ports, pins, outline and
-clock_tree against the input database, with the layers Via4, Metal5,
-TopVia1, TopMetal1, TopVia2 and TopMetal2. The results are listed below.
-
-======================= ======================= ======================= ===================================
-Check                   Base revision           ECO revision            Note
-======================= ======================= ======================= ===================================
-equiv (1.3 RTL)         pass                    pass                    functional mode
-frozen                  pass                    pass                    0 cells added, moved or resized
-structure               pass                    pass                    unloaded ties accepted
-antenna                 pass                    pass
-routing                 pass                    pass
-slack, electrical       pass                    pass                    setup +0.076 / +0.175 ns, hold
-                                                                        +0.037 / +0.031 ns (signoff's read)
-lvs                     pass                    pass
-drc (kit deck)          pass                    pass                    density not checked by signoff
-clock wires             pass, 1,944 nets        pass, 1,944 nets        ``scripts/check_clock_wires.tcl``
-======================= ======================= ======================= ===================================
-
-signoff counts 0 cells added, removed, resized or moved and 46 nets
-rerouted on each revision, on base revision 1.1 the 41 nets of the change
-and the five neighbours of section 11.3.4. The same equivalence check fails on the unchanged
-base revision 1.1, on exactly the next states of the 16 DROPS registers, so
-it sees the change. The whole sign-off (bench, gate simulation, rtl, power,
-IR drop, clocks and the rest) was not run on the prototype.
+``signoff/overlay_engine.toml`` and ``signoff/overlay_engine_eco.toml``
+judge the two 1.3 layouts. ``files.synth`` is the synthesis of the 1.3 RTL
+(``make synth-release``), and the [frozen] table keeps base_layers, ports,
+pins, outline and clock_tree against the 1.2 layout, with the layers Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. ``make signoff`` runs
+them beside the two 1.2 configurations, whose frozen table of the
+result-stream ECO stands against base revision 1.2, and runs the own checks
+on all four layouts: each 1.3 layout's fingerprint against the committed
+1.2 one with the change's layers allowed, its wire changes, scan shift,
+clock wires against its 1.2 start with no net grown, clock tree, SRAM
+placement, floorplan and TopMetal2, and each disturbance check on a report
+made against its own start. The results are in runs/release_1_3.

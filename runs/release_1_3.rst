@@ -9,10 +9,11 @@ Run: release 1.3, DROPS by metal-only ECO
 1 State
 =======
 
-Release 1.3 is not made. The register-map revision is in the RTL, the
-bench and the documents, and the metal-only stage (``metal_eco/``) was
-drawn on the layouts of release 1.1 and tried once on base revision 1.2,
-where its new paths missed setup. This record gives what was run.
+The register-map revision is in the RTL, the bench and the documents. The
+metal-only stage (``metal_eco/``) was drawn on the layouts of release 1.1,
+tried once on base revision 1.2, where its new paths missed setup (section
+4), and changed at f87c525 for the findings of the design review, section 5
+(section 5). Section 6 gives the sign-off of release 1.3 on a clean clone.
 
 2 RTL and bench
 ===============
@@ -86,9 +87,132 @@ The route also drew 2 shapes on Metal5 and 4 vias on Via4, layers that the
 and the route must keep to Metal2 to Metal4. Neither fix is made yet, and
 no cell-adding change goes out under the name 1.3.
 
-5 Not run
-=========
+5 The change on release 1.2
+===========================
 
-The ECO revision's trial, the 1.3 sign-off, the own checks on a 1.3 layout,
-the inventory of spares after 1.3 and a second build of the stage were not
-run. The covering runs of findings G1 to G10 are open.
+5.1 What changed in the stage
+-----------------------------
+
+* G1: the adder's carry pin (``_70247_/C``) takes roi_drop & ~&drops, and
+  only the bit 0 sum pin (``_70326_/B1``) the copy with the clear term. The
+  stage checks the counter's 16 next states on 2,752 cases before it moves
+  a pin (specification, section 11.3.1).
+* G3: ``make metal-eco`` first holds each start to its committed 1.2
+  fingerprint.
+* G4: the route keeps to Metal2 to Metal4, with the upper-layer nets held
+  and stray guides lowered, and each result is held to its 1.2 fingerprint
+  with only Metal1 to Metal4 and Via1 to Via3 allowed to differ.
+* G5: the changed nets are counted from the fingerprint listings.
+* G6: each far cluster's output goes through its buf_4, and spare outputs
+  are held to 0.5 ns of slew at slow.
+* G7: the finishing session routes nothing; an antenna violation fails.
+* G8: the stage writes the spare inventory.
+* G10: the thread count is pinned to 4, and the SDC, Liberty files and
+  ``metal_eco.mk`` join the stamp.
+* ``make signoff`` and ``make release`` build 1.3 after the 1.2 layouts and
+  judge it (G2).
+
+5.2 Runs
+--------
+
+Each run was ``make metal-eco`` in clean clone a of release 1.2
+(``/var/cache``, built at cb4e967, fingerprints equal to the committed
+ones), both revisions side by side at 4 threads each. Both starts passed
+their fingerprint check in every run.
+
+===================================== ===========================================================
+Stage as run                          Result
+===================================== ===========================================================
+G1 and the layer range on the global  failed on the slew of two spare outputs: spare_12_or2_out
+route, whole range for the detailed   0.689 ns (615 um from an or2_1), spare_4_nor2_out 0.770 ns
+route                                 (378 um from a nor2_1); new paths +0.589 ns (carry) and
+                                      +3.108 ns (clear term) at slow. The route drew 2 Metal5
+                                      wires and 4 Via4 vias (spare_12_or2_out and
+                                      spare_4_nor2_out, about 102 um each at y = 157.5 um), read
+                                      from a fingerprint of its routed database
+buffers added, Metal2 to Metal4 for   stopped: the detailed router refused a guide of an
+both routes                           untouched net on Metal5 (DRT-0155, ``_00437_``), as the
+                                      flow notes warn
+upper-layer nets held, and            stopped: ``-top_routing_layer`` is no longer an option of
+``-top_routing_layer Metal4``         ``detailed_route`` (DRT-0510)
+without that option                   stopped: the incremental global route had given
+                                      spare_12_buf_out a guide on Metal5 (DRT-0155)
+stray guides lowered (f87c525)        passed on both revisions
+===================================== ===========================================================
+
+5.3 Result at f87c525
+---------------------
+
+Both revisions: 0 cells added, moved, resized or removed; 26 spare cells
+used; 0 router violations and 0 antenna nets; the detailed route took 4.7
+minutes. The fingerprint check passed with Via1, Metal2, Via2, Metal3, Via3
+and Metal4 changed and every other layer equal to the 1.2 layout.
+
+Spares used, by kind and cluster (the same on both revisions):
+
+========= ======= ================= ==========================================
+Cluster   Place   Cells             Use
+========= ======= ================= ==========================================
+32 (hub)  1,050,  inv_a, or2, nor2, AND of the three far outputs, the hold
+          159 um  nand2, mux2, and2 term with the clear leaf, both gated copies
+4         1,180,  and2, mux2, nand2, bits 0, 1, 5, 10, 11, 15
+          416 um  inv_a, inv_b,
+                  or2, nor2, buf
+3         918,    and2, mux2, nand2, bits 2, 3, 4, 12, 13
+          417 um  inv_a, or2, buf
+12        1,181,  and2, mux2, nand2, bits 6, 7, 8, 9, 14
+          642 um  inv_a, or2, buf
+========= ======= ================= ==========================================
+
+By kind: 4 each of and2, mux2, nand2 and or2, 2 nor2, 5 inverters and 3
+buf_4. Left after release 1.3: 30 nand2, 32 nor2, 30 and2, 30 or2, 30
+mux2, 63 inverters, 31 buf_4 and 34 flops, 30 clusters whole
+(``reports/spare_inventory.rpt``).
+
+Nets and layers changed (``reports/wire_changes.rpt``):
+
+=========================== ================= =================
+Item                        Base revision     ECO revision
+=========================== ================= =================
+nets whose pins changed     56                56
+nets whose wires changed    64                64
+redrawn by the router alone 8                 8
+Via1 / Metal2 nets          64 / 64           64 / 64
+Via2 / Metal3 nets          55 / 55           55 / 55
+Via3 / Metal4 nets          26 / 26           26 / 26
+Via4 and above              0                 0
+nets held for the route     1,954 clock and   1,954 clock and
+                            824 upper-layer   856 upper-layer
+=========================== ================= =================
+
+New paths, flow constraints, extracted wires:
+
+=================================== ================== ==================
+Paths                               Base, setup slow   ECO, setup slow
+                                    / hold fast        / hold fast
+=================================== ================== ==================
+into DROPS, start                   +0.521 / +0.264 ns +0.648 / +0.264 ns
+into DROPS, after                   +0.480 / +0.318 ns +0.479 / +0.319 ns
+through the clear term              +3.111 / +0.466 ns +3.080 / +0.474 ns
+through the carry copy              +0.989 / +0.582 ns +0.948 / +0.582 ns
+far outputs (setup slow): cluster   +1.284, +1.061,    +1.265, +1.058,
+4, 3, 12                            +0.989 ns          +0.948 ns
+=================================== ================== ==================
+
+The worst path into DROPS is an existing one (clear_seen through the carry
+chain); the new paths keep at least +0.948 ns. Spare outputs: 0.18 ns of
+slew at slow at worst. Register outputs: roi_drop 0.65 ns, drops[9] 0.58
+ns (limit 2.5 ns).
+
+6 Sign-off of release 1.3
+=========================
+
+Not yet run.
+
+7 Not run or not checked
+========================
+
+* A planted antenna violation (G7): the stage fails on one and has no
+  repair without diodes.
+* A register output that gains a long branch is not held to 0.5 ns (G6).
+* The stage uses only wholly free clusters (G8).

@@ -27,15 +27,15 @@ UNITS = [
     ("eco",       "eco_",                "#000000"),
     ("new",       "bp_",                 "#000000"),
     ("new_flop",  "status_backpressure", "#000000"),
-    ("spare_used", None,                 "#000000"),
     ("spare",     "spare_",              "#ff0000"),
     ("other",     "",                    "#808080"),
     ("wire",      None,                  "#0030ff"),
+    ("spare_used", None,                 "#000000"),
 ]
 
 # The few cells of the functional change and the spare clusters are drawn
 # larger than life, so that they show at the picture's scale.
-MARKED = {"new": 7.0, "new_flop": 7.0, "spare": 4.0, "spare_used": 9.0, "wire": 1.5}
+MARKED = {"new": 7.0, "new_flop": 7.0, "spare": 4.0, "spare_used": 12.0, "wire": 1.5}
 
 layout = db.Layout()
 layout.dbu = 0.01
