@@ -111,6 +111,15 @@ for revision in base eco; do
                                     FINGERPRINT_DIR=build/fingerprint_metal_$revision \
                                     FINGERPRINT_REFERENCE=runs/fingerprints/${revision}_1_2.txt \
                                     FINGERPRINT_LAYERS=$m_layers
+  # The release's own fingerprint, once committed; a release run needs it.
+  if [ -f runs/fingerprints/${revision}_1_3.txt ] || [ "${1:-}" = --release ]; then
+    check m-$revision-fingerprint-1-3 make --no-print-directory check-fingerprint FINGERPRINT_DB=$metal.odb \
+                                    FINGERPRINT_DIR=build/fingerprint_metal_${revision}_1_3 \
+                                    FINGERPRINT_REFERENCE=runs/fingerprints/${revision}_1_3.txt
+  else
+    echo "=== m-$revision-fingerprint-1-3"
+    echo "    skipped: runs/fingerprints/${revision}_1_3.txt is not committed yet"
+  fi
   check m-$revision-wire-changes  python3 metal_eco/metal_changes.py \
                                     build/metal_eco/$revision/fingerprint_start/listing \
                                     build/fingerprint_metal_$revision/listing \
