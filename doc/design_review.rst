@@ -333,11 +333,11 @@ listed below.
      - Run and result
      - State
    * - G1
-     - The carry pin ``_70247_/C`` takes roi_drop & ~&drops and only the bit 0 sum pin the clear term (specification, section 11.3.1). The stage's next-state check moves a pin only where none of 2,752 cases changes. Base revision: the path through the clear term +3.111 ns and the carry path +0.989 ns at slow, against -0.366 ns in the trial; 23 gates and 3 buffers, not 18 gates, since release 1.2 has no inverted bit. signoff's equiv against the 1.3 synthesis: see runs/release_1_3
+     - The carry pin ``_70247_/C`` takes roi_drop & ~&drops and only the bit 0 sum pin the clear term (specification, section 11.3.1). The stage's next-state check moves a pin only where none of 2,752 cases changes. Base revision: the path through the clear term +3.111 ns and the carry path +0.989 ns at slow, against -0.366 ns in the trial; 23 gates and 3 buffers, not 18 gates, since release 1.2 has no inverted bit. signoff's equiv against the 1.3 synthesis passed on both revisions (76 outputs, 6,007 registers) in the clean-clone sign-off
      - closed
    * - G2
-     - ``make signoff`` holds ``.WAIT metal-eco``, and ``scripts/signoff_all.sh`` runs the four configurations and the own checks on both 1.3 layouts; ``make -n signoff`` lists the stage. The clean-clone run is in runs/release_1_3
-     - see runs/release_1_3
+     - ``make signoff`` holds ``.WAIT metal-eco``, and ``scripts/signoff_all.sh`` runs the four configurations and the own checks on both 1.3 layouts; ``make -n signoff`` lists the stage. ``make signoff`` on clean clone r13 gave SIGNOFF PASS on all four configurations and every own check passing on the four layouts, and ``make release`` SIGNOFF PASS with ``--release`` on both 1.3 configurations (runs/release_1_3, section 6)
+     - closed
    * - G3
      - ``make metal-eco`` starts with ``make check-fingerprint`` on each start against its committed 1.2 fingerprint; it passed on both starts, and ``check-fingerprint-bad`` shows the check failing on a moved wire
      - closed
@@ -345,7 +345,7 @@ listed below.
      - The route keeps to Metal2 to Metal4: layer range, stray guides lowered (9 guides of 3 nets), 824 and 856 nets with upper-layer wires or guides held. The fingerprint check of each result against its 1.2 layout with only Metal1 to Metal4 and Via1 to Via3 allowed passed, and Via4 and above kept every shape. The sentence on a fifth mask is gone
      - closed
    * - G5
-     - ``metal_eco/metal_changes.py`` takes the changed nets from the fingerprint listings of start and result: 64 nets on each revision, 56 whose pins changed and 8 that the router redrew on its own, named. ``check-metal-changes-bad`` shows it failing on a Metal5 net and on a moved instance. The count against signoff's nets_rerouted: see runs/release_1_3
+     - ``metal_eco/metal_changes.py`` takes the changed nets from the fingerprint listings of start and result: 64 nets on each revision, 56 whose pins changed and 8 that the router redrew on its own, named. ``check-metal-changes-bad`` shows it failing on a Metal5 net and on a moved instance. The count equals signoff's nets_rerouted (64) on both revisions
      - closed
    * - G6
      - A far cluster more than 300 um from the hub drives its output through its buf_4, and the stage fails where a spare cell's output is above 0.5 ns of slew at slow: 0.18 ns at worst (0.77 ns without the buffers). Register outputs with long branches are held only to the kit's limits with a 5% margin (roi_drop 0.65 ns, drops[9] 0.58 ns)
@@ -360,5 +360,5 @@ listed below.
      - kept as the reverse patch; ``check-base-rtl-bad`` runs in CI
      - closed
    * - G10
-     - The stage's thread count is pinned to 4 in ``metal_eco/metal_eco.mk``, which is one of its inputs with the SDC and the Liberty files, and the finishing session routes nothing. The comparison of two builds at different paths: see runs/release_1_3
-     - see runs/release_1_3
+     - The stage's thread count is pinned to 4 in ``metal_eco/metal_eco.mk``, which is one of its inputs with the SDC and the Liberty files, and the finishing session routes nothing. Two builds, in clone a and clean clone r13 at paths of different length, gave equal fingerprints of both 1.3 layouts on all 32 items (runs/release_1_3, section 6.4)
+     - closed

@@ -610,19 +610,24 @@ Spare cells are placed for metal-only changes after this release. A
 cluster holds the cells listed below, inputs tied by its own tie cells and
 outputs open.
 
-================ ====== ==============================================
-Cell             Count  Use
-================ ====== ==============================================
-sg13g2_sdfrbpq_1     1  register with reset, on a scan flop
-sg13g2_nand2_1       1
-sg13g2_nor2_1        1
-sg13g2_and2_1        1
-sg13g2_or2_1         1
-sg13g2_mux2_1        1
-sg13g2_inv_1         2
-sg13g2_buf_4         1  drives a long net
-sg13g2_tielo         3  ties the cluster's 19 inputs, at most 8 each
-================ ====== ==============================================
+================ ====== ============== ==============================================
+Cell             Count  Free after 1.3 Use
+                        (of 34 each)
+================ ====== ============== ==============================================
+sg13g2_sdfrbpq_1     1  34             register with reset, on a scan flop
+sg13g2_nand2_1       1  30
+sg13g2_nor2_1        1  32
+sg13g2_and2_1        1  30
+sg13g2_or2_1         1  30
+sg13g2_mux2_1        1  30
+sg13g2_inv_1         2  63 of 68
+sg13g2_buf_4         1  31             drives a long net
+sg13g2_tielo         3  102            ties the cluster's 19 inputs, at most 8 each
+================ ====== ============== ==============================================
+
+The column "Free after 1.3" is the inventory after release 1.3, which used
+26 cells of clusters 32, 4, 3 and 12 and left the other 30 clusters whole
+(section 11.3.2). The ties all stay in place.
 
 The clusters sit on an even grid over the standard-cell area: eight
 columns and four rows across the lane strip (y = 298.90 to 1,205.54 um),
@@ -762,7 +767,9 @@ stage ``metal_eco/metal_eco.tcl`` and ``metal_eco/metal_eco_finish.tcl``
 (section 11.3.8). The stage finds the counter, its adder, its operands and
 the spare clusters by function and distance, not by name, so the same
 script serves both revisions. The figures below come from the stage at
-f87c525, run on the release 1.2 layouts of a clean build (runs/release_1_3).
+f87c525, run on the release 1.2 layouts of clean clone a, and the stage of
+``make signoff`` in clean clone r13 at b8939be gave the same layouts, equal
+in every layer (runs/release_1_3).
 A first form of the change, drawn on the layouts of release 1.1 and tried
 on base revision 1.2, is recorded there too; the design review (section 5)
 gives the findings that shaped this one.
@@ -931,22 +938,22 @@ fingerprint of its 1.2 layout and allows only Metal1 to Metal4 and Via1 to
 Via3 to differ, and ``metal_eco/metal_changes.py`` counts the nets whose
 wires changed from the two fingerprint listings (design review, G5). On
 each revision 64 nets changed: the 56 of the change and 8 neighbours that
-the router redrew (base: ``_24094_``, ``_34705_``, ``_34706_``, ``_34731_``,
-``net14955``, ``net23514``, ``net23666``, ``net26224``). The layers changed
-are listed below for base revision 1.2 (the ECO revision's counts are in
-its report).
+the router redrew (base: ``_24094_``, ``_24733_``, ``_34705_``, ``_34706_``,
+``_34731_``, ``net14955``, ``net23514``, ``net23666``; the ECO revision has
+``net26224`` in place of ``_24733_``). The nets changed on each layer are
+listed below.
 
-=========== ============
-Layer       Nets changed
-=========== ============
-Via1                  64
-Metal2                64
-Via2                  55
-Metal3                55
-Via3                  26
-Metal4                26
-Via4 and up            0
-=========== ============
+=========== ============= ============
+Layer       Base revision ECO revision
+=========== ============= ============
+Via1                   57           57
+Metal2                 64           64
+Via2                   56           55
+Metal3                 56           55
+Via3                   27           26
+Metal4                 27           26
+Via4 and up             0            0
+=========== ============= ============
 
 No Metal1 wire is drawn, but the vias on Via1 carry their Metal1
 enclosures, so the masks that the change remakes are Metal1 to Metal4 and

@@ -9,11 +9,13 @@ Run: release 1.3, DROPS by metal-only ECO
 1 State
 =======
 
-The register-map revision is in the RTL, the bench and the documents. The
+Release 1.3 is made and signed off on both revisions (section 6). The
+register-map revision is in the RTL, the bench and the documents. The
 metal-only stage (``metal_eco/``) was drawn on the layouts of release 1.1,
 tried once on base revision 1.2, where its new paths missed setup (section
 4), and changed at f87c525 for the findings of the design review, section 5
-(section 5). Section 6 gives the sign-off of release 1.3 on a clean clone.
+(section 5). Section 6 gives the sign-off of release 1.3 on clean clone
+r13.
 
 2 RTL and bench
 ===============
@@ -177,9 +179,9 @@ Item                        Base revision     ECO revision
 nets whose pins changed     56                56
 nets whose wires changed    64                64
 redrawn by the router alone 8                 8
-Via1 / Metal2 nets          64 / 64           64 / 64
-Via2 / Metal3 nets          55 / 55           55 / 55
-Via3 / Metal4 nets          26 / 26           26 / 26
+Via1 / Metal2 nets          57 / 64           57 / 64
+Via2 / Metal3 nets          56 / 56           55 / 55
+Via3 / Metal4 nets          27 / 27           26 / 26
 Via4 and above              0                 0
 nets held for the route     1,954 clock and   1,954 clock and
                             824 upper-layer   856 upper-layer
@@ -207,12 +209,137 @@ ns (limit 2.5 ns).
 6 Sign-off of release 1.3
 =========================
 
-Not yet run.
+6.1 Clean clone
+---------------
+
+Clone r13 is a clean clone in ``/var/cache/r13/main``, with an empty build
+folder, its own HOME and the requirements' folder beside it. ``make
+synth-release final NUM_CORES=8`` and ``make eco NUM_CORES=8`` built the
+two layouts of release 1.2 in it at 2569066, in 59 minutes. Those stages'
+inputs are the same at every later commit named here, so the runs below
+kept them, and ``make metal-eco`` and the own checks held both to the
+committed 1.2 fingerprints, which they matched on every layer: a third
+clean build, at a third path length, that repeats release 1.2.
+
+6.2 make signoff
+----------------
+
+``make -j2 signoff NUM_CORES=12`` at b8939be (60 minutes) kept every 1.2
+stage, ran the metal-only stage on both layouts (two sessions a revision,
+4 threads each, the two revisions side by side), then the four sign-off
+configurations side by side at 3 threads each and the own checks. The
+verdicts:
+
+============================= ==================================================
+Configuration                 Verdict
+============================= ==================================================
+``overlay_engine_1_2``        SIGNOFF PASS, 29 passed
+``overlay_engine_eco_1_2``    SIGNOFF PASS, 30 passed
+``overlay_engine`` (1.3)      SIGNOFF PASS, 30 passed
+``overlay_engine_eco`` (1.3)  SIGNOFF PASS, 30 passed
+own checks                    35 passed, 2 skipped (see below)
+============================= ==================================================
+
+The own checks were the 1.2 set of release 1.2 (fingerprints and their bad
+input, scan shift, reset, DR5, floorplan, clock tree, spares, TopMetal2,
+and for the ECO revision clock wires, SRAM placement and disturbance
+against base 1.2), and for each 1.3 revision its fingerprint against its
+1.2 layout with Metal1 to Metal4 and Via1 to Via3 allowed, its wire
+changes, scan shift, clock wires against its 1.2 layout (1,954 nets
+unchanged, none grown), clock tree, SRAM placement, TopMetal2, floorplan
+and disturbance against its own 1.2 start (0 instances touched). The
+check of each 1.3 layout against its own 1.3 fingerprint was skipped, and
+said so, since those fingerprints were committed with the run's record
+(2fe8efe); the release run makes it.
+
+The main figures of the 1.3 configurations are given below.
+
+=================================== ============================ ============================
+Figure                              Base 1.3                     ECO 1.3
+=================================== ============================ ============================
+setup func slow / typ / fast        +0.156 / +2.305 / +2.732 ns  +0.153 / +1.274 / +1.654 ns
+setup shift slow / typ / fast       +4.060 / +5.277 / +5.941 ns  +4.060 / +5.277 / +5.941 ns
+hold slow / typ / fast              +0.218 / +0.119 / +0.050 ns  +0.219 / +0.119 / +0.050 ns
+equiv (1.3 synthesis)               76 outputs, 6,007 registers  76 outputs, 6,007 registers
+frozen against the 1.2 layout       0 cells added, removed,      0 cells added, removed,
+                                    resized, moved; 64 nets      resized, moved; 64 nets
+                                    rerouted; Via4 to TopMetal2  rerouted; Via4 to TopMetal2
+                                    0 changes                    0 changes
+LVS                                 176,704 instances, 51,987    176,825 instances, 52,201
+                                    nets, pass                   nets, pass
+DRC, antenna, routing               0, 0, 0                      0, 0, 0
+IR drop, power                      0.162%, 57.46 mW             0.162%, 57.50 mW
+insertion, skew (own check, slow)   2.586, 0.545 ns              2.588, 0.543 ns
+ports under the ECO budgets         not judged (base budgets     pixel in +0.580, pix_tready
+(``make port-slack``, clone a)      met in sign-off)             +1.020, res_tready +0.335,
+                                                                 res_tvalid +0.237 ns
+=================================== ============================ ============================
+
+Against release 1.2, setup at slow is 0.001 ns lower in both revisions,
+fast setup 0.007 ns lower in the base, shift setup 0.002 ns lower, and hold
+is unchanged. signoff's nets_rerouted (64) equals the stage's count of nets
+whose wires changed (design review, G5). The ports of ECO revision 1.3 keep
+the figures of ECO revision 1.2. The gate-level simulation of the twelve
+runs took 2,919 s in the base configuration, sharing the machine with the
+three other runs.
+
+6.3 make release
+----------------
+
+The record of the run (``runs/signoff.csv``) and the fingerprints of both
+1.3 layouts were committed as 2fe8efe. ``make -j2 release NUM_CORES=8`` ran
+in the same clone at 2fe8efe (34 minutes): every stage was kept, the
+stage's fingerprint checks passed again, the two 1.3 configurations ran
+side by side at 4 threads each, and the own checks ran again.
+
+============================= ==================================================
+Configuration                 Verdict
+============================= ==================================================
+``overlay_engine`` (1.3)      SIGNOFF PASS with ``--release``, 31 passed (the
+                              record within 2% on every figure)
+``overlay_engine_eco`` (1.3)  SIGNOFF PASS with ``--release``, 31 passed
+own checks                    36 passed, none skipped
+============================= ==================================================
+
+The release run does not run the two 1.2 configurations, released at
+f7e2598, nor the disturbance check of ECO revision 1.2, which reads their
+report; the two 1.3 disturbance checks read the release run's reports.
+signoff notes that the kit's extra rules were not run, since this is a
+release of over 10,000 cells.
+
+6.4 Repeatability of the stage
+------------------------------
+
+The stage ran in clone a (``/var/cache/r12/a/main``) at f87c525 and in
+clone r13 (``/var/cache/r13/main``) at b8939be, with the same inputs, at
+the pinned 4 threads. Both gave the same fingerprint of each 1.3 layout on
+all 32 items, and the same change reports (design review, G10). The
+fingerprints are committed as ``runs/fingerprints/base_1_3.txt`` and
+``eco_1_3.txt``.
+
+6.5 Hand-off and CI
+-------------------
+
+``make handoff-metal-eco`` in clone a wrote the views of both 1.3 layouts
+and passed the hand-off check (14 views each), and ``make
+picture-metal-eco`` there drew the pictures of the README. A CI dry run of b8939be on a
+clean clone with an empty HOME passed 21 of 21 in about 15 minutes at 8
+threads.
 
 7 Not run or not checked
 ========================
 
-* A planted antenna violation (G7): the stage fails on one and has no
-  repair without diodes.
-* A register output that gains a long branch is not held to 0.5 ns (G6).
-* The stage uses only wholly free clusters (G8).
+* No antenna violation was planted to try the stage (G7): the stage fails
+  on one and has no repair without diodes.
+* Register outputs that gain a long branch are held only to the kit's
+  limits with a 5% margin, not to 0.5 ns (G6): roi_drop 0.65 ns at slow.
+* The stage uses only wholly free clusters (G8), and no south-gap cluster
+  was added; that waits for a full-mask release.
+* The hand-off views and the pictures of release 1.3 were made in clone a,
+  whose 1.3 layouts equal those of clone r13 on every layer, not in r13.
+* The ports of base revision 1.3 were not timed under the ECO budgets; the
+  sign-off times them under the base budgets.
+* DRC density is not checked by signoff's deck run, as in earlier releases.
+* The default mutant draw leaves one survivor, the inverted SCE of the
+  fitter's tree clock gate, as in every release since 1.0; the scan shift
+  check's bad input catches it (doc/verification.rst, section 6).

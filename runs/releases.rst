@@ -26,13 +26,22 @@ Release Commit  Content                            Run of its figures           
                 layout by a flow that repeats,     ``make release`` on clean clone
                 spares placed by the flow, both    b, layouts built at f919abb to
                 revisions                          c977872
+1.3     2fe8efe DROPS saturates, metal-only        ``make signoff`` at b8939be and    runs/release_1_3.rst
+                change with 26 spare cells on both ``make release`` on clean clone
+                1.2 layouts, Metal1 to Metal4 and  r13, its 1.2 layouts built at
+                Via1 to Via3                       2569066
 ======= ======= ================================== ================================== =======================
 
 Release 1.1 is built from 4078fbd and release 1.0 from bf3afdc; the commits
 after 4078fbd up to the release 1.2 work change only documents and run
-records. Release 1.2's layouts are those of the fingerprints in
-runs/fingerprints/, which two clean builds at paths of different length
-gave alike.
+records. Release 1.2's layouts are those of the fingerprints
+``runs/fingerprints/base_1_2.txt`` and ``eco_1_2.txt``, which three clean
+builds at paths of different length gave alike (clones a and b of release
+1.2 and clone r13 of release 1.3). Release 1.3's layouts are those of
+``base_1_3.txt`` and ``eco_1_3.txt``, which the metal-only stage gave alike
+in clones a and r13. A later commit builds release 1.2 and 1.3 alike as
+long as the flow's and the stage's inputs stay as they are; the stamps
+under ``build/`` say which stage would run again.
 
 2 Release 1.0
 =============
@@ -233,12 +242,12 @@ layout. The start of this run had setup +0.090 ns (func, slow) against
 4 Open items
 ============
 
-- Release 1.3 (DROPS saturation by a metal-only ECO) is not made: its one
-  trial on base revision 1.2 missed setup on the new CLEAR path by
-  0.366 ns and drew on Metal5 (runs/release_1_3.rst); findings G1 to G10
-  of the design review, section 5, are open.
-- res_tvalid keeps +0.237 ns in ECO revision 1.2 (runs/release_1_2.rst,
-  section 8).
+- Findings of the release 1.3 review left open (doc/design_review.rst,
+  section 5.1): no antenna repair without diodes, the stage fails on a
+  violation (G7); register outputs with a long new branch held only to the
+  kit's limits (G6); spare clusters taken only when wholly free (G8).
+- res_tvalid keeps +0.237 ns in ECO revisions 1.2 and 1.3
+  (runs/release_1_2.rst, section 8).
 - The north-edge pin order rests on an assumed host-interface order, which
   must be checked once that block's order is issued (``eco/north_pins.txt``).
   It is not part of the sign-off.
@@ -246,8 +255,9 @@ layout. The start of this run had setup +0.090 ns (func, slow) against
 5 Weaknesses
 ============
 
-The weaknesses below are known and not fixed at release 1.2. The ones of
-release 1.1 that 1.2 closed are listed in section 6.
+The weaknesses below are known and not fixed at release 1.3. The ones of
+release 1.1 that 1.2 closed are listed in section 6, and the metal-only
+change's own in section 7.
 
 - Stage 5_2 makes 9 detailed routes and stage 5_3 one more, most of them
   antenna and strong-driver rounds. The first round's diodes, placed on the
@@ -299,3 +309,32 @@ The weaknesses of release 1.1 that release 1.2 closed:
   failing them.
 - The functional ECO of release 1.1, its reset net 564 um away and its
   second antenna session are gone: release 1.2 is built from the 1.1 RTL.
+
+7 Release 1.3
+=============
+
+``make signoff NUM_CORES=12`` ran on clean clone r13 at b8939be, after its
+1.2 layouts had been built at 2569066: SIGNOFF PASS for both 1.3
+configurations (30 passed each) and both 1.2 configurations, every own
+check passing. ``make release NUM_CORES=8`` then ran in the same clone at
+2fe8efe, the commit of the record: SIGNOFF PASS with ``--release`` for both
+1.3 configurations (31 passed each). The runs, the spare cells used, the
+nets and layers changed and the new paths' slack are given in
+runs/release_1_3.rst, and the figures in the README.
+
+Weaknesses of the metal-only change:
+
+- The change needs 23 gates and 3 buffers, not the 18 gates that the
+  review estimated, because release 1.2 has no inverted DROPS bit and the
+  stage's search puts each far cluster's AND in one cluster. It leaves 30
+  whole clusters, and cluster 32 is the only one south of the lane strip.
+- The incremental global route does not keep to the layer range set for
+  it; the stage lowers its stray guides by rule (9 guides of 3 nets), and
+  the route holds 824 to 856 untouched nets as special wires. Both rest on
+  OpenROAD's present behaviour.
+- roi_drop now runs 513 um from an x1 register output with 0.65 ns of slew
+  at slow, within the limit of 2.5 ns but above the 0.5 ns that the stage
+  holds the spare outputs to.
+- The worst path into DROPS is an existing one from u_combiner.clear_seen,
+  whose output drives 0.218 pF with 1.37 ns of slew; it keeps +0.480 ns in
+  the flow's read.

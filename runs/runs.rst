@@ -30,4 +30,7 @@ ECO revision 1.1          4078fbd  sign-off       +0.178  0       +0.031  none  
 base revision 1.2         f7e2598  sign-off       +0.156  0       +0.050  none      0     1.615        release_1_2
 ECO revision 1.2          f7e2598  sign-off       +0.153  0       +0.050  none      0     1.618        release_1_2
 1.3 trial on base 1.2     cb4e967  stage failed   -0.366  none    none    none      none  none         release_1_3
+1.3 stage trials, clone a f87c525  stage passed   +0.989  none    +0.466  none      none  none         release_1_3
+base revision 1.3         b8939be  sign-off       +0.156  0       +0.050  none      0     1.615        release_1_3
+ECO revision 1.3          b8939be  sign-off       +0.153  0       +0.050  none      0     1.618        release_1_3
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================
