@@ -322,9 +322,9 @@ fingerprints are committed as ``runs/fingerprints/base_1_3.txt`` and
 
 ``make handoff-metal-eco`` in clone a wrote the views of both 1.3 layouts
 and passed the hand-off check (14 views each), and ``make
-picture-metal-eco`` there drew the pictures of the README. A CI dry run of b8939be on a
-clean clone with an empty HOME passed 21 of 21 in about 15 minutes at 8
-threads.
+picture-metal-eco`` there drew the pictures of the README. CI dry runs of b8939be and
+e334afd on clean clones with an empty HOME passed 21 of 21 in about 15 and
+18 minutes at 8 threads.
 
 7 Not run or not checked
 ========================

@@ -131,9 +131,9 @@ ci-flow`), the DR5 check and the four-state reset simulation on that
 synthesis, the constraint check's bad input (a register taken off its
 clock), the floorplan check's bad inputs, the TopMetal2 check's bad input,
 the scan shift simulation, and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, N failed`; a dry run of
-b8939be on a clean clone with an empty HOME passed 21 of 21 in about 15
-minutes on 8 threads.
+database. It ends with a line `ci: N passed, N failed`; dry runs of
+b8939be and e334afd on clean clones with an empty HOME passed 21 of 21 in
+about 15 and 18 minutes on 8 threads.
 
 `make signoff` builds both layouts of release 1.2 from the committed files
 (the base flow on the 1.1 RTL that `make base-rtl` writes, and the ECO
