@@ -79,11 +79,11 @@ check-reset-x-bad:
 
 # A copy of the RTL whose STATUS.BACKPRESSURE ignores CLEAR, and one whose
 # DROPS wraps, must fail the backpressure run, and the committed RTL must
-# pass it. The 1.1 RTL of the base flow must pass it with +drops_wrap.
+# pass it.
 BENCH_BAD = $(CHECK_BUILD)/backpressure_bad
 
 .PHONY: check-bench-bad
-check-bench-bad: base-rtl
+check-bench-bad:
 	rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)/rtl
 	cp $(RTL_FILES) $(BENCH_BAD)/rtl/
 	patch -s -d $(BENCH_BAD) -p1 < tests/cases/backpressure_bad.patch
@@ -99,8 +99,6 @@ check-bench-bad: base-rtl
 	grep -E '^ERROR cycle [0-9]+ \[backpressure\] one drop over 65535: DROPS 00000000, expected 65535$$' $(CHECK_BUILD)/drops_wrap_bad.log
 	grep '^CHECK-BENCH FAIL: .*: the bench failed$$' $(CHECK_BUILD)/drops_wrap_bad.log
 	scripts/check_bench.sh $(CHECK_BUILD)/backpressure_good $(RTL_FILES) +test=backpressure +seed=7
-	scripts/check_bench.sh $(CHECK_BUILD)/drops_wrap_base $(addprefix $(BASE_RTL)/,$(RTL_NAMES)) \
-	  +test=backpressure +seed=7 +drops_wrap
 
 # Scan shift through every chain, on the stitched netlist
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_stitch.v
@@ -183,6 +181,12 @@ port-slack:
 	PORT_SLACK_DIR=$(PORT_SLACK_DIR) $(OPENROAD) scripts/port_slack.tcl | tee $(PORT_SLACK_DIR)/port_slack.rpt
 	grep -q '^port_slack: 0 groups short' $(PORT_SLACK_DIR)/port_slack.rpt
 
+# Port slack under the ECO budgets of both grades
+.PHONY: port-slack-grades
+port-slack-grades:
+	$(MAKE) --no-print-directory port-slack PORT_SLACK_SDC=eco/constraints/func.sdc PORT_SLACK_DIR=$(PORT_SLACK_DIR)/137
+	$(MAKE) --no-print-directory port-slack PORT_SLACK_SDC=eco/constraints/func_150.sdc PORT_SLACK_DIR=$(PORT_SLACK_DIR)/150
+
 # A pixel budget of 7.0 ns must fail the port slack check.
 .PHONY: port-slack-bad
 port-slack-bad:
@@ -223,17 +227,6 @@ check-utilization-bad: place
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(UTILIZATION_BAD)/filled.rpt 2>&1
 	grep '^FAIL  utilization' $(UTILIZATION_BAD)/filled.rpt
 	test "$$(grep -c '^FAIL' $(UTILIZATION_BAD)/filled.rpt)" -eq 1
-
-# ------------------------------------------------------------------------------
-# Base RTL
-# ------------------------------------------------------------------------------
-# A patch that brings back another RTL than release 1.1's must fail.
-.PHONY: check-base-rtl-bad
-check-base-rtl-bad:
-	mkdir -p $(CHECK_BUILD)
-	! $(MAKE) --no-print-directory base-rtl BASE_RTL=$(PROJECT_DIR)/$(CHECK_BUILD)/base_rtl_bad \
-	  BASE_PATCH=$(PROJECT_DIR)/tests/cases/base_rtl_bad/drops_saturation.patch > $(CHECK_BUILD)/base_rtl_bad.log 2>&1
-	grep '^overlay_engine.v: FAILED' $(CHECK_BUILD)/base_rtl_bad.log
 
 # ------------------------------------------------------------------------------
 # Clock wires
@@ -278,7 +271,7 @@ check-clock-wires-bad:
 # ------------------------------------------------------------------------------
 # The ECO revision starts from the base revision.
 ECO_LAYOUT      ?= build/eco/6_final
-ECO_CONFIG       = signoff/overlay_engine_eco_1_2.toml
+ECO_CONFIG       = signoff/overlay_engine_eco.toml
 ECO_REPORT      ?= build/signoff/overlay_engine_eco/report.json
 BASE_FINAL_DB    = build/flow/6_final.odb
 DISTURBANCE_BAD  = $(CHECK_BUILD)/disturbance_bad
@@ -406,20 +399,61 @@ check-fingerprint-bad:
 	! $(FINGERPRINT_CHECK) $(FINGERPRINT_BAD)/cut.txt $(FINGERPRINT_BAD)/base.txt > $(FINGERPRINT_BAD)/cut.rpt
 	grep '^FAIL  file .* instances can.t be parsed' $(FINGERPRINT_BAD)/cut.rpt
 
+# The items that release 2.0 must keep from release 1.3 to drop into the
+# top: the ports with their pins' layers and places, the outline and the
+# TopMetal1 supply straps. check-dropin holds FINGERPRINT_DB to them in
+# DROPIN_REFERENCE, the committed 1.3 fingerprint of the same revision.
+DROPIN_REFERENCE ?= runs/fingerprints/base_1_3.txt
+DROPIN_ITEMS      = design,units,die,core,pins,TopMetal1.special
+
+.PHONY: check-dropin check-dropin-bad
+check-dropin: fingerprint
+	$(FINGERPRINT_CHECK) $(FINGERPRINT_DIR)/fingerprint.txt $(DROPIN_REFERENCE) --items $(DROPIN_ITEMS) \
+	  > $(FINGERPRINT_DIR)/dropin.rpt; \
+	  status=$$?; cat $(FINGERPRINT_DIR)/dropin.rpt; exit $$status
+
+# The base must pass against DROPIN_REFERENCE. A copy of it with res_tdata[5]
+# moved by one pin pitch must fail on pins and nothing else, and differ from
+# the base in pins alone. An unknown or empty item list must fail.
+DROPIN_BAD = $(CHECK_BUILD)/dropin_bad
+
+check-dropin-bad:
+	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
+	FINGERPRINT_DB=$(BASE_FINAL_DB) FINGERPRINT_OUT=$(DROPIN_BAD)/base.txt \
+	  $(FINGERPRINT) > $(DROPIN_BAD)/base.log 2>&1
+	$(FINGERPRINT_CHECK) $(DROPIN_BAD)/base.txt $(DROPIN_REFERENCE) --items $(DROPIN_ITEMS) > $(DROPIN_BAD)/base.rpt
+	grep '^compared items that differ: none$$' $(DROPIN_BAD)/base.rpt
+	DROPIN_CASE_START=$(BASE_FINAL_DB) DROPIN_CASE_OUT=$(DROPIN_BAD)/moved.odb \
+	  openroad -no_init -exit -threads 1 tests/cases/dropin_bad/move_pin.tcl > $(DROPIN_BAD)/moved.log 2>&1
+	grep '^move_pin: res_tdata\[5\] ' $(DROPIN_BAD)/moved.log
+	FINGERPRINT_DB=$(DROPIN_BAD)/moved.odb FINGERPRINT_OUT=$(DROPIN_BAD)/moved.txt \
+	  $(FINGERPRINT) > $(DROPIN_BAD)/moved_fingerprint.log 2>&1
+	! $(FINGERPRINT_CHECK) $(DROPIN_BAD)/moved.txt $(DROPIN_REFERENCE) --items $(DROPIN_ITEMS) > $(DROPIN_BAD)/moved.rpt
+	grep '^FAIL  pins .* listing differs$$' $(DROPIN_BAD)/moved.rpt
+	test "$$(grep -c '^FAIL' $(DROPIN_BAD)/moved.rpt)" -eq 1
+	grep '^compared items that differ: pins$$' $(DROPIN_BAD)/moved.rpt
+	! $(FINGERPRINT_CHECK) $(DROPIN_BAD)/moved.txt $(DROPIN_BAD)/base.txt > $(DROPIN_BAD)/moved_full.rpt
+	test "$$(grep -c '^FAIL' $(DROPIN_BAD)/moved_full.rpt)" -eq 1
+	grep '^FAIL  pins ' $(DROPIN_BAD)/moved_full.rpt
+	! $(FINGERPRINT_CHECK) $(DROPIN_BAD)/base.txt $(DROPIN_REFERENCE) --items pins,Metal6.signal > $(DROPIN_BAD)/unknown.rpt
+	grep '^FAIL  items .* unknown items: Metal6.signal$$' $(DROPIN_BAD)/unknown.rpt
+	! $(FINGERPRINT_CHECK) $(DROPIN_BAD)/base.txt $(DROPIN_REFERENCE) --items , > $(DROPIN_BAD)/empty.rpt
+	grep '^FAIL  items .* names no item$$' $(DROPIN_BAD)/empty.rpt
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: early ci help signoff release
-# Rebuilds both layouts of release 1.2 (the base revision and the ECO
-# revision on it) from the committed files, makes release 1.3 on each by the
-# metal-only change, and runs the whole sign-off and the project's own checks
-# on all four layouts (scripts/signoff_all.sh). release judges the two 1.3
-# configurations against the release bars and runs the own checks again.
-# Each step takes its start as it stands, so .WAIT holds it back under -j.
-signoff: synth-release final .WAIT eco .WAIT metal-eco
+# Rebuilds both layouts of release 2.0 (the base revision and the ECO
+# revision on it) from the committed files, and runs the whole sign-off of
+# each at 137 and at 150 MHz and the project's own checks on both layouts
+# (scripts/signoff_all.sh). release runs the same four configurations
+# against the release bars and the own checks again. The ECO takes its start
+# as it stands, so .WAIT holds it back under -j.
+signoff: final .WAIT eco
 	bash scripts/signoff_all.sh
 
-release: synth-release final .WAIT eco .WAIT metal-eco
+release: final .WAIT eco
 	bash scripts/signoff_all.sh --release
 
 early: place

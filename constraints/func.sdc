@@ -1,7 +1,8 @@
 # ==============================================================================
-# func.sdc   Functional mode of overlay_engine
+# func.sdc   Functional mode of overlay_engine at 137 MHz
 # ==============================================================================
-set sdc_mode func
+set sdc_mode    func
+set speed_grade 137
 
 # Test controls
 # scan_en and test_mode are held low by the chip in functional operation.

@@ -1,12 +1,36 @@
 # ==============================================================================
 # overlay_engine.sdc   Clocks, budgets and exceptions of overlay_engine
 # ==============================================================================
-# Sourced by a mode file, which sets sdc_mode to func, shift or flow and holds
-# the mode's case analysis.
+# Sourced by a mode file, which sets sdc_mode to func, shift or flow and
+# speed_grade to 137 or 150, and holds the mode's case analysis. The ECO
+# revision's mode file also sets sdc_revision to eco.
 
 if {![info exists sdc_mode] || $sdc_mode ni {func shift flow}} {
   error "overlay_engine.sdc: set sdc_mode to func, shift or flow before sourcing it"
 }
+if {![info exists speed_grade] || $speed_grade ni {137 150}} {
+  error "overlay_engine.sdc: set speed_grade to 137 or 150 before sourcing it"
+}
+if {![info exists sdc_revision]} {
+  set sdc_revision base
+}
+if {$sdc_revision ni {base eco}} {
+  error "overlay_engine.sdc: sdc_revision must be base or eco"
+}
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+# core_clk period and port budgets in ns. Each budget keeps its share of the
+# period: pixel port 50% (65% after the ECO), result stream 40% (50% after the
+# ECO) and AXI4-Lite 45% of cfg_clk, rounded up to 10 ps.
+#                  period  pix   res   csr   eco_pix eco_res
+set grade_table {
+  137            { 7.30    3.65  2.92  6.60  4.75    3.65 }
+  150            { 6.667   3.34  2.67  6.01  4.34    3.34 }
+}
+lassign [dict get $grade_table $speed_grade] \
+  grade_period grade_pix grade_res grade_csr grade_eco_pix grade_eco_res
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -17,7 +41,7 @@ if {$sdc_mode eq "shift"} {
   create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name cfg_clk  -period $cfg_period  [get_ports cfg_clk]
 } else {
-  set core_period 7.30
+  set core_period $grade_period
   set cfg_period  [expr {2 * $core_period}]
   create_clock -name core_clk -period $core_period [get_ports core_clk]
   # cfg_clk is core_clk divided by two at the top, so it is created on its port
@@ -77,10 +101,14 @@ if {$sdc_mode eq "shift"} {
   set pix_budget  [expr {0.5 * $core_period}]
   set res_budget  [expr {0.5 * $core_period}]
   set csr_budget  [expr {0.5 * $cfg_period}]
+} elseif {$sdc_revision eq "eco"} {
+  set pix_budget  $grade_eco_pix
+  set res_budget  $grade_eco_res
+  set csr_budget  $grade_csr
 } else {
-  set pix_budget  3.65
-  set res_budget  2.92
-  set csr_budget  6.60
+  set pix_budget  $grade_pix
+  set res_budget  $grade_res
+  set csr_budget  $grade_csr
 }
 set core_half [expr {0.5 * $core_period}]
 set cfg_half  [expr {0.5 * $cfg_period}]
@@ -136,7 +164,31 @@ set_output_delay {*}$cfg_outside  -min 0.0        $cfg_scan_outputs
 # any time. Each is sampled as data by the first stage of its own two-flop
 # synchronizer (and, in test mode, bypasses it to reach the registers), so its
 # paths get no input delay and are bounded instead from the port itself to one
-# functional core period, without clock latency.
-set_max_delay -ignore_clock_latency 7.30 -from [get_ports {core_rst_n cfg_rst_n}]
+# functional core period of the grade, without clock latency.
+set_max_delay -ignore_clock_latency $grade_period -from [get_ports {core_rst_n cfg_rst_n}]
 # The synchronizer resolves any arrival, so the same paths take no hold check.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# ------------------------------------------------------------------------------
+# Test controls in the flow
+# ------------------------------------------------------------------------------
+# func and shift hold scan_en and test_mode by case analysis. The flow leaves
+# both free and times them as the signed-off modes do, so that repair works
+# on the paths that those modes have.
+if {$sdc_mode eq "flow"} {
+  # test_mode changes only while the clocks are stopped, and no signed-off
+  # mode starts a path at it.
+  set_false_path -from [get_ports test_mode]
+  # scan_en is low in func and switches only in shift, whose period is
+  # 40 ns. Its setup gets the cycles of the capturing clock that fit in that
+  # period, and its hold stays on the launching edge for the hold repair of
+  # shift paths. Both counts are in capturing clock cycles (-end), because
+  # the input delay refers to core_clk and cfg_clk registers capture too.
+  foreach {clock period} [list core_clk $core_period cfg_clk $cfg_period] {
+    set shift_cycles [expr {int(40.0 / $period)}]
+    set_multicycle_path -setup -end $shift_cycles \
+      -from [get_ports scan_en] -to [get_clocks $clock]
+    set_multicycle_path -hold -end [expr {$shift_cycles - 1}] \
+      -from [get_ports scan_en] -to [get_clocks $clock]
+  }
+}

@@ -1,7 +1,8 @@
 # ==============================================================================
-# shift.sdc   Scan shift mode of overlay_engine
+# shift.sdc   Scan shift mode of overlay_engine, 137 MHz grade
 # ==============================================================================
-set sdc_mode shift
+set sdc_mode    shift
+set speed_grade 137
 
 # Test controls
 # scan_en high selects the scan data input of every flip-flop and opens the

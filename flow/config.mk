@@ -10,6 +10,10 @@ export DESIGN_NAME     = overlay_engine
 export DESIGN_NICKNAME = overlay_engine
 export PLATFORM        = ihp-sg13g2
 
+# Threads of every openroad stage. The detailed router's result depends on
+# it, so it is fixed here and NUM_CORES only sets how many jobs run at once.
+export FLOW_THREADS = 8
+
 # ------------------------------------------------------------------------------
 # Sources and views
 # ------------------------------------------------------------------------------
@@ -45,7 +49,8 @@ export FAST_LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # The SDC derives its periods in Tcl, which the platform's sed cannot read.
-export ABC_CLOCK_PERIOD_IN_PS = 7300
+# The layout is built for the 150 MHz grade (6.667 ns).
+export ABC_CLOCK_PERIOD_IN_PS = 6667
 
 # The area script maps for delay despite its name. With the speed script the
 # netlist had 4.7% more area and 38% more buffers, and global placement ended

@@ -9,14 +9,8 @@
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-# The base flow builds release 1.2 from the RTL of release 1.1, which
-# metal_eco/drops_saturation.patch takes back out of rtl/. The metal-only ECO
-# then makes the change on that layout.
-BASE_RTL    = $(PROJECT_DIR)/build/base_rtl
-BASE_PATCH  = $(PROJECT_DIR)/metal_eco/drops_saturation.patch
-BASE_HASHES = $(PROJECT_DIR)/metal_eco/base_rtl.sha256
 RTL_NAMES  := $(notdir $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
-export VERILOG_FILES = $(addprefix $(BASE_RTL)/,$(RTL_NAMES))
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES))
 
 include $(FLOW_DIR)/config.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -28,11 +22,15 @@ export TMPDIR      = /tmp
 
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
-                NUM_CORES=$(NUM_CORES)
+                NUM_CORES=$(FLOW_THREADS)
 ORFS_RESULTS  = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export SYNTH_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 
 OPENROAD      = openroad -no_init -exit -threads $(NUM_CORES)
+
+# Every stage whose result depends on the thread count runs at FLOW_THREADS
+# (config.mk), so that NUM_CORES sets only how many jobs run side by side.
+STAGE_OPENROAD = env NUM_CORES=$(FLOW_THREADS) openroad -no_init -exit -threads $(FLOW_THREADS)
 STAMPS        = $(FLOW_BUILD)/stamps
 FLOW_LOGS     = $(FLOW_BUILD)/logs
 
@@ -63,7 +61,7 @@ endef
 # A stage script is read whole before it runs (run_script.tcl), at one fixed
 # path and environment (fixed_path.sh).
 FIXED_PATH       = PROJECT_DIR=$(PROJECT_DIR) $(FLOW_DIR)/fixed_path.sh
-openroad_session = $(FIXED_PATH) env STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(OPENROAD) $(FLOW_DIR)/run_script.tcl
+openroad_session = $(FIXED_PATH) env STAGE_SCRIPT=$(FLOW_DIR)/$(1).tcl $(STAGE_OPENROAD) $(FLOW_DIR)/run_script.tcl
 openroad_stage   = $(if $(filter detail_route,$(1)),$(DETAIL_ROUTE_SESSIONS),$(call openroad_session,$(1)))
 
 # Stage 5_2 makes one detailed route a session (detail_route.tcl says why),
@@ -88,40 +86,18 @@ $(SRAM_LIB_COPIES)/%.lib: $(PLATFORM_VIEWS)/lib/%.lib
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
-# Base RTL
-# ------------------------------------------------------------------------------
-# Written afresh on every call and held to the hashes of the release 1.1
-# files, so that a stale or wrong copy can't reach synthesis.
-.PHONY: base-rtl
-base-rtl:
-	@rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)/rtl
-	@cp $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES)) $(BASE_RTL)/rtl/
-	@patch -s -R -p1 -d $(BASE_RTL) < $(BASE_PATCH)
-	@mv $(BASE_RTL)/rtl/*.v $(BASE_RTL)/ && rmdir $(BASE_RTL)/rtl
-	@cd $(BASE_RTL) && sha256sum --quiet --strict -c $(BASE_HASHES)
-	@test "$$(ls $(BASE_RTL) | wc -l)" -eq "$$(wc -l < $(BASE_HASHES))"
-	@echo "base-rtl: release 1.1 RTL in $(BASE_RTL), hashes match"
-
-# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# synth is the base netlist (release 1.1 RTL). synth-release is the netlist
-# of the RTL in rtl/, against which signoff proves the metal-only ECO.
+# synth is the netlist that the base flow builds and signoff reads, and
+# synth-release another name for it, kept for the own checks.
 .PHONY: synth synth-release
-synth: base-rtl $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
+synth: $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
 	$(call run_stage,1_synth,$(VERILOG_FILES) $(LIB_FILES) $(FLOW_DIR)/config.mk,$(SYNTH_NETLIST), \
 	  $(ORFS) clean_synth && $(ORFS) $(SYNTH_NETLIST))
 
-RELEASE_SYNTH_BUILD   = $(PROJECT_DIR)/build/synth_release
-RELEASE_RTL           = $(addprefix $(PROJECT_DIR)/rtl/,$(RTL_NAMES))
-export RELEASE_NETLIST = $(RELEASE_SYNTH_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+export RELEASE_NETLIST = $(SYNTH_NETLIST)
 
-synth-release: STAMPS    = $(RELEASE_SYNTH_BUILD)/stamps
-synth-release: FLOW_LOGS = $(RELEASE_SYNTH_BUILD)/logs
-synth-release: $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
-	$(call run_stage,1_synth,$(RELEASE_RTL) $(LIB_FILES) $(FLOW_DIR)/config.mk,$(RELEASE_NETLIST), \
-	  $(ORFS) WORK_HOME=$(RELEASE_SYNTH_BUILD) VERILOG_FILES="$(RELEASE_RTL)" clean_synth && \
-	  $(ORFS) WORK_HOME=$(RELEASE_SYNTH_BUILD) VERILOG_FILES="$(RELEASE_RTL)" $(RELEASE_NETLIST))
+synth-release: synth
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
@@ -230,11 +206,17 @@ check-floorplan-bad:
 	grep -q '^FAIL  layers         MAX_ROUTING_LAYER is TopMetal2' $(FLOW_BUILD)/reports/floorplan_top_metal2.rpt
 	@echo "check-floorplan-bad: the good case passes and every faulty case fails"
 
-# Placed timing as signoff's modes read it, with the test controls held.
+# Timing of the placement or of the tree as signoff's modes read it, with the
+# test controls held, at both grades: make report-modes REPORT_STAGE=4_cts
+REPORT_STAGE ?= 3_3_detail_place
+REPORT_MODES ?= func_150 shift_150 func shift
+
 .PHONY: report-modes
-report-modes: place
-	@for mode in func shift; do \
-	  SDC_FILE=$(PROJECT_DIR)/constraints/$$mode.sdc $(OPENROAD) $(FLOW_DIR)/report_modes.tcl \
-	    > $(FLOW_LOGS)/report_$$mode.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/report_$$mode.log; exit 1; }; \
-	  sed -n '/^Timing /,/utilization/p' $(FLOW_LOGS)/report_$$mode.log; \
+report-modes:
+	@for mode in $(REPORT_MODES); do \
+	  REPORT_STAGE=$(REPORT_STAGE) SDC_FILE=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	    $(OPENROAD) $(FLOW_DIR)/report_modes.tcl \
+	    > $(FLOW_LOGS)/report_$(REPORT_STAGE)_$$mode.log 2>&1 || \
+	    { tail -n 20 $(FLOW_LOGS)/report_$(REPORT_STAGE)_$$mode.log; exit 1; }; \
+	  sed -n '/^Timing /,$$p' $(FLOW_LOGS)/report_$(REPORT_STAGE)_$$mode.log | grep -v '^\(Design area\|$$\)'; \
 	done

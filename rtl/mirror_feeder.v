@@ -14,7 +14,7 @@ module mirror_feeder #(
     input  wire               array_active,
     /* verilator lint_off UNUSEDSIGNAL */
     // With 40 lanes the search start is always 12 and needs no alignment
-    input  wire [5:0]         copy_start,
+    input  wire [5:0]         copy_offset,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [8*LANES-1:0] taps_above,
     output wire [8*LANES-1:0] taps_below
@@ -93,13 +93,8 @@ module mirror_feeder #(
 
     generate
         if (OFFSET > 0) begin : g_shift
-            /* verilator lint_off UNUSEDSIGNAL */
             // Legal search starts keep the offset below 2 ** OFFSET
-            wire [5:0] offset;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            assign offset  = copy_start - 6'd12;
-            assign aligned = row[{{(6-OFFSET){1'b0}}, offset[OFFSET-1:0], 3'b000} +: 8*SPAN];
+            assign aligned = row[{{(6-OFFSET){1'b0}}, copy_offset[OFFSET-1:0], 3'b000} +: 8*SPAN];
         end else begin : g_fixed
             assign aligned = row;
         end

@@ -214,40 +214,67 @@ module overlay_combiner (
     // ----------------------------------------------------------------------------
     wire        slice_ready;
     wire        push;
-    wire        axis_y;
-    wire        difference;
-    wire [15:0] pass_0;
-    wire [15:0] pass_180;
+    wire [2:0]  emit_next;
+    wire [15:0] overlay_x;
+    wire [15:0] shift_x;
+    wire [15:0] overlay_y;
+    wire [15:0] shift_y;
     wire [15:0] combined;
     wire [7:0]  missing;
     wire [31:0] word;
-    wire        word_last;
 
     assign push         = (emit_word != 3'd0) & slice_ready;
     assign release_slot = push & (emit_word == 3'd5);
-    assign axis_y       = (emit_word == 3'd3) | (emit_word == 3'd5);
-    assign difference   = (emit_word == 3'd2) | (emit_word == 3'd3);
-    assign pass_0       = axis_y ? {delta_0y[14], delta_0y} : {delta_0x[14], delta_0x};
-    assign pass_180     = axis_y ? {delta_180y[14], delta_180y} : {delta_180x[14], delta_180x};
-    assign combined     = difference ? pass_0 - pass_180 : pass_0 + pass_180;
-    assign missing      = ~slot_member[8*emit_slot +: 8];
-    assign word         = (emit_word == 3'd1) ? {targets[7:0], slot_fit[8*emit_slot +: 8], slot_dropped[8*emit_slot +: 8], missing}
-                                              : {{16{combined[15]}}, combined};
-    assign word_last    = (emit_word == 3'd5);
+    assign emit_next    = starting     ? 3'd1 :
+                          release_slot ? 3'd0 :
+                          push         ? emit_word + 3'd1 : emit_word;
 
     always @(posedge clock) begin
         if (!reset_n) begin
             emit_slot <= 1'b0;
             emit_word <= 3'd0;
-        end else if (starting) begin
-            emit_word <= 3'd1;
-        end else if (release_slot) begin
-            emit_word <= 3'd0;
-            emit_slot <= ~emit_slot;
-        end else if (push) begin
-            emit_word <= emit_word + 3'd1;
+        end else begin
+            emit_word <= emit_next;
+            if (release_slot) begin
+                emit_slot <= ~emit_slot;
+            end
         end
     end
+
+    // Word selects, decoded from the next word count so that the result word
+    // mux takes its selects straight from registers. Every other count,
+    // idle included, selects the X axis TIS, as the word count did.
+    reg word_status;
+    reg word_overlay_x;
+    reg word_overlay_y;
+    reg word_last;
+
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            word_status    <= 1'b0;
+            word_overlay_x <= 1'b0;
+            word_overlay_y <= 1'b0;
+            word_last      <= 1'b0;
+        end else begin
+            word_status    <= (emit_next == 3'd1);
+            word_overlay_x <= (emit_next == 3'd2);
+            word_overlay_y <= (emit_next == 3'd3);
+            word_last      <= (emit_next == 3'd5);
+        end
+    end
+
+    // Overlay and TIS of both axes in parallel
+    assign overlay_x = {delta_0x[14], delta_0x} - {delta_180x[14], delta_180x};
+    assign shift_x   = {delta_0x[14], delta_0x} + {delta_180x[14], delta_180x};
+    assign overlay_y = {delta_0y[14], delta_0y} - {delta_180y[14], delta_180y};
+    assign shift_y   = {delta_0y[14], delta_0y} + {delta_180y[14], delta_180y};
+
+    assign combined = word_overlay_x ? overlay_x :
+                      word_overlay_y ? overlay_y :
+                      word_last      ? shift_y   : shift_x;
+    assign missing  = ~slot_member[8*emit_slot +: 8];
+    assign word     = word_status ? {targets[7:0], slot_fit[8*emit_slot +: 8], slot_dropped[8*emit_slot +: 8], missing}
+                                  : {{16{combined[15]}}, combined};
 
     // ----------------------------------------------------------------------------
     // Two-entry output slice

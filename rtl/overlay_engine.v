@@ -181,7 +181,7 @@ module overlay_engine #(
     wire [3:0]  row_write;
     wire [1:0]  row_pair;
     wire        copy_load;
-    wire [5:0]  copy_start;
+    wire [5:0]  copy_offset;
     wire        array_active;
     wire        accumulate_enable;
     wire        accumulate_first;
@@ -206,7 +206,7 @@ module overlay_engine #(
         .row_write         (row_write),
         .row_pair          (row_pair),
         .copy_load         (copy_load),
-        .copy_start        (copy_start),
+        .copy_offset       (copy_offset),
         .array_active      (array_active),
         .accumulate_enable (accumulate_enable),
         .accumulate_first  (accumulate_first),
@@ -334,7 +334,7 @@ module overlay_engine #(
         .row_write    (row_write),
         .copy_load    (copy_load),
         .array_active (array_active),
-        .copy_start   (copy_start),
+        .copy_offset  (copy_offset),
         .taps_above   (taps_above),
         .taps_below   (taps_below)
     );

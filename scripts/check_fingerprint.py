@@ -66,6 +66,8 @@ def main():
     parser.add_argument("reference", help="committed fingerprint it must match")
     parser.add_argument("--layers", default="",
                         help="comma-separated layers that may differ, such as the masks of a metal-only ECO")
+    parser.add_argument("--items", default=None,
+                        help="comma-separated items that alone are compared, such as the pins and outline of a drop-in")
     args = parser.parse_args()
 
     failures = 0
@@ -82,6 +84,19 @@ def main():
     if unknown:
         result(False, "layers", f"--layers names unknown layers: {' '.join(unknown)}")
 
+    # An empty --items is refused because it would compare nothing and pass.
+    compared = ITEMS
+    if args.items is not None:
+        named = [name for name in args.items.split(",") if name]
+        unknown = [name for name in named if name not in ITEMS]
+        compared = [name for name in ITEMS if name in named]
+        if unknown:
+            result(False, "items", f"--items names unknown items: {' '.join(unknown)}")
+        if not named:
+            result(False, "items", "--items names no item")
+        if allowed:
+            result(False, "items", "--items and --layers can't be given together")
+
     errors = []
     new = read(args.fingerprint, errors)
     reference = read(args.reference, errors)
@@ -94,6 +109,9 @@ def main():
     # Items
     differing = []
     for name in ITEMS:
+        if name not in compared:
+            print(f"{'-':5} {name:18} not compared")
+            continue
         value = new[name]
         was = reference[name]
         layer = name.split(".")[0] if "." in name else None
@@ -116,10 +134,15 @@ def main():
         else:
             result(False, name, text + (", listing differs" if name in COUNTED else ""))
 
-    # Summary by layer
-    outside = [layer for layer in differing if layer not in allowed]
-    print(f"layers that differ: {', '.join(differing) if differing else 'none'}")
+    # Summary
+    if args.items is not None:
+        changed = [name for name in compared if new[name] != reference[name]]
+        print(f"compared items that differ: {', '.join(changed) if changed else 'none'}")
+        print(f"items not compared: {len(ITEMS) - len(compared)} of {len(ITEMS)}")
+    else:
+        print(f"layers that differ: {', '.join(differing) if differing else 'none'}")
     if allowed:
+        outside = [layer for layer in differing if layer not in allowed]
         print(f"layers outside --layers that differ: {', '.join(outside) if outside else 'none'}")
         unchanged = [layer for layer in allowed if layer not in differing]
         print(f"layers allowed to differ but unchanged: {', '.join(unchanged) if unchanged else 'none'}")

@@ -65,11 +65,12 @@ step reset-x-bad       make --no-print-directory check-reset-x-bad
 step bench-bad         make --no-print-directory check-bench-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
-step base-rtl          make --no-print-directory base-rtl
-step base-rtl-bad      make --no-print-directory check-base-rtl-bad
 step metal-changes-bad make --no-print-directory check-metal-changes-bad
-step synth-release     make --no-print-directory synth-release
+step synth             make --no-print-directory synth
 step flow              make --no-print-directory ci-flow
+step dropin            make --no-print-directory check-dropin FINGERPRINT_DB=build/flow/3_3_detail_place.odb \
+                         FINGERPRINT_DIR=build/ci/dropin DROPIN_REFERENCE=runs/fingerprints/base_1_3.txt
+step dropin-bad        make --no-print-directory check-dropin-bad BASE_FINAL_DB=build/flow/3_3_detail_place.odb
 step dr5               make --no-print-directory check-dr5
 step reset-x-netlist   make --no-print-directory check-reset-x-netlist
 step constraints-bad   make --no-print-directory check-constraints-bad
@@ -78,6 +79,8 @@ step tm2-bad           make --no-print-directory check-tm2-bad
 step scan-shift        make --no-print-directory check-scan-shift
 step signoff-early     signoff_verdict "SIGNOFF PARTIAL" run signoff/overlay_engine.toml \
                          --early build/flow/3_3_detail_place.odb --out build/signoff/ci_early
+step signoff-early-150 signoff_verdict "SIGNOFF PARTIAL" run signoff/overlay_engine_150.toml \
+                         --early build/flow/3_3_detail_place.odb --out build/signoff/ci_early_150
 
 echo
 if [ $failed -gt 0 ]; then

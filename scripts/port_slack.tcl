@@ -46,4 +46,21 @@ foreach {group spec} $groups {
     }
   }
 }
+# Every result-stream port at slow, setup
+puts [format "%-14s %10s  %s" port slack path]
+foreach port [lsort -dictionary [get_full_name [get_ports {res_tready res_tvalid res_tdata[*] res_tlast}]]] {
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -scenes slow -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -to [get_ports $port] -path_delay max -scenes slow -sort_by_slack]
+  }
+  if {![llength $paths]} {
+    puts "no timed path for $port"
+    incr failed
+    continue
+  }
+  set path [lindex $paths 0]
+  puts [format "%-14s %10.3f  %s -> %s" $port [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 puts "port_slack: $failed groups short or untimed"

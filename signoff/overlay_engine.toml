@@ -1,32 +1,18 @@
 # ==============================================================================
-# overlay_engine.toml   Sign-off configuration of base revision 1.3
+# overlay_engine.toml   Sign-off of base revision 2.0 at 137 MHz
 # ==============================================================================
 include = ["signoff/overlay_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# Base revision 1.3 is the metal-only ECO (DROPS saturation) on base
-# revision 1.2, and equivalence is proved against the synthesized 1.3 RTL.
+# Release 2.0 is a full-mask layout, built by the flow from rtl/.
 [vars]
-odb   = "build/metal_eco/base/6_final.odb"
-gds   = "build/metal_eco/base/6_final.gds"
-start = "build/flow/6_final.odb"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [files]
-synth = "build/synth_release/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
 odb   = "$odb"
 gds   = "$gds"
-
-# ------------------------------------------------------------------------------
-# Frozen start
-# ------------------------------------------------------------------------------
-# The change uses spare cells, wires and vias alone. The layers listed here
-# keep every shape of base revision 1.2, so only the masks of Metal1 to
-# Metal4 and Via1 to Via3 may be made again.
-[frozen]
-start  = "$start"
-keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 is a metal-only ECO on base revision 1.2: the same cells in the same places, fill, tie and tap cells included, the same ports, pins, outline and clock tree, and new shapes on Metal1 to Metal4 and Via1 to Via3 only"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,5 +1,5 @@
 # ==============================================================================
-# overlay_engine_eco.toml   Sign-off configuration of ECO revision 1.3
+# overlay_engine_eco.toml   Sign-off of ECO revision 2.0 at 137 MHz
 # ==============================================================================
 # The ECO budgets come first, because the first port entry that matches binds
 # and included files are read in order.
@@ -8,28 +8,29 @@ include = ["signoff/overlay_engine_eco_budgets.limits.toml",
            "signoff/power_sources.toml"]
 design  = "design.json"
 
-# ECO revision 1.3 is the same metal-only change on ECO revision 1.2.
+# The ECO revision is the result-stream ECO on the routed base revision.
 [vars]
-odb   = "build/metal_eco/eco/6_final.odb"
-gds   = "build/metal_eco/eco/6_final.gds"
-start = "build/eco/6_final.odb"
+odb  = "build/eco/6_final.odb"
+gds  = "build/eco/6_final.gds"
+base = "build/flow/6_final.odb"
 
 [files]
-synth = "build/synth_release/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/overlay_engine/base/1_2_yosys.v"
 odb   = "$odb"
 gds   = "$gds"
 
 # ------------------------------------------------------------------------------
-# Frozen start
+# Frozen base
 # ------------------------------------------------------------------------------
-# As for base revision 1.3, against ECO revision 1.2. The result-stream ECO's
-# own frozen table against base revision 1.2 runs in
-# signoff/overlay_engine_eco_1_2.toml.
+# The ECO moves res_* to the north edge and may size, buffer and move logic
+# cells. The key placement can't hold the SRAMs alone, because its exceptions
+# would have to name every cell that the ECO moves, so the own check
+# scripts/check_sram_placement.tcl compares the SRAMs with the base.
 [frozen]
-start  = "$start"
-keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 is a metal-only ECO on ECO revision 1.2: the same cells in the same places, fill, tie and tap cells included, the same ports, pins, outline and clock tree, and new shapes on Metal1 to Metal4 and Via1 to Via3 only"
+start  = "$base"
+keep   = ["ports", "logic", "clock_tree", "outline", "pins"]
+except = ["res_*"]
+reason = "the ECO on the routed base moves the result stream's pins to the north edge and keeps the RTL, the clock tree, the outline and every other pin"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,11 +1,10 @@
 # ==============================================================================
-# overlay_engine_1_2.toml   Sign-off configuration of base revision 1.2
+# overlay_engine_150.toml   Sign-off of base revision 2.0 at 150 MHz
 # ==============================================================================
-include = ["signoff/overlay_engine.limits.toml", "signoff/power_sources.toml"]
-design  = "design_1_2.json"
+include = ["signoff/overlay_engine_150.limits.toml", "signoff/power_sources.toml"]
+design  = "design.json"
 
-# Base revision 1.2 is a full-mask layout of the 1.1 RTL (build/base_rtl),
-# built by the base flow, so equivalence is proved against its own synthesis.
+# Release 2.0 is a full-mask layout, built by the flow from rtl/.
 [vars]
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
@@ -20,11 +19,11 @@ gds   = "$gds"
 # ------------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func_150.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift_150.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,13 +1,14 @@
 # ==============================================================================
-# overlay_engine_eco_1_2.toml   Sign-off configuration of ECO revision 1.2
+# overlay_engine_150_eco.toml   Sign-off of ECO revision 2.0 at 150 MHz
 # ==============================================================================
 # The ECO budgets come first, because the first port entry that matches binds
 # and included files are read in order.
-include = ["signoff/overlay_engine_eco_budgets.limits.toml",
-           "signoff/overlay_engine.limits.toml",
+include = ["signoff/overlay_engine_150_eco_budgets.limits.toml",
+           "signoff/overlay_engine_150.limits.toml",
            "signoff/power_sources.toml"]
-design  = "design_1_2.json"
+design  = "design.json"
 
+# The ECO revision is the result-stream ECO on the routed base revision.
 [vars]
 odb  = "build/eco/6_final.odb"
 gds  = "build/eco/6_final.gds"
@@ -36,11 +37,11 @@ reason = "the ECO on the routed base moves the result stream's pins to the north
 # ------------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["eco/constraints/func.sdc"]
+sdc  = ["eco/constraints/func_150.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift_150.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
