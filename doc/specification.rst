@@ -16,7 +16,8 @@ interest (ROIs) of a target, inner and outer layer on each axis, in two
 orientations. It finds each ROI's center of symmetry by mirror correlation
 and returns overlay and tool-induced shift (TIS) for each axis on a 32-bit
 result stream. It is one flat block in IHP SG13G2 with eight
-RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, and it runs at 137 MHz.
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs. It runs at 137 MHz, and from release
+2.0 its layouts also meet a 150 MHz speed grade (section 12).
 
 The ports, registers, rules and results that are seen from outside are given
 in the interface datasheet (Overlay engine: ports, registers, results). This
@@ -132,6 +133,9 @@ core_clk  7.30 ns    0.22 ns        0.05 ns        port          every unit but 
 cfg_clk   14.60 ns   0.44 ns        0.05 ns        port,         csr
                                                    generated
 ========= ========== ============== ============== ============= ==========================
+
+The 150 MHz grade of release 2.0 runs core_clk at 6.667 ns and cfg_clk at
+13.334 ns with the same uncertainties (section 12.1).
 
 Timing is signed off at the slow corner (1.08 V, 125 C) with 5% on-chip
 variation on cells and nets, early and late, and hold is checked at the fast
@@ -1047,3 +1051,151 @@ on all four layouts: each 1.3 layout's fingerprint against the committed
 clock wires against its 1.2 start with no net grown, clock tree, SRAM
 placement, floorplan and TopMetal2, and each disturbance check on a report
 made against its own start. The results are in runs/release_1_3.
+
+12 Release 2.0, the 150 MHz grade
+=================================
+
+Release 2.0 is a full-mask release of register-map revision 1.3 that meets
+core_clk at 150 MHz as well as at 137 MHz. Its outline, ports, pin places
+and layers, SRAM placement and TopMetal1 straps are those of release 1.3 in
+each revision, so the top can take either grade in place of release 1.3.
+The function is that of release 1.3 in every output and every cycle.
+
+12.1 Grades and budgets
+-----------------------
+
+The two grades are listed below. Each port budget keeps its share of the
+period from section 5, rounded up to 10 ps. The scan shift clock stays at
+25 MHz in both.
+
+========== ========= ========= ================ ================ ===========
+Grade      core_clk  cfg_clk   Pixel port       Result stream    AXI4-Lite
+                               base / ECO       base / ECO
+========== ========= ========= ================ ================ ===========
+137 MHz    7.30 ns   14.60 ns  3.65 / 4.75 ns   2.92 / 3.65 ns   6.60 ns
+150 MHz    6.667 ns  13.334 ns 3.34 / 4.34 ns   2.67 / 3.34 ns   6.01 ns
+========== ========= ========= ================ ================ ===========
+
+``constraints/overlay_engine.sdc`` holds both grades in one table. The mode
+files set the grade: ``func.sdc`` and ``shift.sdc`` for 137 MHz,
+``func_150.sdc`` and ``shift_150.sdc`` for 150 MHz, and the ECO revision's
+``eco/constraints/func.sdc`` and ``func_150.sdc``. The reset ports are
+bounded by one core period of the grade. The ECO budgets of the 150 MHz
+grade are in ``signoff/overlay_engine_150_eco_budgets.limits.toml``, read
+ahead of the grade's locked limits.
+
+The layout is built once, for 150 MHz (``constraints/flow.sdc``), and each
+revision is signed off at both grades. Insertion delay, skew, IR drop, the
+layers, utilization, the cell ceiling, throughput, the read path of five
+cycles, scan and clock gating keep the limits of the earlier sections.
+
+12.2 Test controls in the flow
+------------------------------
+
+In func and shift both test controls are held by case analysis, so no
+signed-off mode has a path that starts at test_mode, and scan_en starts
+paths only in shift, at 40 ns. The flow's constraints leave both free, so
+that repair sees the shift paths, and time them as the modes do:
+test_mode is a false path, because it changes only while the clocks are
+stopped, and scan_en gets a multicycle setup of the capturing clock's
+cycles in 40 ns (5 of core_clk, 2 of cfg_clk) with its hold kept on the
+launching edge, so hold repair still covers the shift paths. In the 137 MHz
+flow these pins led the report (test_mode to u_pixel_port.write_select
+through the reset select at +0.117 ns at placement, scan_en to the clock
+gates' SCE pins at +0.026 ns after the tree), and at 6.667 ns the scan_en
+paths would have missed by about 0.3 ns. The flow's timing is read in the
+signed-off modes with ``make report-modes``.
+
+12.3 Trial
+----------
+
+The trial built the 1.3 RTL at 6.667 ns with the flow above through the
+clock tree: 43,034 cells after synthesis (43,026 at 7.30 ns), +0.018 ns
+with ideal clocks after placement, and 1,594,863 um2 after the tree and its
+repair against 1,593,248 um2 at 7.30 ns. Read in func_150 with propagated
+clocks and estimated wires, no endpoint failed: 189 endpoints were within
+0.35 ns and 848 within 0.7 ns. shift_150 had none within 0.7 ns (the reset
+bound at +2.08 ns), and func at 137 MHz one. The families are listed below
+with their worst slack and endpoints within 0.7 ns (runs/release_2_0.rst).
+
+=================== ======= ========= =====================================================
+Family              Worst   Endpoints Cause
+=================== ======= ========= =====================================================
+Pixel port head     +0.029  11        binary read pointer through the 3:1 head select, then
+                                      the target rules into write_select (15 levels)
+Result word         +0.081  42        word count decoded, then an operand mux and an
+                                      adder-subtractor ahead of the word mux (33 levels)
+SRAM read capture   +0.131  513       the SRAM's clock-to-output against the capture
+                                      register, one level, set by the clock tree
+Parabola divide     +0.149  57        29-bit subtraction whose sign selects the remainder
+Copy alignment      +0.161  100       read_start, 6-bit subtraction of 12 and the 5-level
+                                      shift into the copies, one register over the strip
+Lane multiply-add   +0.197  125       8x8 product and 28-bit accumulation in the lanes
+=================== ======= ========= =====================================================
+
+12.4 Fixes
+----------
+
+Three families have their cause in the RTL, and are fixed there without a
+new cycle on any path:
+
+* Pixel port head: the head entry is held one-hot (``head_entry``), so the
+  head select is one AND-OR level.
+* Result word: the word selects (status, overlay X, overlay Y, last) are
+  registered from the next word count, and overlay and TIS of both axes are
+  computed in parallel from the delta registers, so the word mux takes its
+  selects from registers and the adders start at the deltas. Every other
+  count, idle included, still selects the X axis TIS.
+* Copy alignment: the sequencer registers the alignment offset (search
+  start minus 12) beside read_start when an ROI starts, so the feeder's
+  shift takes its select from a register. Synthesis merges equal
+  registers, so the fan-out over the lane strip is left to the flow's
+  buffering.
+
+The other families are physical or already short, and are left to the
+flow: the SRAM capture and the lane arithmetic are one register stage
+each, and the divide step is one 29-bit subtraction. The cost of the fixes
+after synthesis is 350 cells and 2,530 um2 (43,384 cells and 1,374,771 um2
+against 43,034 and 1,372,241), 0.18% of the logic area. Power is given with
+the sign-off runs (runs/release_2_0.rst).
+
+12.5 Equivalence
+----------------
+
+The RTL of release 2.0 is proved sequentially equivalent to that of release
+1.3 (``make prove-rtl``), with the SRAMs cut out and their outputs shared
+between the two copies while their inputs are compared. The method, its
+depth and what it leaves out are given in the verification plan. No
+multicycle or false path is set inside a clock in the signed-off modes.
+
+12.6 Result stream of the ECO revision
+--------------------------------------
+
+The ECO of sections 9 and 10.10 runs on the routed base of release 2.0. At
+3.34 ns res_tvalid and res_tready would keep about -0.08 and +0.01 ns at
+the slack of release 1.3. res_tvalid's cause is its driver chain: the out_valid register,
+of the smallest drive, with four loads, and a buf_1 port buffer ahead of the
+bus's repeaters. The ECO mends both paths at their cause and reports every
+result-stream port at both grades (``make port-slack-grades``).
+
+12.7 Threads and repeatability
+------------------------------
+
+Every openroad stage runs at ``FLOW_THREADS`` (8, in ``flow/config.mk``,
+which every stage's stamp holds), so ``NUM_CORES`` only sets how many jobs
+run side by side. The fingerprints of both 2.0 layouts are committed, and
+two clean builds at paths of different length and at NUM_CORES of 8 and
+12 must agree on every layer.
+
+12.8 Sign-off
+-------------
+
+``make signoff`` builds both 2.0 layouts and runs four configurations:
+``overlay_engine`` and ``overlay_engine_eco`` at 137 MHz against the
+specification's limits, and ``overlay_engine_150`` and
+``overlay_engine_150_eco`` at 150 MHz against the grade's limits, with the
+ECO budgets of each grade. The own checks run on both layouts: scan shift,
+the four-state reset, the read path, floorplan, clock tree, TopMetal2, port
+slack under the ECO budgets of both grades, each layout's fingerprint, and
+the drop-in check of its ports, pins, outline and TopMetal1 straps against
+the 1.3 fingerprint of its revision (``make check-dropin``).
