@@ -357,7 +357,7 @@ listed below.
      - The stage writes the spare inventory of each revision (specification, section 11.3.2). It still takes only wholly free clusters, and no cluster was added to the south gap
      - inventory closed; selection by gate open
    * - G9
-     - kept as the reverse patch; ``check-base-rtl-bad`` runs in CI
+     - kept as the reverse patch, with ``check-base-rtl-bad`` in CI, until release 2.0, which builds from ``rtl/``; both left ``make signoff`` and CI there, and stay buildable at the commit of release 1.3
      - closed
    * - G10
      - The stage's thread count is pinned to 4 in ``metal_eco/metal_eco.mk``, which is one of its inputs with the SDC and the Liberty files, and the finishing session routes nothing. Two builds, in clone a and clean clone r13 at paths of different length, gave equal fingerprints of both 1.3 layouts on all 32 items (runs/release_1_3, section 6.4)

@@ -1092,14 +1092,16 @@ cycles, scan and clock gating keep the limits of the earlier sections.
 12.2 Test controls in the flow
 ------------------------------
 
-In func and shift both test controls are held by case analysis, so no
-signed-off mode has a path that starts at test_mode, and scan_en starts
-paths only in shift, at 40 ns. The flow's constraints leave both free, so
-that repair sees the shift paths, and time them as the modes do:
-test_mode is a false path, because it changes only while the clocks are
-stopped, and scan_en gets a multicycle setup of the capturing clock's
-cycles in 40 ns (5 of core_clk, 2 of cfg_clk) with its hold kept on the
-launching edge, so hold repair still covers the shift paths. In the 137 MHz
+In func and shift both test controls are held by case analysis (scan_en
+at 0 and 1, test_mode at 0 and 1), so no signed-off mode has a path that
+starts at either of them. The flow's constraints leave both free, so that
+repair sees the shift paths. test_mode is a false path there, because it
+changes only while the clocks are stopped. scan_en changes only between
+shift and capture, with the shift clock's 40 ns around it, so it gets a
+multicycle setup of the capturing clock's cycles in 40 ns (5 of core_clk,
+2 of cfg_clk) with its hold kept on the launching edge, and hold repair
+still covers it. Note that no signed-off mode times scan_en itself to the
+scan enable and clock gate test pins; only the flow does. In the 137 MHz
 flow these pins led the report (test_mode to u_pixel_port.write_select
 through the reset select at +0.117 ns at placement, scan_en to the clock
 gates' SCE pins at +0.026 ns after the tree), and at 6.667 ns the scan_en
@@ -1146,18 +1148,20 @@ new cycle on any path:
   computed in parallel from the delta registers, so the word mux takes its
   selects from registers and the adders start at the deltas. Every other
   count, idle included, still selects the X axis TIS.
-* Copy alignment: the sequencer registers the alignment offset (search
-  start minus 12) beside read_start when an ROI starts, so the feeder's
-  shift takes its select from a register. Synthesis merges equal
-  registers, so the fan-out over the lane strip is left to the flow's
-  buffering.
+* Copy alignment: each copy group of the feeder (five at 24 lanes) keeps
+  its own register of the alignment offset (search start minus 12),
+  loaded when read_start loads, so the subtraction leaves the path and
+  each select drives one group instead of the whole lane strip. The
+  registers carry a keep attribute, because synthesis merges equal
+  registers. After the tree the family read +0.103 ns with one offset
+  register for all groups, its select reaching the first mux 2.57 ns after
+  the clock through an inverter and seven buffers.
 
 The other families are physical or already short, and are left to the
 flow: the SRAM capture and the lane arithmetic are one register stage
-each, and the divide step is one 29-bit subtraction. The cost of the fixes
-after synthesis is 350 cells and 2,530 um2 (43,384 cells and 1,374,771 um2
-against 43,034 and 1,372,241), 0.18% of the logic area. Power is given with
-the sign-off runs (runs/release_2_0.rst).
+each, and the divide step is one 29-bit subtraction. The cost of the
+fixes is given by unit in runs/release_2_0.rst, with power from the
+sign-off runs.
 
 12.5 Equivalence
 ----------------

@@ -151,14 +151,14 @@ proc router_markers {} {
   return [$category getMarkerCount]
 }
 
-# Only new and resized cells move in legalization, and they are kept clear of
-# the clock wires, which the router must leave in place.
+# Only new, resized and moved cells move in legalization, and they are kept
+# clear of the clock wires, which the router must leave in place.
 proc legalize_changes {} {
   global before
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -100,6 +100,51 @@ foreach name $pin_order {
 }
 
 # ------------------------------------------------------------------------------
+# Endpoints near their setup limit
+# ------------------------------------------------------------------------------
+# The new wires of the result bus couple to the nets they pass, and the
+# release 1.0 ECO and the base flow's own spread each cost a path some
+# 30 to 45 ps. Every endpoint of the base within ECO_SETUP_MARGIN of its
+# limit at slow, read on the base's extraction, is counted here with no cap
+# on the search, and the ECO stops before it changes anything when there are
+# more than ECO_SIZING_LIMIT of them, because it would leave the rest short.
+if {![string is integer -strict $::env(ECO_SIZING_LIMIT)] || $::env(ECO_SIZING_LIMIT) < 0} {
+  error "ECO_SIZING_LIMIT is $::env(ECO_SIZING_LIMIT), not a count"
+}
+read_spef_at_corners [file rootname $::env(ECO_BASE_DB)].spef [file join $::build_dir eco_base]
+set endpoint_count [sta::endpoint_count]
+set near_paths [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count $endpoint_count \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
+set near_endpoints [lsort -unique [lmap path $near_paths {get_full_name [get_property $path endpoint]}]]
+puts "Endpoints within $::env(ECO_SETUP_MARGIN) ns of their setup limit at slow on the base:\
+      [llength $near_endpoints] of $endpoint_count, ECO_SIZING_LIMIT $::env(ECO_SIZING_LIMIT)"
+if {[llength $near_endpoints] > $::env(ECO_SIZING_LIMIT)} {
+  error "[llength $near_endpoints] endpoints lie within $::env(ECO_SETUP_MARGIN) ns of their setup limit at slow,\
+         more than ECO_SIZING_LIMIT ($::env(ECO_SIZING_LIMIT))"
+}
+
+# Paths are kept as their cells, because a path object is void once the
+# timing is updated.
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set near {}
+foreach path $near_paths {
+  lappend near [list [get_property $path slack] [get_full_name [get_property $path endpoint]] [path_cells $path]]
+}
+unset near_paths
+
+# ------------------------------------------------------------------------------
 # State of the base
 # ------------------------------------------------------------------------------
 # Clock tree cells and registers, which must neither move nor change.
@@ -177,14 +222,10 @@ proc resize {inst master} {
   puts "Resized [$inst getName] from $old to $master"
 }
 
-# Every cell on the worst failing path of a port group, other than a register,
-# a clock tree cell or an SRAM, is sized up to the strongest of its family.
-proc upsize_path {path {drive 0}} {
-  global frozen block
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+# Cells other than registers, clock tree cells and SRAMs are sized up to the
+# strongest of their family, or with a drive given, to at least that drive.
+proc upsize_cells {cells {drive 0}} {
+  foreach inst $cells {
     if {[is_frozen $inst] || [[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     if {[strongest $master $drive] ne $master} {
@@ -193,21 +234,14 @@ proc upsize_path {path {drive 0}} {
   }
 }
 
-# The new wires of the result bus couple to the nets they pass, and the
-# release 1.0 ECO and the base flow's own spread each cost a path some
-# 30 to 45 ps. Every path of the base within ECO_SETUP_MARGIN of its limit at
-# slow, read on the base's extraction, has its weak cells sized to a drive
-# of at least four before the route, outside the frozen registers and clock
-# cells.
-read_spef_at_corners [file rootname $::env(ECO_BASE_DB)].spef [file join $::build_dir eco_base]
-set near [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 \
-            -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
-foreach path $near {
-  puts [format "Near path  base slow %8.3f ns  %s" [get_property $path slack] \
-          [get_full_name [get_property $path endpoint]]]
-  upsize_path $path 4
+# Every path of the base within the margin has its weak cells sized to a
+# drive of at least four before the route.
+foreach entry $near {
+  lassign $entry slack endpoint cells
+  puts [format "Near path  base slow %8.3f ns  %s" $slack $endpoint]
+  upsize_cells $cells 4
 }
-puts "Paths within $::env(ECO_SETUP_MARGIN) ns of their limit on the base: [llength $near]"
+puts "Endpoints within $::env(ECO_SETUP_MARGIN) ns of their limit on the base, sized: [llength $near]"
 
 # ------------------------------------------------------------------------------
 # Routing set-up
@@ -238,6 +272,144 @@ foreach name $pin_order {
   }
 }
 puts "Result pins on the north edge: [llength $pin_order], x [dict get $pin_x [lindex $pin_order 0]] to [dict get $pin_x [lindex $pin_order end]] um"
+
+# ------------------------------------------------------------------------------
+# Result port drivers
+# ------------------------------------------------------------------------------
+# The base flow buffered each result port at its east pin, and its hold
+# repair put delay cells between some registers and their port buffers. An
+# output's port buffer is therefore moved beside the cell that drives it and
+# sized to at least the repeater's drive, so that the chain starts there and
+# the frozen register drives no long wire on the port's branch. Delay cells on
+# that branch are taken out, because the chain's own delay covers the hold
+# check, which the repair rounds read at both corners.
+if {![regexp {_([0-9]+)$} $::env(ECO_REPEATER) -> repeater_drive]} {
+  error "no drive in the repeater's name $::env(ECO_REPEATER)"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc cell_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input"
+}
+
+proc is_buffer {inst} {
+  return [expr {![is_frozen $inst] && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]}]
+}
+
+foreach name $pin_order {
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    foreach load [net_loads $net] {
+      if {[is_buffer [$load getInst]]} {
+        upsize_cells [list [$load getInst]] $repeater_drive
+      }
+    }
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    error "$name is not driven by a port buffer"
+  }
+  set buffer [$driver getInst]
+  set input  [cell_input $buffer]
+
+  while {1} {
+    set branch [$input getNet]
+    set source [net_driver $branch]
+    if {$source eq "NULL"} {
+      error "[$buffer getName] on $name has an undriven input"
+    }
+    set delay_cell [$source getInst]
+    if {[is_frozen $delay_cell] || ![string match sg13g2_dlygate* [[$delay_cell getMaster] getName]]
+        || [llength [net_loads $branch]] != 1} break
+    set upstream [[cell_input $delay_cell] getNet]
+    foreach iterm [$branch getITerms] {
+      if {$iterm ne $source} {
+        reconnect $iterm $upstream
+      }
+    }
+    puts "Delay cell [$delay_cell getName] ([[$delay_cell getMaster] getName]) taken out of $name"
+    odb::dbInst_destroy $delay_cell
+    odb::dbNet_destroy $branch
+  }
+
+  set source_cell [$source getInst]
+  lassign [$source_cell getLocation] x y
+  $buffer setLocation $x $y
+  upsize_cells [list $buffer] $repeater_drive
+  puts "Port buffer [$buffer getName] ([[$buffer getMaster] getName]) of $name beside\
+        [$source_cell getName] ([[$source_cell getMaster] getName])"
+}
+
+# res_tready reaches the slice's enables through one gate, whose fan-out the
+# base flow built from x1 cells because the path had room at the east pin.
+# Every cell of the input's cone that drives more than one pin is sized to at
+# least the repeater's drive.
+proc fanout_cone {start} {
+  set cone [dict create]
+  set nets [list $start]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [net_loads $net] {
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[is_frozen $inst] || [$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} continue
+        dict set cone [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+    if {[dict size $cone] > 2000} {
+      error "the cone of [$start getName] passes 2000 cells"
+    }
+  }
+  return [dict values $cone]
+}
+
+foreach name $pin_order {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] eq "OUTPUT"} continue
+  set cone [fanout_cone [$bterm getNet]]
+  set branching {}
+  foreach inst $cone {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]] > 1} {
+        lappend branching $inst
+      }
+    }
+  }
+  puts "Cone of $name: [llength $cone] cells up to the registers, [llength $branching] of them drive more than one pin"
+  upsize_cells $branching $repeater_drive
+}
 
 # ------------------------------------------------------------------------------
 # Repeater chains
@@ -473,7 +645,7 @@ for {set round 1} {$faults && $round <= 3} {incr round} {
   foreach {group selection} $port_groups {
     set paths [find_timing_paths {*}$selection -path_delay max -corner slow -sort_by_slack]
     if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0} {
-      upsize_path [lindex $paths 0]
+      upsize_cells [path_cells [lindex $paths 0]]
     }
   }
   global_connect
@@ -482,6 +654,27 @@ for {set round 1} {$faults && $round <= 3} {incr round} {
   route_changes $tag
   extract_at_corners eco_$tag
   set faults [read_results $tag]
+}
+
+# ------------------------------------------------------------------------------
+# Result ports
+# ------------------------------------------------------------------------------
+set result_objects [dict create]
+foreach port [get_ports res_*] {
+  dict set result_objects [get_full_name $port] $port
+}
+foreach name $pin_order {
+  set port [dict get $result_objects $name]
+  set selection [expr {[get_property $port direction] eq "input" ? [list -from $port] : [list -to $port]}]
+  set setup [find_timing_paths {*}$selection -path_delay max -corner slow]
+  set hold  [find_timing_paths {*}$selection -path_delay min -corner fast]
+  if {![llength $setup] || ![llength $hold]} {
+    error "$name has no timed path"
+  }
+  set far_end [expr {[get_property $port direction] eq "input" ? "endpoint" : "startpoint"}]
+  puts [format "Result port %-14s slow setup %8.3f ns  fast hold %8.3f ns  %s" $name \
+          [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack] \
+          [get_full_name [get_property [lindex $setup 0] $far_end]]]
 }
 
 # ------------------------------------------------------------------------------

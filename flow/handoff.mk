@@ -20,10 +20,15 @@ HANDOFF_MODES     = func shift
 HANDOFF_SOURCE_base = $(HANDOFF_BASE_SOURCE)
 HANDOFF_SOURCE_eco  = $(HANDOFF_ECO_SOURCE)
 
-HANDOFF_SDC_base_func  = $(PROJECT_DIR)/constraints/func.sdc
-HANDOFF_SDC_base_shift = $(PROJECT_DIR)/constraints/shift.sdc
-HANDOFF_SDC_eco_func   = $(PROJECT_DIR)/eco/constraints/func.sdc
-HANDOFF_SDC_eco_shift  = $(PROJECT_DIR)/constraints/shift.sdc
+# The views are made for the 150 MHz grade of release 2.0; HANDOFF_GRADE = 137
+# makes them for 137 MHz.
+HANDOFF_GRADE ?= 150
+HANDOFF_SUFFIX = $(if $(filter 150,$(HANDOFF_GRADE)),_150,)
+
+HANDOFF_SDC_base_func  = $(PROJECT_DIR)/constraints/func$(HANDOFF_SUFFIX).sdc
+HANDOFF_SDC_base_shift = $(PROJECT_DIR)/constraints/shift$(HANDOFF_SUFFIX).sdc
+HANDOFF_SDC_eco_func   = $(PROJECT_DIR)/eco/constraints/func$(HANDOFF_SUFFIX).sdc
+HANDOFF_SDC_eco_shift  = $(PROJECT_DIR)/constraints/shift$(HANDOFF_SUFFIX).sdc
 
 # Timing models by mode. The func models keep the names of release 1.0, and
 # the shift models carry the mode in file and library name.

@@ -14,7 +14,8 @@ module mirror_feeder #(
     input  wire               array_active,
     /* verilator lint_off UNUSEDSIGNAL */
     // With 40 lanes the search start is always 12 and needs no alignment
-    input  wire [5:0]         copy_offset,
+    input  wire               offset_load,
+    input  wire [5:0]         offset_next,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [8*LANES-1:0] taps_above,
     output wire [8*LANES-1:0] taps_below
@@ -87,20 +88,6 @@ module mirror_feeder #(
     endgenerate
 
     // ----------------------------------------------------------------------------
-    // Alignment by the search start
-    // ----------------------------------------------------------------------------
-    wire [8*SPAN-1:0] aligned;
-
-    generate
-        if (OFFSET > 0) begin : g_shift
-            // Legal search starts keep the offset below 2 ** OFFSET
-            assign aligned = row[{{(6-OFFSET){1'b0}}, copy_offset[OFFSET-1:0], 3'b000} +: 8*SPAN];
-        end else begin : g_fixed
-            assign aligned = row;
-        end
-    endgenerate
-
-    // ----------------------------------------------------------------------------
     // Copies A and B
     // ----------------------------------------------------------------------------
     wire [8*COPY-1:0] copy_above;
@@ -110,7 +97,27 @@ module mirror_feeder #(
     genvar pixel;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-            wire group_clock;
+            wire              group_clock;
+            wire [8*SPAN-1:0] aligned;
+
+            // Alignment by the search start. Each group keeps its own copy of
+            // the offset, because one register fanned out over the whole lane
+            // strip, and keep stops synthesis from merging the copies.
+            if (OFFSET > 0) begin : g_shift
+                reg [OFFSET-1:0] offset;
+
+                (* keep *)
+                always @(posedge clock) begin
+                    if (offset_load) begin
+                        offset <= offset_next[OFFSET-1:0];
+                    end
+                end
+
+                // Legal search starts keep the offset below 2 ** OFFSET
+                assign aligned = row[{{(6-OFFSET){1'b0}}, offset, 3'b000} +: 8*SPAN];
+            end else begin : g_fixed
+                assign aligned = row;
+            end
 
             clock_gate u_copy_gate (
                 .clock       (clock),

@@ -18,7 +18,8 @@ module roi_sequencer (
     output reg  [3:0]  row_write,
     output wire [1:0]  row_pair,
     output reg         copy_load,
-    output wire [5:0]  copy_offset,
+    output wire        offset_load,
+    output wire [5:0]  offset_next,
     output wire        array_active,
     output reg         accumulate_enable,
     output reg         accumulate_first,
@@ -106,7 +107,6 @@ module roi_sequencer (
     reg        read_slot;
     reg [2:0]  read_index;
     reg [5:0]  read_start;
-    reg [5:0]  read_offset;
     reg [3:0]  read_window;
     wire       read_last_row;
 
@@ -128,7 +128,6 @@ module roi_sequencer (
                 read_slot   <= head_slot;
                 read_index  <= head_index;
                 read_start  <= slot_start[6*head_slot +: 6];
-                read_offset <= slot_start[6*head_slot +: 6] - 6'd12;
                 read_window <= slot_window[4*head_slot +: 4];
             end else begin
                 read_row    <= read_row + 6'd1;
@@ -194,9 +193,10 @@ module roi_sequencer (
     end
 
     assign row_pair   = read_index[1:0];
-    // The copies' alignment is taken from a register of its own, so the
-    // subtraction stays off the wide shift into the copies
-    assign copy_offset = read_offset;
+    // The feeder keeps the copies' alignment (search start minus 12) in a
+    // register of each copy group, loaded with read_start
+    assign offset_load = slot_end & start_roi;
+    assign offset_next = slot_start[6*head_slot +: 6] - 6'd12;
 
     // ----------------------------------------------------------------------------
     // Array token, the row in the copies
