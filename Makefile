@@ -120,6 +120,39 @@ check-scan-shift-bad: do-3_2_stitch
 	done
 
 # ------------------------------------------------------------------------------
+# Read path
+# ------------------------------------------------------------------------------
+# Five register stages from each SRAM read to the accumulators, on a netlist
+READ_PATH_NETLIST ?= $(SYNTH_NETLIST)
+READ_PATH_BAD      = $(CHECK_BUILD)/read_path_bad
+
+.PHONY: check-read-path check-read-path-bad
+check-read-path:
+	NETLIST=$(READ_PATH_NETLIST) LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" \
+	  sta -no_init -exit scripts/check_read_path.tcl
+
+# A copy of the RTL whose row register takes its word one cycle late must
+# fail, and an unpatched copy synthesized the same way must pass.
+check-read-path-bad:
+	rm -rf $(READ_PATH_BAD) && mkdir -p $(READ_PATH_BAD)/good/rtl $(READ_PATH_BAD)/bad/rtl
+	cp $(RTL_FILES) $(READ_PATH_BAD)/good/rtl/
+	cp $(RTL_FILES) $(READ_PATH_BAD)/bad/rtl/
+	patch -s -d $(READ_PATH_BAD)/bad -p1 < tests/cases/read_path_bad/extra_stage.patch
+	for case in good bad; do \
+	  RTL="$(addprefix $(READ_PATH_BAD)/$$case/,$(RTL_FILES))" NETLIST=$(READ_PATH_BAD)/$$case/netlist.v \
+	  STDCELL_SLOW=$(STDCELL_SLOW) SRAM_SLOW=$(SRAM_SLOW) \
+	    yosys -q -l $(READ_PATH_BAD)/$$case/synth.log -c tests/cases/read_path_bad/synth.tcl || exit 1; \
+	done
+	NETLIST=$(READ_PATH_BAD)/good/netlist.v LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" \
+	  sta -no_init -exit scripts/check_read_path.tcl > $(READ_PATH_BAD)/good.log 2>&1 \
+	  || { tail -n 1 $(READ_PATH_BAD)/good.log; exit 1; }
+	! NETLIST=$(READ_PATH_BAD)/bad/netlist.v LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" \
+	  sta -no_init -exit scripts/check_read_path.tcl > $(READ_PATH_BAD)/bad.log 2>&1 \
+	  || { echo "read_path_bad: the check passed"; exit 1; }
+	grep -E '^READ-PATH stage 2: [0-9]+ u_feeder\.west_held \(not allowed\)$$' $(READ_PATH_BAD)/bad.log
+	tail -n 1 $(READ_PATH_BAD)/bad.log | grep -E '^READ-PATH FAIL: [0-9]+ accumulator registers at depth 6, not 5; '
+
+# ------------------------------------------------------------------------------
 # Spare registers
 # ------------------------------------------------------------------------------
 # A copy of the base revision with spare register 9 wired into the logic but

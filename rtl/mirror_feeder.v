@@ -88,22 +88,29 @@ module mirror_feeder #(
     endgenerate
 
     // ----------------------------------------------------------------------------
-    // Copies A and B
+    // Alignment by the search start
     // ----------------------------------------------------------------------------
-    wire [8*COPY-1:0] copy_above;
-    wire [8*COPY-1:0] copy_below;
+    // The row shifts down by the offset in bytes, one stage for each offset
+    // bit, largest first. Each slice of 16 row bytes takes its selects from
+    // its own copy of the offset register, loaded with read_start, because
+    // a single register fanned out over the whole lane strip. keep stops
+    // synthesis from merging the copies. Legal search starts keep the
+    // offset at 40 - LANES or below, so no byte beyond the row is selected.
+    localparam BYTES  = 64;
+    localparam SLICE  = 16;
+    localparam SLICES = BYTES / SLICE;
 
-    genvar group;
-    genvar pixel;
+    wire [8*SPAN-1:0] aligned;
+
+    genvar slice;
+    genvar level;
+    genvar index;
     generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-            wire              group_clock;
-            wire [8*SPAN-1:0] aligned;
+        if (OFFSET > 0) begin : g_shift
+            wire [SLICES*OFFSET-1:0]      slice_offset;
+            wire [8*BYTES*(OFFSET+1)-1:0] stages;
 
-            // Alignment by the search start. Each group keeps its own copy of
-            // the offset, because one register fanned out over the whole lane
-            // strip, and keep stops synthesis from merging the copies.
-            if (OFFSET > 0) begin : g_shift
+            for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
                 reg [OFFSET-1:0] offset;
 
                 (* keep *)
@@ -113,11 +120,47 @@ module mirror_feeder #(
                     end
                 end
 
-                // Legal search starts keep the offset below 2 ** OFFSET
-                assign aligned = row[{{(6-OFFSET){1'b0}}, offset, 3'b000} +: 8*SPAN];
-            end else begin : g_fixed
-                assign aligned = row;
+                assign slice_offset[OFFSET*slice +: OFFSET] = offset;
             end
+
+            assign stages[8*BYTES-1:0] = row;
+
+            for (level = 0; level < OFFSET; level = level + 1) begin : g_level
+                localparam STEP = 1 << (OFFSET - 1 - level);
+
+                for (index = 0; index < BYTES; index = index + 1) begin : g_byte
+                    wire       select;
+                    wire [7:0] stay;
+                    wire [7:0] move;
+
+                    assign select = slice_offset[OFFSET*(index/SLICE) + OFFSET - 1 - level];
+                    assign stay   = stages[8*BYTES*level + 8*index +: 8];
+                    if (index + STEP < BYTES) begin : g_inside
+                        assign move = stages[8*BYTES*level + 8*(index+STEP) +: 8];
+                    end else begin : g_beyond
+                        assign move = 8'd0;
+                    end
+                    assign stages[8*BYTES*(level+1) + 8*index +: 8] = select ? move : stay;
+                end
+            end
+
+            assign aligned = stages[8*BYTES*OFFSET +: 8*SPAN];
+        end else begin : g_fixed
+            assign aligned = row[8*SPAN-1:0];
+        end
+    endgenerate
+
+    // ----------------------------------------------------------------------------
+    // Copies A and B
+    // ----------------------------------------------------------------------------
+    wire [8*COPY-1:0] copy_above;
+    wire [8*COPY-1:0] copy_below;
+
+    genvar group;
+    genvar pixel;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            wire group_clock;
 
             clock_gate u_copy_gate (
                 .clock       (clock),

@@ -72,6 +72,8 @@ step dropin            make --no-print-directory check-dropin FINGERPRINT_DB=bui
                          FINGERPRINT_DIR=build/ci/dropin DROPIN_REFERENCE=runs/fingerprints/base_1_3.txt
 step dropin-bad        make --no-print-directory check-dropin-bad BASE_FINAL_DB=build/flow/3_3_detail_place.odb
 step dr5               make --no-print-directory check-dr5
+step read-path         make --no-print-directory check-read-path
+step read-path-bad     make --no-print-directory check-read-path-bad
 step reset-x-netlist   make --no-print-directory check-reset-x-netlist
 step constraints-bad   make --no-print-directory check-constraints-bad
 step floorplan-bad     make --no-print-directory check-floorplan-bad

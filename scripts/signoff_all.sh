@@ -88,6 +88,8 @@ check dropin-bad         make --no-print-directory check-dropin-bad BASE_FINAL_D
 check scan-shift         make --no-print-directory check-scan-shift SCAN_NETLIST=$base.v SCAN_REPORT=$base_chains
 check reset-x-netlist    make --no-print-directory check-reset-x-netlist
 check dr5                make --no-print-directory check-dr5
+check read-path          make --no-print-directory check-read-path READ_PATH_NETLIST=$base.v
+check read-path-bad      make --no-print-directory check-read-path-bad
 check floorplan          make --no-print-directory check-floorplan CHECK_DB=$base.odb
 check clock-tree         make --no-print-directory check-clock-tree CLOCK_TREE_DB=$base.odb
 check spares-bad         make --no-print-directory check-spares-bad
@@ -103,6 +105,7 @@ own_fingerprint eco $eco
 check eco-dropin         make --no-print-directory check-dropin FINGERPRINT_DB=$eco.odb \
                            FINGERPRINT_DIR=build/dropin_eco DROPIN_REFERENCE=runs/fingerprints/eco_1_3.txt
 check eco-scan-shift     make --no-print-directory check-scan-shift SCAN_NETLIST=$eco.v SCAN_REPORT=$base_chains
+check eco-read-path      make --no-print-directory check-read-path READ_PATH_NETLIST=$eco.v
 check eco-clock-wires    make --no-print-directory check-clock-wires CLOCK_WIRES_START=$base.odb \
                            CLOCK_WIRES_REVISION=$eco.odb CLOCK_WIRES_GROW=
 check eco-floorplan      make --no-print-directory check-floorplan-eco ECO_LAYOUT=$eco
