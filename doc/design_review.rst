@@ -362,3 +362,102 @@ listed below.
    * - G10
      - The stage's thread count is pinned to 4 in ``metal_eco/metal_eco.mk``, which is one of its inputs with the SDC and the Liberty files, and the finishing session routes nothing. Two builds, in clone a and clean clone r13 at paths of different length, gave equal fingerprints of both 1.3 layouts on all 32 items (runs/release_1_3, section 6.4)
      - closed
+
+6 Findings of the release 2.0 review
+====================================
+
+The plan for the 150 MHz grade was read beside the requirements, both sets
+of locked limits, the constraints and the run records, with the reports of
+a clean rebuild at 7.30 ns. Its findings were taken into the plan before
+the work began, and each is listed below with its fix and the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The go or no-go reading was taken at placement with ideal clocks. The read_start family read +0.42 ns there, +0.09 ns after the tree (its launching leaf 0.27 ns after the capturing one) and +0.156 ns at sign-off, so a gate of -0.33 ns at placement would start routes at about -0.6 ns
+     - high
+     - the trial and every idea are read after the tree, with propagated clocks and the func and shift constraints of both grades (``make report-modes REPORT_STAGE=4_cts``), and detailed routing starts only within about 0.05 ns of zero there
+     - the trial and the reading of each build after the tree (runs/release_2_0)
+   * - S2
+     - read_start loads once an ROI, which invites a multicycle path to the copies, but an assertion is checked only in the bench's twelve runs and is not carried into the netlists
+     - high
+     - a multicycle or false path inside one clock is kept only with a formal proof on the 2.0 RTL of its condition, named in its SDC comment
+     - the signed-off SDC of both grades has none (specification, section 12.5)
+   * - S3
+     - After the tree, scan_en to the clock gates' test pins (u_fitter.u_tree_gate +0.026 ns, u_bank0.u_data_gate +0.043 ns) and test_mode through the reset select lead the flow's report. At 6.667 ns the scan_en paths miss by about 0.3 ns, though func and shift both fix these pins by case analysis
+     - medium
+     - the flow's constraints make test_mode a false path and give scan_en a multicycle setup of 40 ns with its hold kept, each with its reason (specification, section 12.2)
+     - the flow's reports of both builds, in which no test pin leads
+   * - S4
+     - The ECO's bus has cost the read_start family 30 to 47 ps, its sizing step (paths within 0.15 ns, at most 100) never had work in a release, and res_tready falls from +0.335 to about +0.01 ns at 3.34 ns
+     - medium
+     - the ECO runs on the first routed base 2.0 before the release builds, it stops when more base paths lie within its margin than it sizes, and res_tready is mended beside res_tvalid
+     - the ECO on the first routed base, ``check-eco-sizing-bad``, and ``make port-slack-grades``
+   * - S5
+     - One stage at two NUM_CORES values passes for a stage that never depended on the thread count, and a stage left unpinned goes unseen
+     - medium
+     - every openroad stage runs at FLOW_THREADS, held in the stamps, and the two clean builds of the release commit run at NUM_CORES of 8 and 12 at paths of different length, compared on every layer
+     - the two clean builds and ``make check-fingerprint`` (runs/release_2_0)
+
+6.1 Findings of the review of the 2.0 plan
+------------------------------------------
+
+Section 12 of the specification was then read with the RTL changes against
+release 1.3, the constraints, the sign-off configurations, the ECO and the
+trial's reports. The reading simulated both RTLs side by side under the
+bench's twelve runs (about 940,000 core cycles, no output apart, from a
+start of zeros), ran the four-state reset check on the 2.0 RTL, and timed a
+copy of the first build after its tree. Each finding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The first alignment fix took only the subtraction off the copy path. After the tree read_offset[0] to u_feeder.g_group[0].g_pixel[2].above[3] kept +0.103 ns, 2.57 ns of it in the select's fan-out (an x1 register, an inv_1 of fanout 8 and seven buffers)
+     - high
+     - a keep copy of the offset register for each 16-byte slice of the row, which a shift of one stage per offset bit takes its selects from; per-group shifters cost 11,000 cells and were dropped
+     - the build after the tree, and setup in both 150 MHz configurations
+   * - T2
+     - res_tvalid would miss by about 0.08 ns and res_tready keep about +0.01 ns at 3.34 ns, while the ECO repairs only the worst path of a port group below zero and freezes the x1 out_valid register
+     - high
+     - every result port is repaired below a margin, and the weak register on a result output gets a strong buffer on the port's branch
+     - the ECO run and ``make port-slack-grades`` at both grades
+   * - T3
+     - The committed ``eco/eco.mk`` still repaired at 137 MHz and ran at NUM_CORES threads
+     - medium
+     - the ECO works against ``eco/constraints/func_150.sdc`` at FLOW_THREADS and reports both grades' modes
+     - ``make eco`` with ``eco_timing_func_150.rpt`` written
+   * - T4
+     - The equivalence to release 1.3 rested on nothing committed, and the bench compares res_tdata only while res_tvalid is high
+     - medium
+     - ``make prove-rtl`` proves the 2.0 RTL against the 1.3 RTL with every output compared in every cycle
+     - ``make prove-rtl`` and ``prove-rtl-bad``
+   * - T5
+     - The read path of five cycles had no check, although the feeder's alignment changed
+     - low
+     - ``scripts/check_read_path.tcl`` walks the register stages from every A_DOUT bit to the accumulators on a netlist, with a bad copy that adds a stage
+     - ``make check-read-path`` in CI and on both final netlists, ``check-read-path-bad``
+   * - T6
+     - The plan said that scan_en starts paths in shift, but shift holds it at 1 by case analysis, so no signed-off mode times scan_en to the scan enable and clock gate test pins
+     - low
+     - the plan says so, and only the flow times these paths
+     - none; listed as a weakness
+   * - T7
+     - The fixes' cost was given against the whole area, SRAMs included, so 0.18% stood for 0.40% of the logic
+     - low
+     - the cost is given by unit against the logic area
+     - runs/release_2_0, section 3

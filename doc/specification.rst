@@ -1157,9 +1157,18 @@ new cycle on any path:
   register for all groups, its select reaching the first mux 2.57 ns after
   the clock through an inverter and seven buffers.
 
-The other families are physical or already short, and are left to the
-flow: the SRAM capture and the lane arithmetic are one register stage
-each, and the divide step is one 29-bit subtraction. The cost of the
+The SRAM read capture is physical. Each SRAM clock pin was hung on the
+nearest leaf of the register tree, and a later step gave a sink far from
+its leaf driver a leaf buffer at the cell's origin, which for an SRAM lies
+far from its clock pin. Three SRAMs were clocked 0.3 to 0.5 ns after their
+capture registers (-0.059 ns after the tree in a trial of the fixed RTL).
+The clock tree stage now hangs each SRAM on the leaf within 150 um of its
+pin, with room under the fanout limit, whose arrival lies closest to that
+of its capture registers without passing it, and leaves SRAMs out of the
+far-sink step. In the same trial every SRAM was then clocked within 0.08 ns
+of its capture registers, and the family read +0.358 ns. The lane
+arithmetic is one register stage and the divide step one 29-bit
+subtraction, so both are left to the flow's repair. The cost of the
 fixes is given by unit in runs/release_2_0.rst, with power from the
 sign-off runs.
 

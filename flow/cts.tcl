@@ -111,9 +111,13 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # SRAM leaves
 # ------------------------------------------------------------------------------
-# Each SRAM joins the nearest leaf net of the ungated core_clk tree that has
-# room under the fanout limit, so that it is clocked with the registers along
-# its pin edge.
+# Each SRAM joins a leaf net of the ungated core_clk tree within reach of its
+# clock pin, with room under the fanout limit, whose clock arrives closest to
+# that of the SRAM's read capture registers without passing it. A read leaves
+# about 1.2 ns at 150 MHz after the SRAM's clock to output of 5.5 ns at slow,
+# and the nearest leaf clocked three SRAMs 0.2 to 0.5 ns after their capture
+# registers (-0.059 ns after the tree). The capture registers sit behind the
+# bank's clock gate, so their own leaves can't serve.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![is_buffer $inst]} continue
@@ -132,7 +136,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Latest clock arrival at slow over the loads of a net
+estimate_parasitics -placement
+proc net_arrival {net} {
+  set latest ""
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc capture_arrival {sram} {
+  set earliest ""
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      set arrival [net_arrival [$clock getNet]]
+      if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+        set earliest $arrival
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "[$sram getName] has no clocked read capture register"
+  }
+  return $earliest
+}
+
+set sram_reach [expr {150 * $dbu}]
 foreach pin $sram_clocks {
+  set sram [$pin getInst]
+  set target [capture_arrival $sram]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -141,17 +181,24 @@ foreach pin $sram_clocks {
     lassign $leaf net x y
     if {[load_count $net] >= 8} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$distance > $sram_reach} continue
+    set arrival [net_arrival $net]
+    if {$arrival eq ""} continue
+    # Later than the capture registers costs three times as much as earlier
+    set miss [expr {$arrival > $target ? 3.0 * ($arrival - $target) : $target - $arrival}]
+    if {$best eq "" || $miss < $best_miss} {
       set best $net
+      set best_miss $miss
+      set best_arrival $arrival
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no leaf of core_clk has room for [[$pin getInst] getName]/A_CLK"
+    error "no leaf of core_clk with room lies within reach of [$sram getName]/A_CLK"
   }
   $pin connect $best
-  puts [format "SRAM clock: %-22s on %-28s %7.1f um from its driver" \
-          [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "SRAM clock: %-22s on %-28s %7.1f um from its driver, leaf at %.3f ns, capture at %.3f ns" \
+          [$sram getName] [$best getName] [expr {$best_distance / double($dbu)}] $best_arrival $target]
 }
 
 # ------------------------------------------------------------------------------
@@ -251,6 +298,10 @@ if {[llength $over]} {
   error "clock nets over the fanout limit: $over"
 }
 
+# The SRAM leaves were chosen on estimated wires, which the edits above left
+# stale, and insert_buffer stops on them (EST-0104).
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Sinks left on the trunk
 # ------------------------------------------------------------------------------
@@ -273,6 +324,10 @@ foreach net [clock_nets] {
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
       set trunk 1
+    } elseif {[$inst isBlock]} {
+      # An SRAM keeps the leaf chosen for it above. A leaf buffer at its
+      # origin, far from its clock pin, clocked u_bank7 0.34 ns later.
+      continue
     } elseif {[is_register_clock $iterm] || [string match *lgcp* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
