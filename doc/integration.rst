@@ -356,9 +356,53 @@ anew.
 
 Release 1.3 is a metal-only change on the base layers of release 1.2, in
 both revisions. Every layer below Metal1, and Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2, is that of release 1.2, so the masks that
-a chip revision must make anew for it are Metal1 to Metal4 and Via1 to
-Via3. Its pins, outline, supply pins and clock tree are those of release
-1.2. ``make handoff`` writes the views of section 7 from the 1.2 layouts,
+TopMetal1, TopVia2 and TopMetal2, is that of release 1.2. Metal1 is also
+unchanged: the fingerprint of each 1.3 layout equals that of its 1.2 layout
+on Metal1, which holds no signal wire, because routing starts on Metal2.
+The stage and the frozen table left Metal1 open for pin-access shapes that
+the router may draw on the cells' Metal1 pins, and it drew none. A chip
+revision for release 1.3 therefore makes six masks anew, Via1, Metal2,
+Via2, Metal3, Via3 and Metal4. Its pins, outline, supply pins and clock
+tree are those of release 1.2. ``make handoff`` writes the views of section 7 from the 1.2 layouts,
 and ``make handoff-metal-eco`` the same views of both 1.3 layouts into
 ``build/handoff_1_3``, each held to the hand-off check.
+
+10 Release 2.0
+==============
+
+10.1 The 150 MHz grade
+----------------------
+
+Release 2.0 is a new full-mask layout of both revisions, built from the RTL
+of register-map revision 1.3, whose function it keeps in every output and
+every cycle. Each revision is signed off at 137 MHz with the budgets of
+section 4 and at 150 MHz with those below, so the top can take it in place
+of release 1.3 in either of its floorplans at either clock. The pins and
+their layers, the outline, the SRAM placement and the TopMetal1 supply
+straps of each revision are those of release 1.3.
+
+10.2 What the top changes
+-------------------------
+
+At 150 MHz the top delivers core_clk at 6.667 ns and cfg_clk at 13.334 ns,
+divided by two as before, and uses the budgets listed below. Nothing else
+changes: the offset of 0.20 ns between the clocks, the insertion delay of
+at most 2.7 ns, the resets, scan and shift at 40 ns, the supply pins and
+the register map are those of section 3 to 6 and 9.
+
+=========================== ============ ============ ==========
+Interface                   Clock        Base         ECO
+=========================== ============ ============ ==========
+pixel stream (pix_*)        core_clk     3.34 ns      4.34 ns
+result stream (res_*)       core_clk     2.67 ns      3.34 ns
+AXI4-Lite (csr_*)           cfg_clk      6.01 ns      6.01 ns
+scan_in[6:0], scan_out[6:0] core_clk     3.33 ns      3.33 ns
+scan_en, test_mode          core_clk     3.33 ns      3.33 ns
+scan_in[7], scan_out[7]     cfg_clk      6.667 ns     6.667 ns
+=========================== ============ ============ ==========
+
+The resets are bounded inside the block to one core_clk period of the
+grade. ``make handoff`` writes the views of section 7 for the 150 MHz
+grade, with the SDC of ``constraints/func_150.sdc``, ``shift_150.sdc`` and
+``eco/constraints/func_150.sdc``, and ``HANDOFF_GRADE=137`` writes them for
+137 MHz.
