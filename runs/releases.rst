@@ -28,8 +28,8 @@ Release Commit  Content                            Run of its figures           
                 revisions                          c977872
 1.3     2fe8efe DROPS saturates, metal-only        ``make signoff`` at b8939be and    runs/release_1_3.rst
                 change with 26 spare cells on both ``make release`` on clean clone
-                1.2 layouts, Metal1 to Metal4 and  r13, its 1.2 layouts built at
-                Via1 to Via3                       2569066
+                1.2 layouts, six masks from Via1   r13, its 1.2 layouts built at
+                to Metal4                          2569066
 ======= ======= ================================== ================================== =======================
 
 Release 1.1 is built from 4078fbd and release 1.0 from bf3afdc; the commits
@@ -39,8 +39,11 @@ records. Release 1.2's layouts are those of the fingerprints
 builds at paths of different length gave alike (clones a and b of release
 1.2 and clone r13 of release 1.3). Release 1.3's layouts are those of
 ``base_1_3.txt`` and ``eco_1_3.txt``, which the metal-only stage gave alike
-in clones a and r13. A later commit builds release 1.2 and 1.3 alike as
-long as the flow's and the stage's inputs stay as they are; the stamps
+in clones a and r13. Release 2.0 changes the RTL, the constraints and the
+flow, so release 1.2 and 1.3 are built only from their own commit: a clone
+checked out at 2fe8efe with an empty build folder, then ``make signoff``
+and ``make release`` there, rebuilds both 1.2 layouts, makes both 1.3
+layouts and judges them, as in runs/release_1_3.rst, section 6. The stamps
 under ``build/`` say which stage would run again.
 
 2 Release 1.0
