@@ -109,6 +109,65 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Tree buffers across the SRAM rows
+# ------------------------------------------------------------------------------
+# No signal layer runs upright over an SRAM: Metal1 to Metal4 are blocked and
+# Metal5 runs across. A clock net with pins on both sides of an SRAM row is
+# routed round it through the central gap, and the legalizer can put a tree
+# buffer in the channel beyond an SRAM row from all of its pins. In one build
+# clkbuf_3_4_1 sat below u_bank3 with its driver and four loads above it, and
+# its two nets held 0.63 pF. Such a buffer moves to the row's near edge.
+proc pin_points {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+      lassign [[$other getInst] getLocation] x y
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getBBox]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} continue
+  lassign [$inst getLocation] x y
+  set points [pin_points $inst]
+  if {![llength $points]} continue
+  foreach box $srams {
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    set above [llength [lmap point $points {expr {[lindex $point 1] >= [$box yMax] ? 1 : [continue]}}]]
+    set below [llength [lmap point $points {expr {[lindex $point 1] <= [$box yMin] ? 1 : [continue]}}]]
+    if {$y < [$box yMin] && $above == [llength $points]} {
+      set target [expr {[$box yMax] + $row_height}]
+    } elseif {$y > [$box yMax] && $below == [llength $points]} {
+      set target [expr {[$box yMin] - 2 * $row_height}]
+    } else {
+      continue
+    }
+    $inst setLocation $x $target
+    puts [format "Tree buffer: %-32s moved from y %.1f to %.1f, beside its %d pins" \
+            [$inst getName] [expr {$y / double($dbu)}] [expr {$target / double($dbu)}] [llength $points]]
+    incr moved_buffers
+    break
+  }
+}
+puts "Tree buffers moved beside their pins across an SRAM row: $moved_buffers"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # SRAM leaves
 # ------------------------------------------------------------------------------
 # Each SRAM joins a leaf net of the ungated core_clk tree within reach of its
