@@ -221,12 +221,40 @@ proc route_changes {tag} {
 # diode grows a branch to it.
 proc antenna_rounds {} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+  for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
+    set listing [report_file eco_antennas_round.rpt]
+    if {![check_antennas -report_file $listing]} break
+    set channel [open $listing]
+    set violating {}
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)$} [read $channel]] {
+      lappend violating $name
+    }
+    close $channel
+
+    # repair_antennas, late in the session, destroyed the wires of two clock
+    # leaf nets beside its diodes whose pins it left alone, and the router
+    # then failed with DRT-0053 because those nets were no longer held. The
+    # wires of the clock nets that don't violate are detached across it.
     set clock_pins [dict create]
+    set steady {}
     foreach net [clock_tree_nets] {
       dict set clock_pins [$net getName] [llength [$net getITerms]]
+      if {[$net getName] ni $violating} {
+        lappend steady [$net getName]
+      }
     }
+    set kept [keep_wires $steady]
     repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    return_wires $kept
+    set unwired {}
+    foreach net [clock_tree_nets] {
+      if {[$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+      }
+    }
+    if {[llength $unwired]} {
+      error "clock nets without a wire after antenna repair: [join [lrange $unwired 0 19] {, }]"
+    }
     set grown [dict keys [dict filter $clock_pins script {name count} {
       expr {[llength [[$block findNet $name] getITerms]] != $count}
     }]]

@@ -6,9 +6,13 @@ source [file join [file dirname [info script]] .. flow electrical.tcl]
 source [file join [file dirname [info script]] clock_wires.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
+# The base's extraction is read ahead of the constraints, because the port
+# budgets count from the register nearest the mean clock arrival when the
+# SDC is read, and sign-off picks that register with the wires in place.
 set ::clock_tree_built 1
 read_corners
 read_db $::env(ECO_BASE_DB)
+read_spef_at_corners [file rootname $::env(ECO_BASE_DB)].spef [file join $::build_dir eco_base]
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -111,7 +115,6 @@ foreach name $pin_order {
 if {![string is integer -strict $::env(ECO_SIZING_LIMIT)] || $::env(ECO_SIZING_LIMIT) < 0} {
   error "ECO_SIZING_LIMIT is $::env(ECO_SIZING_LIMIT), not a count"
 }
-read_spef_at_corners [file rootname $::env(ECO_BASE_DB)].spef [file join $::build_dir eco_base]
 set endpoint_count [sta::endpoint_count]
 set near_paths [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count $endpoint_count \
                   -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
@@ -363,6 +366,29 @@ foreach name $pin_order {
   upsize_cells [list $buffer] $repeater_drive
   puts "Port buffer [$buffer getName] ([[$buffer getMaster] getName]) of $name beside\
         [$source_cell getName] ([[$source_cell getMaster] getName])"
+
+  # A frozen register weaker than the repeater keeps the loads within one
+  # repeater hop, and a strong buffer beside it drives the others. On base
+  # 1.2 out_valid drove the slice's enable gate 780 um away and had 0.88 ns
+  # of slew at its port buffer.
+  if {![is_frozen $source_cell] || ![regexp {_([0-9]+)$} [[$source_cell getMaster] getName] -> drive]
+      || $drive >= $repeater_drive} continue
+  set far {}
+  foreach load [net_loads $branch] {
+    if {[$load getInst] ne $buffer
+        && [distance [center $source_cell] [center [$load getInst]]] > $::env(ECO_REPEATER_DISTANCE)} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} continue
+  set stem eco_[string map {[ _ ] {}} $name]_far
+  set far_net [new_net ${stem}_net]
+  foreach load $far {
+    reconnect $load $far_net
+  }
+  new_cell $stem $::env(ECO_STRONG_BUFFER) [list A $branch X $far_net] [center $source_cell]
+  puts "Far loads of [$source_cell getName] on $name: [llength $far] beyond $::env(ECO_REPEATER_DISTANCE) um,\
+        driven by $stem ($::env(ECO_STRONG_BUFFER))"
 }
 
 # res_tready reaches the slice's enables through one gate, whose fan-out the
@@ -665,16 +691,23 @@ foreach port [get_ports res_*] {
 }
 foreach name $pin_order {
   set port [dict get $result_objects $name]
-  set selection [expr {[get_property $port direction] eq "input" ? [list -from $port] : [list -to $port]}]
-  set setup [find_timing_paths {*}$selection -path_delay max -corner slow]
-  set hold  [find_timing_paths {*}$selection -path_delay min -corner fast]
-  if {![llength $setup] || ![llength $hold]} {
-    error "$name has no timed path"
+  if {[get_property $port direction] eq "input"} {
+    set selection [list -from $port]
+    set far_end endpoint
+  } else {
+    set selection [list -to $port]
+    set far_end startpoint
   }
-  set far_end [expr {[get_property $port direction] eq "input" ? "endpoint" : "startpoint"}]
-  puts [format "Result port %-14s slow setup %8.3f ns  fast hold %8.3f ns  %s" $name \
-          [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack] \
-          [get_full_name [get_property [lindex $setup 0] $far_end]]]
+  set figures {}
+  foreach {corner delay} {slow max fast min} {
+    set paths [find_timing_paths {*}$selection -path_delay $delay -corner $corner]
+    if {![llength $paths]} {
+      error "$name has no timed path at $corner"
+    }
+    lappend figures [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] $far_end]]
+  }
+  lassign $figures setup cell hold
+  puts [format "Result port %-14s slow setup %8.3f ns  fast hold %8.3f ns  %s" $name $setup $hold $cell]
 }
 
 # ------------------------------------------------------------------------------

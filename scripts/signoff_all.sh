@@ -123,6 +123,7 @@ check eco-port-slack     make --no-print-directory port-slack-grades PORT_SLACK_
 for config in "${configs[@]}"; do
   collect "$config"
 done
+check eco-sizing-bad     make --no-print-directory check-eco-sizing-bad
 check eco-disturbance    make --no-print-directory check-disturbance \
                            ECO_REPORT=build/signoff/overlay_engine_eco/report.json BASE_FINAL_DB=$base.odb
 
