@@ -62,15 +62,12 @@ eco: do-eco
 	@cat $(ECO_BUILD)/reports/eco_changes.rpt $(ECO_BUILD)/reports/eco_timing_func_150.rpt \
 	  $(ECO_BUILD)/reports/eco_timing_shift_150.rpt $(ECO_BUILD)/reports/eco_timing_func.rpt
 
-# ECO_SIZING_LIMIT is passed by name, because fixed_path.sh passes only the
-# variables of flow/stage_variables.txt.
 do-eco: STAMPS    = $(ECO_BUILD)/stamps
 do-eco: FLOW_LOGS = $(ECO_BUILD)/logs
 do-eco: $(ECO_BASE_DB) $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB)
 	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_BUILD)/6_final.gds, \
 	  $(FIXED_PATH) env FLOW_BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) ECO_BASE_DB=$(ECO_BASE_DB) \
-	  ECO_PINS=$(ECO_DIR)/north_pins.txt ECO_SIZING_LIMIT=$(ECO_SIZING_LIMIT) \
-	  STAGE_SCRIPT=$(ECO_DIR)/eco.tcl $(STAGE_OPENROAD) $(FLOW_DIR)/run_script.tcl)
+	  ECO_PINS=$(ECO_DIR)/north_pins.txt STAGE_SCRIPT=$(ECO_DIR)/eco.tcl $(STAGE_OPENROAD) $(FLOW_DIR)/run_script.tcl)
 
 # ------------------------------------------------------------------------------
 # Sizing count on a bad input
