@@ -405,8 +405,14 @@ No flip-flop moves, because each sits on a frozen clock leaf and a move
 would lengthen its leaf wire. The long nets are buffered along their whole
 route instead, and every long hop ends on a strong buffer, which also keeps
 the antenna ratio (about 181 um of wire into a buf_1 reaches the limit of
-200). The 35 port buffers (sg13g2_buf_1) stay where they are and drive the
-first repeater of each chain, which is within 300 um of them. Only the
+200). From release 2.0 the port buffer of each result output moves beside
+the register that drives it and takes the repeater's drive (sg13g2_buf_4),
+so that each chain starts at its register, and the base's hold delay cells
+between register and port buffer are removed, since the chain's own delay
+holds. A frozen register weaker than the repeater gets an sg13g2_buf_8
+beside it for its loads more than 300 um away. On res_tready every cell of
+its cone that drives more than one pin is sized to a drive of at least 4,
+and its port buffer to sg13g2_buf_4 (section 12.6). Only the
 added and resized cells are legalized, with every other cell locked. The
 fill is taken out before the edit and placed again after it, and is left
 out of the count (section 9.4). The router
@@ -1184,12 +1190,25 @@ multicycle or false path is set inside a clock in the signed-off modes.
 12.6 Result stream of the ECO revision
 --------------------------------------
 
-The ECO of sections 9 and 10.10 runs on the routed base of release 2.0. At
-3.34 ns res_tvalid and res_tready would keep about -0.08 and +0.01 ns at
-the slack of release 1.3. res_tvalid's cause is its driver chain: the out_valid register,
-of the smallest drive, with four loads, and a buf_1 port buffer ahead of the
-bus's repeaters. The ECO mends both paths at their cause and reports every
-result-stream port at both grades (``make port-slack-grades``).
+The ECO of sections 9 and 10.10 runs on the routed base of release 2.0,
+against ``eco/constraints/func_150.sdc``. At 3.34 ns the result stream of
+release 1.3 kept -0.086 ns on res_tvalid and +0.012 ns on res_tready. The
+cause of res_tvalid was its driver chain: the out_valid register, an x1
+flip-flop with four loads, drove one wire to a buf_1 port buffer and the
+slice's enable gate at the old east pin, about 780 um away, and the bus
+then ran back west along its repeaters. The cause of res_tready was the
+fan-out of its enable, which the base had built from x1 cells because the
+path had room at the east pin. The mends are those of section 9.2, and on
+the layout of release 1.2 they gave +1.219 and +0.580 ns, with every
+result port above +1.03 ns otherwise (runs/release_2_0.rst). The ECO
+prints the slack of every result port after its last round, and ``make
+port-slack-grades`` gives them under both grades' budgets.
+
+The sizing step of section 10.10 counts every endpoint of the base within
+ECO_SETUP_MARGIN (0.15 ns) at slow, and the ECO stops before any change
+when there are more than ECO_SIZING_LIMIT (100), since it would leave the
+rest unsized. ``make check-eco-sizing-bad`` runs it with a margin of 1000
+ns and requires the stop.
 
 12.7 Threads and repeatability
 ------------------------------
