@@ -20,6 +20,7 @@ include flow/backend.mk
 include eco/eco.mk
 -include metal_eco/metal_eco.mk
 include flow/handoff.mk
+include formal/rtl_equivalence.mk
 
 # ------------------------------------------------------------------------------
 # Model and cases

@@ -14,8 +14,8 @@ module mirror_feeder #(
     input  wire               array_active,
     /* verilator lint_off UNUSEDSIGNAL */
     // With 40 lanes the search start is always 12 and needs no alignment
-    input  wire               offset_load,
-    input  wire [5:0]         offset_next,
+    input  wire               start_load,
+    input  wire [5:0]         start_next,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [8*LANES-1:0] taps_above,
     output wire [8*LANES-1:0] taps_below
@@ -90,12 +90,12 @@ module mirror_feeder #(
     // ----------------------------------------------------------------------------
     // Alignment by the search start
     // ----------------------------------------------------------------------------
-    // The row shifts down by the offset in bytes, one stage for each offset
-    // bit, largest first. Each slice of 16 row bytes takes its selects from
-    // its own copy of the offset register, loaded with read_start, because
-    // a single register fanned out over the whole lane strip. keep stops
-    // synthesis from merging the copies. Legal search starts keep the
-    // offset at 40 - LANES or below, so no byte beyond the row is selected.
+    // The row shifts down by the offset (search start minus 12) in bytes, one
+    // stage for each offset bit, largest first. Each slice of 16 row bytes
+    // takes its selects from its own copy of read_start, because a single
+    // register fanned out over the whole lane strip. keep stops synthesis
+    // from merging the copies. Legal search starts keep the offset at
+    // 40 - LANES or below, so no byte beyond the row is selected.
     localparam BYTES  = 64;
     localparam SLICE  = 16;
     localparam SLICES = BYTES / SLICE;
@@ -111,16 +111,18 @@ module mirror_feeder #(
             wire [8*BYTES*(OFFSET+1)-1:0] stages;
 
             for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
-                reg [OFFSET-1:0] offset;
+                reg  [5:0] start;
+                wire [5:0] offset;
 
                 (* keep *)
                 always @(posedge clock) begin
-                    if (offset_load) begin
-                        offset <= offset_next[OFFSET-1:0];
+                    if (start_load) begin
+                        start <= start_next;
                     end
                 end
 
-                assign slice_offset[OFFSET*slice +: OFFSET] = offset;
+                assign offset = start - 6'd12;
+                assign slice_offset[OFFSET*slice +: OFFSET] = offset[OFFSET-1:0];
             end
 
             assign stages[8*BYTES-1:0] = row;

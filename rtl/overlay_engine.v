@@ -181,8 +181,8 @@ module overlay_engine #(
     wire [3:0]  row_write;
     wire [1:0]  row_pair;
     wire        copy_load;
-    wire        offset_load;
-    wire [5:0]  offset_next;
+    wire        start_load;
+    wire [5:0]  start_next;
     wire        array_active;
     wire        accumulate_enable;
     wire        accumulate_first;
@@ -207,8 +207,8 @@ module overlay_engine #(
         .row_write         (row_write),
         .row_pair          (row_pair),
         .copy_load         (copy_load),
-        .offset_load       (offset_load),
-        .offset_next       (offset_next),
+        .start_load        (start_load),
+        .start_next        (start_next),
         .array_active      (array_active),
         .accumulate_enable (accumulate_enable),
         .accumulate_first  (accumulate_first),
@@ -336,8 +336,8 @@ module overlay_engine #(
         .row_write    (row_write),
         .copy_load    (copy_load),
         .array_active (array_active),
-        .offset_load  (offset_load),
-        .offset_next  (offset_next),
+        .start_load   (start_load),
+        .start_next   (start_next),
         .taps_above   (taps_above),
         .taps_below   (taps_below)
     );

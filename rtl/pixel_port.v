@@ -71,7 +71,7 @@ module pixel_port (
     // ----------------------------------------------------------------------------
     reg  [1:0]   buffer_count;
     reg  [1:0]   write_pointer;
-    reg  [2:0]   head_entry;
+    reg  [1:0]   read_pointer;
     reg  [2:0]   stream_type;
     wire         pin_match;
     wire [209:0] entries;
@@ -110,10 +110,7 @@ module pixel_port (
         end
     endgenerate
 
-    // The head entry is held one-hot, so the head select is a single AND-OR
-    assign head = ({70{head_entry[0]}} & entries[69:0])
-                | ({70{head_entry[1]}} & entries[139:70])
-                | ({70{head_entry[2]}} & entries[209:140]);
+    assign head = (read_pointer == 2'd0) ? entries[69:0] : (read_pointer == 2'd1) ? entries[139:70] : entries[209:140];
 
     wire [2:0] count_next;
     wire [2:0] room_needed;
@@ -127,7 +124,7 @@ module pixel_port (
         if (!reset_n) begin
             buffer_count  <= 2'd0;
             write_pointer <= 2'd0;
-            head_entry    <= 3'b001;
+            read_pointer  <= 2'd0;
             pix_tready    <= 1'b0;
         end else begin
             buffer_count <= count_next[1:0];
@@ -135,7 +132,7 @@ module pixel_port (
                 write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
             end
             if (take) begin
-                head_entry <= {head_entry[1:0], head_entry[2]};
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
             end
             pix_tready <= (room_needed <= 3'd2);
         end

@@ -18,8 +18,8 @@ module roi_sequencer (
     output reg  [3:0]  row_write,
     output wire [1:0]  row_pair,
     output reg         copy_load,
-    output wire        offset_load,
-    output wire [5:0]  offset_next,
+    output wire        start_load,
+    output wire [5:0]  start_next,
     output wire        array_active,
     output reg         accumulate_enable,
     output reg         accumulate_first,
@@ -193,10 +193,9 @@ module roi_sequencer (
     end
 
     assign row_pair   = read_index[1:0];
-    // The feeder keeps the copies' alignment (search start minus 12) in a
-    // register of each copy group, loaded with read_start
-    assign offset_load = slot_end & start_roi;
-    assign offset_next = slot_start[6*head_slot +: 6] - 6'd12;
+    // The feeder keeps its own copies of read_start for the copies' alignment
+    assign start_load = slot_end & start_roi;
+    assign start_next = slot_start[6*head_slot +: 6];
 
     // ----------------------------------------------------------------------------
     // Array token, the row in the copies

@@ -60,6 +60,8 @@ step cases             make --no-print-directory check-cases
 step model             make --no-print-directory model-check
 step signoff-function  signoff_verdict "SIGNOFF PARTIAL" run signoff/overlay_engine.toml \
                          --only lock,design,bench,mutants,coverage -j "$NUM_CORES" --out build/signoff/ci_function
+step prove-rtl         make --no-print-directory prove-rtl
+step prove-rtl-bad     make --no-print-directory prove-rtl-bad
 step reset-x-rtl       make --no-print-directory check-reset-x
 step reset-x-bad       make --no-print-directory check-reset-x-bad
 step bench-bad         make --no-print-directory check-bench-bad
