@@ -515,3 +515,43 @@ register whose scan enable and clock are tied low apart from the chains and
 the clock tree, and print the count. No bad input shows a spare register
 that is wired differently being caught; such a register would count as an
 unchained flop or an unclocked sink and fail.
+
+7.4 Checks of release 2.0
+-------------------------
+
+The checks below were added for release 2.0. Each is seen to fail on the
+bad input listed.
+
+=========================== =============================================== ==========================================
+Check                       What it holds                                   Bad input that fails
+=========================== =============================================== ==========================================
+``make prove-rtl``          the RTL in ``rtl/`` equals that of release 1.3  ``prove-rtl-bad``: one result bit inverted
+                            in every output at every step (below)           when a target's only ROI was dropped
+``make check-read-path``    five register stages from every SRAM read bit   ``check-read-path-bad``: the row register
+                            to the accumulators, with no other register     takes its word one cycle late
+                            on the way, on a synthesized or final netlist
+``make check-dropin``       the ports, pins, layers, outline and TopMetal1  ``check-dropin-bad``: res_tdata[5] moved
+                            straps of a layout equal those of release 1.3   by one pin pitch along its edge
+                            in the same revision
+``check-eco-sizing-bad``    the ECO stops before any change when more base  the ECO with a margin of 1000 ns
+                            endpoints lie within its margin than it sizes
+=========================== =============================================== ==========================================
+
+The proof builds a miter of the two RTLs with Yosys, flattened, in which
+the eight SRAMs are cut out: each bank's read data is one free input shared
+by both copies, and every other SRAM pin is compared as an output, which is
+sound because an SRAM that sees the same inputs gives the same data.
+``clk2fflogic`` turns every flop and latch, the clock gates' latches
+included, into logic sampled at half core_clk periods, with cfg_clk divided
+from core_clk in either phase. Both copies start with every register at
+zero, both resets are held for 16 steps, and every input is then free at
+every step, the resets and test controls included. ABC's dprove (signal
+correspondence and induction), pdr and bmc3 run on the miter side by side,
+and dprove on a second miter in which the modules unchanged from release
+1.3 are cut as well. A pass of either proof engine closes the run; bmc3
+can only find a difference, and a run that no engine decides in 900 s
+fails. The proof of the 2.0 RTL passed by dprove in 73 s, with bank,
+pixel_port and correlation_lane cut. It does not cover a power-up state
+other than zero, and it reads an undefined bit (an out-of-range part
+select) as 0 in both copies.
+
