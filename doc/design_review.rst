@@ -429,7 +429,7 @@ copy of the first build after its tree. Each finding is listed below.
    * - T1
      - The first alignment fix took only the subtraction off the copy path. After the tree read_offset[0] to u_feeder.g_group[0].g_pixel[2].above[3] kept +0.103 ns, 2.57 ns of it in the select's fan-out (an x1 register, an inv_1 of fanout 8 and seven buffers)
      - high
-     - a keep copy of the offset register for each 16-byte slice of the row, which a shift of one stage per offset bit takes its selects from; per-group shifters cost 11,000 cells and were dropped
+     - a keep copy of read_start for each 16-byte slice of the row, from which a shift of one stage per offset bit takes its selects; per-group shifters cost 11,000 cells and were dropped
      - the build after the tree, and setup in both 150 MHz configurations
    * - T2
      - res_tvalid would miss by about 0.08 ns and res_tready keep about +0.01 ns at 3.34 ns, while the ECO repairs only the worst path of a port group below zero and freezes the x1 out_valid register

@@ -1144,24 +1144,28 @@ Lane multiply-add   +0.197  125       8x8 product and 28-bit accumulation in the
 12.4 Fixes
 ----------
 
-Three families have their cause in the RTL, and are fixed there without a
+Two families have their cause in the RTL, and are fixed there without a
 new cycle on any path:
 
-* Pixel port head: the head entry is held one-hot (``head_entry``), so the
-  head select is one AND-OR level.
 * Result word: the word selects (status, overlay X, overlay Y, last) are
   registered from the next word count, and overlay and TIS of both axes are
   computed in parallel from the delta registers, so the word mux takes its
   selects from registers and the adders start at the deltas. Every other
   count, idle included, still selects the X axis TIS.
-* Copy alignment: each copy group of the feeder (five at 24 lanes) keeps
-  its own register of the alignment offset (search start minus 12),
-  loaded when read_start loads, so the subtraction leaves the path and
-  each select drives one group instead of the whole lane strip. The
-  registers carry a keep attribute, because synthesis merges equal
-  registers. After the tree the family read +0.103 ns with one offset
-  register for all groups, its select reaching the first mux 2.57 ns after
-  the clock through an inverter and seven buffers.
+* Copy alignment: the feeder shifts the row by the offset (search start
+  minus 12) in one stage for each offset bit, largest first, and each
+  16-byte slice of the row takes its selects from its own copy of
+  read_start, loaded when read_start loads, so each select drives a
+  quarter of the shift instead of the whole lane strip. The copies carry a
+  keep attribute, because synthesis merges equal registers. With one
+  offset register for the whole shift the family read +0.103 ns after the
+  tree, its select reaching the first mux 2.57 ns after the clock through
+  an inverter and seven buffers. A shift for each copy group instead cost
+  11,000 cells and was dropped.
+
+The pixel port's head was held one-hot in a first build, which gained 0.03
+ns after the tree and which the equivalence proof could not decide, so its
+pointer is binary as in release 1.3 and the family is left to the flow.
 
 The SRAM read capture is physical. Each SRAM clock pin was hung on the
 nearest leaf of the register tree, and a later step gave a sink far from
