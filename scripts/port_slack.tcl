@@ -48,11 +48,16 @@ foreach {group spec} $groups {
 }
 # Every result-stream port at slow, setup
 puts [format "%-14s %10s  %s" port slack path]
-foreach port [lsort -dictionary [get_full_name [get_ports {res_tready res_tvalid res_tdata[*] res_tlast}]]] {
-  if {[get_property [get_ports $port] direction] eq "input"} {
-    set paths [find_timing_paths -from [get_ports $port] -path_delay max -scenes slow -sort_by_slack]
+set ports {}
+foreach port [get_ports {res_tready res_tvalid res_tdata[*] res_tlast}] {
+  lappend ports [get_full_name $port]
+}
+foreach port [lsort -dictionary $ports] {
+  set object [get_ports $port]
+  if {[get_property $object direction] eq "input"} {
+    set paths [find_timing_paths -from $object -path_delay max -scenes slow -sort_by_slack]
   } else {
-    set paths [find_timing_paths -to [get_ports $port] -path_delay max -scenes slow -sort_by_slack]
+    set paths [find_timing_paths -to $object -path_delay max -scenes slow -sort_by_slack]
   }
   if {![llength $paths]} {
     puts "no timed path for $port"
