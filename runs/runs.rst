@@ -33,4 +33,10 @@ ECO revision 1.2          f7e2598  sign-off       +0.153  0       +0.050  none  
 1.3 stage trials, clone a f87c525  stage passed   +0.989  none    +0.466  none      none  none         release_1_3
 base revision 1.3         b8939be  sign-off       +0.156  0       +0.050  none      0     1.615        release_1_3
 ECO revision 1.3          b8939be  sign-off       +0.153  0       +0.050  none      0     1.618        release_1_3
+2.0 trial, 1.3 RTL        f7e9938  clock tree     +0.029  0       none    none      none  1.595        release_2_0
+2.0 build 1               f7e9938  timing only    +0.104  0       +0.051  0         none  1.613        release_2_0
+2.0 build 2               c71ef96  detailed route -0.116  -6.342  -0.014  0         none  none         release_2_0
+2.0 build 3               3a97414  detailed route +0.218  0       -0.030  0         none  none         release_2_0
+2.0 clean clone a, base   0cfe933  GDS            +0.241  0       +0.048  0         none  1.606        release_2_0
+2.0 clean clone a, ECO    0cfe933  GDS            +0.150  0       +0.057  none      none  none         release_2_0
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

@@ -26,6 +26,14 @@ name = "shift"
 sdc  = ["constraints/shift_150.sdc"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The bench runs at design.json's 7.30 ns unless told, so the workload gets
+# the grade's period for the power of the 150 MHz grade.
+[power]
+workload = "test=workload +period_ns=6.667"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,252 @@
+.. ============================================================================
+.. release_2_0.rst   Release 2.0, the 150 MHz grade
+.. ============================================================================
+
+=====================================
+Run: release 2.0, the 150 MHz grade
+=====================================
+
+1 State
+=======
+
+Release 2.0 is not made yet. The RTL, the constraints of both grades, the
+flow and the four sign-off configurations are in place, a trial and three
+builds of the base revision were made in the development folder, and the
+third was signed off in part at both grades (section 5). The two clean
+builds of the release commit, their fingerprints and ``make signoff`` and
+``make release`` on one clean clone are still to be run (section 8).
+
+2 Trial
+=======
+
+The RTL of release 1.3 was synthesized at 6.667 ns and built through the
+clock tree with the flow's constraints of section 12.2 of the
+specification, then read in each signed-off mode with propagated clocks
+and estimated wires (``make report-modes REPORT_STAGE=4_cts``).
+
+================================ ============ ============== ==============
+Reading                          Worst slack  Within 0.35 ns Within 0.7 ns
+================================ ============ ============== ==============
+flow SDC, placement, ideal       +0.018 ns    not counted    not counted
+flow SDC, after the tree         +0.029 ns    not counted    not counted
+func_150, after the tree         +0.029 ns    189            848
+shift_150, after the tree        +2.078 ns    0              0
+func at 137 MHz, after the tree  +0.662 ns    0              1
+================================ ============ ============== ==============
+
+No endpoint failed. The families within 0.7 ns in func_150 are listed in
+section 12.3 of the specification. The first trial's tree ran with the
+first form of the flow's scan_en multicycle, which counted its hold in
+core_clk cycles on cfg_clk endpoints as well and asked 1,727 endpoints for
+26.6 ns of hold. It was stopped, the multicycle was given per capturing
+clock with ``-end``, and the tree was built again on the same placement.
+
+3 Families, fixes and cost
+==========================
+
+The families before and after the fixes, after the tree in func_150, are
+listed below. The trial is the 1.3 RTL; build 3 has all three RTL fixes
+and both clock tree fixes.
+
+=================== ============= ============= =================================
+Family              Trial         Build 3       Fix
+=================== ============= ============= =================================
+Pixel port head     +0.029 ns     see section 5 head entry one-hot
+Result word         +0.081 ns     see section 5 word selects registered, overlay
+                                                and TIS in parallel
+SRAM read capture   +0.131 ns     +0.358 ns     SRAM leaf by arrival, no far-sink
+                                                buffer on an SRAM
+Parabola divide     +0.149 ns     see section 5 none (flow)
+Copy alignment      +0.161 ns     see section 5 offset copy per 16-byte slice,
+                                                shift of one stage per bit
+Lane multiply-add   +0.197 ns     see section 5 none (flow)
+=================== ============= ============= =================================
+
+The cost of each RTL fix by unit, from a hierarchical synthesis of both
+RTLs at 6.667 ns against the slow Liberty (Yosys and ABC, outside the flow),
+is listed below. The flat synthesis of the flow gave 42,732 cells and
+618,861 um2 of logic against 43,034 cells and 626,797 um2 for the 1.3 RTL,
+so the fixes together cost nothing there.
+
+===================== =========== =========== ============ ============
+Unit                  Cells 1.3   Cells 2.0   Area 1.3     Area 2.0
+===================== =========== =========== ============ ============
+overlay_combiner      1,890       2,092       40,858 um2   42,529 um2
+pixel_port            799         799         23,280 um2   23,347 um2
+roi_sequencer         349         351         7,989 um2    8,009 um2
+mirror_feeder         4,334       4,992       110,554 um2  109,961 um2
+===================== =========== =========== ============ ============
+
+Power is compared in section 5.
+
+4 Clock tree
+============
+
+Two faults of the tree were found in the builds, both physical.
+
+The SRAM read leaves about 1.2 ns after the SRAM's clock to output of 5.5
+ns at slow, so it follows the skew between the SRAM's clock pin and its
+capture registers, which sit behind the bank's clock gate on another
+branch. The tree stage hung each SRAM on the nearest leaf of the register
+tree, and the later far-sink step gave an SRAM more than 60 um from its
+leaf driver a buf_4 at the SRAM's origin, some 350 um from its clock pin.
+In a trial of the fixed RTL this clocked u_bank2, u_bank3 and u_bank7
+0.4 to 0.5 ns after their capture registers (-0.059 ns after the tree):
+
+.. code-block:: text
+
+    2.554  clkbuf_leaf_123_core_clk_regs/X  buf_16   7 loads
+    2.891  clkleaf_far_5425720/X            buf_4    0.092 pF, 0.337 ns
+    2.941  u_bank7.u_sram/A_CLK
+
+The stage now takes the leaf within 150 um whose arrival lies closest to
+the capture registers' without passing it, and the far-sink step leaves
+SRAMs out. Every SRAM was then within 0.13 ns of its capture registers
+after the tree, and the family read +0.358 ns.
+
+No signal layer runs upright over an SRAM, because Metal1 to Metal4 are
+blocked and Metal5 runs across, so a clock net with pins on both sides of
+an SRAM row is routed round it. In build 2 the legalizer left
+clkbuf_3_4_1 in the channel below u_bank3, with its driver and its four
+loads above the row. After the detailed route its two nets held 0.25 and
+0.38 pF, and the branch was 0.5 ns late:
+
+.. code-block:: text
+
+    1.956  clkbuf_3_4_0_core_clk_regs/X  0.248 pF, fanout 1
+    2.272  clkbuf_3_4_1_core_clk_regs/X  0.379 pF, fanout 4
+    2.735  clkbuf_5_17_0_core_clk_regs/X 0.339 pF, fanout 6
+    3.056  u_bank7.u_sram/A_CLK          against capture at 2.557
+
+The SRAM read of u_bank7 read -0.449 ns at global route and -0.116 ns
+after the detailed route, and the register clocks spread from 2.245 to
+3.195 ns. The stage now moves a tree buffer that lies beyond an SRAM row
+from its driver and all its loads to the row's near edge. On the same
+placement the global route then read +0.075 ns on the SRAM read. Build 2
+was stopped in its detailed route.
+
+5 Builds
+========
+
+Each build ran the flow at 8 threads from synthesis, the first three in the
+development folder and the release builds in clean clones. The builds are
+listed below with the flow's own reading of the worst setup at slow at each
+stage (func_150 constraints of the flow, estimated wires through the global
+route, extracted after it).
+
+=========== ======= ============================ ======== ======== ======== =========
+Build       Commit  RTL and flow                 Tree     Global   Detailed Final
+                                                          route    route
+=========== ======= ============================ ======== ======== ======== =========
+1           f7e9938 offset register, one-hot     +0.062   +0.034   none     +0.239
+                    head, combiner selects
+2           c71ef96 offset copy per slice, SRAM  +0.060   -0.449   -0.116   stopped
+                    leaves by arrival
+3           3a97414 build 2 with tree buffers    +0.060   -0.036   +0.218   stopped
+                    moved beside their pins
+clone a     0cfe933 read_start copy per slice,   +0.002   -0.194   -0.051   +0.241
+                    binary head pointer
+=========== ======= ============================ ======== ======== ======== =========
+
+Build 1 was timed by signoff with ``--only timing`` in both grades. At 150
+MHz setup was +0.104 ns and hold +0.051 ns, with read_offset[2] to
+u_feeder.g_group[0].g_pixel[0].above[0] the worst path, the family that
+the copies per slice then took on. At 137 MHz setup was +0.737 ns. Its own
+clock tree check read an insertion delay of 2.529 ns and a skew of 0.438
+ns at slow, and 2 endpoints lay within the ECO's sizing margin of 0.15 ns.
+Build 2 was stopped in its detailed route for the fault of section 4, and
+build 3, which cleared it, after its detailed route, once the equivalence
+proof showed that its RTL could not be decided (section 6).
+
+6 Clean builds of the release commit
+====================================
+
+Two clean clones of 0cfe933 were built with an empty build folder and a
+HOME of their own: clone a at ``/var/cache/ovl20/ca/main`` with ``make
+signoff NUM_CORES=8``, and clone b at a path 50 characters longer with
+``make final eco NUM_CORES=12``. Every stage ran at FLOW_THREADS (8). The
+databases after the tree were byte-equal, every detailed-route session
+gave the same violation counts, and the final DEF files of both revisions
+were byte-equal. The fingerprints of both layouts were equal on every item
+and are committed as ``runs/fingerprints/base_2_0.txt`` and
+``eco_2_0.txt``.
+
+The base read +0.241 ns at slow after the flow's last repair (func_150
+constraints of the flow, extracted), with u_bank4's SRAM read the worst
+path, and hold +0.048 ns at fast, at 1,606,214 um2 (52%). The tree moved no
+buffer across an SRAM row in this placement.
+
+The ECO found 10 endpoints of the base within its margin of 0.15 ns and
+sized them, touched 307 instances (0.60% of 51,506 without fill and taps:
+220 buffers and 3 diodes added, 64 cells resized, 20 removed), and left no
+router violation and no antenna net. Its own reads are listed below.
+
+================== ============ ============ ============ ============
+Mode               Setup slow   Hold slow    Setup fast   Hold fast
+================== ============ ============ ============ ============
+func_150           +0.150 ns    +0.213 ns    +1.456 ns    +0.057 ns
+func (137 MHz)     +0.592 ns    +0.213 ns    +1.679 ns    +0.057 ns
+================== ============ ============ ============ ============
+
+Every result port met 3.34 ns at slow: res_tvalid +0.785 ns, res_tready
++0.264 ns, and each res_tdata bit and res_tlast between +0.920 and +1.342
+ns, with hold at fast of +0.492 ns or more. The pixel port kept +0.442 ns
+in and +1.103 ns out under 4.34 ns.
+
+7 Sign-off of clean clone a
+===========================
+
+``make signoff NUM_CORES=8`` in clone a ran the four configurations side by
+side and the own checks on both layouts. Its results are listed below.
+
+{SIGNOFF_TABLE}
+
+The base revision fails signoff's electrical check at both grades on one
+pin: u_bank5.read_data[49] drives 316 fF against its 300 fF limit at slow
+(bank_data[369]). Stage 5_2 gives a strong driver to a net within 5% of a
+limit (ROUTE_STRONG_MARGIN) in at most two passes after its antenna rounds,
+and each pass's antenna round adds diodes to other read capture nets, which
+sit within 10% of the limit. After the second pass six nets were left over
+or near their limits, and stage 5_3 reported the one over. The ECO's own
+electrical repair fixed the net in the ECO revision, which passes. The fix,
+not yet made, is a wider margin for the first strong pass, so that every
+read capture net that a diode can push over gets its driver before the
+antenna rounds, or a last scripted ECO step on the routed base.
+
+The own checks ``base-port-slack`` and ``eco-port-slack`` failed in the run
+on a fault of ``scripts/port_slack.tcl`` (its per-port listing handed the
+whole port list to get_full_name, STA-2204), which was fixed after 0cfe933.
+The fixed script, run on clone a's layouts from the development folder,
+passed both grades on both revisions; the figures of the ECO revision are
+those of section 6, and the base revision kept at least +0.442 ns in and
++1.103 ns out on the pixel port, and +0.368 ns on res_tready, under the ECO
+budgets of 150 MHz. The checks of each layout's own fingerprint were skipped,
+because the fingerprints were committed after 0cfe933.
+
+8 What failed on the way and what was not checked
+=================================================
+
+* The first tree ran with a scan_en multicycle that counted hold in
+  core_clk cycles on cfg_clk endpoints, and was stopped in its hold repair.
+* Shifters of the row for each copy group cost 11,000 cells (54,554 against
+  43,384) and were dropped for one shift with selects per slice.
+* Build 2 read -0.449 ns at global route and -0.116 ns after its detailed
+  route on u_bank7's SRAM read, for the tree buffer of section 4, and was
+  stopped.
+* The equivalence proof of build 3's RTL was undecided after 950 s (offset
+  registers per slice whose zero start differs from read_start's, and the
+  one-hot head pointer), so the RTL was changed as in section 3 and its
+  proof passed in 73 s.
+* The ECO's mends were tried on the 1.2 base at 150 MHz before the release
+  builds, with ECO_SETUP_MARGIN set to -0.15 ns (277 endpoints of that base
+  lay within 0.15 ns), and not on a routed 2.0 base; the first 2.0 base that
+  the ECO saw is that of the clean clones.
+* Mutants: 28 of 30 caught (93.3%) and 20 of 20 in control logic. The
+  survivor, bit 1 of the offset of the last row slice
+  (u_feeder.g_shift.g_slice[3].offset) stuck at 1, changes the shift of the
+  row's last bytes, which reach a lane only at the end of a window of 12
+  with an offset whose bit 1 is 0 and bit 0 is 1. The locked bench's cases
+  do not show it, and no test of the project's own was added for it.
+* No signed-off mode times scan_en to the scan enable and clock gate test
+  pins (review T6).
+* ``make release`` was not run: the base revision is not signed off.
