@@ -461,3 +461,53 @@ copy of the first build after its tree. Each finding is listed below.
      - low
      - the cost is given by unit against the logic area
      - runs/release_2_0, section 3
+
+6.2 Covering runs of release 2.0
+--------------------------------
+
+The findings' states after the clean builds of 0cfe933 (runs/release_2_0,
+sections 6 and 7) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 12
+
+   * - Item
+     - Covering run
+     - State
+   * - S1
+     - The trial and builds 1 to 3 and clone a were read after the tree in func_150; clone a read +0.002 ns there and routed to +0.241 ns in the flow's read and +0.103 ns at sign-off
+     - closed
+   * - S2
+     - The signed-off SDC of both grades has no multicycle or false path inside a clock
+     - closed
+   * - S3
+     - No test pin leads the flow's reports of builds 1 to 3 or of clone a; the flow's multicycle and false path carry their reasons in ``constraints/overlay_engine.sdc``
+     - closed
+   * - S4
+     - The ECO's mends and its sizing limit were tried on the 1.2 layout at 150 MHz before the release builds, not on a routed 2.0 base. On clone a it sized 10 endpoints within its margin, touched 0.60%, and left res_tvalid at +0.784 ns and res_tready at +0.269 ns under 3.34 ns; ``check-eco-sizing-bad`` passed in the same run
+     - closed, but tried on the 1.2 layout only before the release builds
+   * - S5
+     - Clones a (NUM_CORES 8) and b (NUM_CORES 12, a path 50 characters longer) gave byte-equal final DEF files and equal fingerprints of both revisions
+     - closed
+   * - T1
+     - The family read +0.103 ns at sign-off at 150 MHz in clone a (slice start register to the copies, an x1 register into six loads), against +0.104 ns with one offset register in build 1; the fan-out left the path, but the x1 register and the per-slice subtraction took the gain
+     - open: no gain at sign-off
+   * - T2
+     - Clone a's ECO: every result port above +0.26 ns under 3.34 ns at slow
+     - closed
+   * - T3
+     - The ECO ran at func_150 and 8 threads in both clones, and wrote ``eco_timing_func_150.rpt``
+     - closed
+   * - T4
+     - ``make prove-rtl`` passed in 73 s, and in 108 s in the CI dry run; ``prove-rtl-bad`` failed on its counterexample
+     - closed
+   * - T5
+     - ``check-read-path`` passed on both final netlists of clone a, and ``check-read-path-bad`` failed its bad copy
+     - closed
+   * - T6
+     - none
+     - open
+   * - T7
+     - Cost by unit in runs/release_2_0, section 3
+     - closed
