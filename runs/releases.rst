@@ -341,3 +341,31 @@ Weaknesses of the metal-only change:
 - The worst path into DROPS is an existing one from u_combiner.clear_seen,
   whose output drives 0.218 pF with 1.37 ns of slew; it keeps +0.480 ns in
   the flow's read.
+
+8 Release 2.0, not made
+=======================
+
+Release 2.0, the 150 MHz grade of register-map revision 1.3, is built from
+``rtl/`` as a new full-mask layout of both revisions. Clean clone a at
+0cfe933 ran ``make signoff NUM_CORES=8``, and clean clone b built the same
+layouts at NUM_CORES 12, equal on every layer (fingerprints
+``runs/fingerprints/base_2_0.txt`` and ``eco_2_0.txt``). The ECO revision
+passed its checks at both grades but power and IR drop at 150 MHz, whose
+workload ran at 7.30 ns; the base revision fails the electrical check at
+both grades on one read capture pin at 316 fF against 300 fF. The release
+is made once a fixed build passes both grades in full; its runs are in
+runs/release_2_0.rst.
+
+Weaknesses seen in the 2.0 work:
+
+- The flow's strong-driver passes after the antenna rounds are limited to
+  two, and a read capture net that the last round's diodes push over its
+  capacitance limit stays over.
+- The SRAM read leaves about 1.2 ns at 150 MHz, so it follows the skew
+  between an SRAM's clock pin and its capture registers, which lie on
+  different branches of the tree; the stage picks the SRAM's leaf on
+  estimated wires.
+- A tree buffer that lies across an SRAM row from only some of its pins
+  is left where it is, so its net still goes round the row.
+- The copy-alignment family kept +0.103 ns at 150 MHz at sign-off, about
+  what one offset register gave, since each slice's start register is x1.
