@@ -199,7 +199,31 @@ in and +1.103 ns out under 4.34 ns.
 ``make signoff NUM_CORES=8`` in clone a ran the four configurations side by
 side and the own checks on both layouts. Its results are listed below.
 
-{SIGNOFF_TABLE}
+================================= ============ ============ ============ ============
+Item                              Base, 137    ECO, 137     Base, 150    ECO, 150
+================================= ============ ============ ============ ============
+setup func slow                   +0.736 ns    +0.592 ns    +0.103 ns    +0.150 ns
+setup func typ / fast             +2.308 /     +1.317 /     +1.947 /     +1.094 /
+                                  +2.723 ns    +1.680 ns    +2.406 ns    +1.457 ns
+setup shift slow                  +2.745 ns    +2.726 ns    +2.112 ns    +2.093 ns
+hold slow / typ / fast            +0.207 /     +0.213 /     +0.207 /     +0.213 /
+                                  +0.142 /     +0.144 /     +0.142 /     +0.144 /
+                                  +0.055 ns    +0.057 ns    +0.055 ns    +0.057 ns
+electrical                        FAIL, 1 pin  pass         FAIL, 1 pin  pass
+power and IR drop                 pass, 0.09%  pass, 0.09%  FAIL, period FAIL, period
+LVS, antenna, equivalence         pass         pass         pass         pass
+frozen against the base           none         pass         none         pass
+================================= ============ ============ ============ ============
+
+The worst setup path at 150 MHz is u_feeder.g_shift.g_slice[1].start[2] to
+u_feeder.g_group[0].g_pixel[3].above[4] (+0.103 ns), an x1 start register
+driving six loads with 0.43 ns of slew ahead of the slice's subtraction.
+The own checks passed on both layouts (fingerprint-bad, drop-in against
+the 1.3 fingerprints and its bad input, scan shift, four-state reset,
+DR5, read path and its bad input, floorplan at 52.3%, clock tree at 2.568
+ns of insertion and 0.450 ns of skew at slow in the base and 2.570 and
+0.447 ns in the ECO revision, spares, TopMetal2, clock wires, SRAM
+placement), but for the two port slack checks named below.
 
 The base revision fails signoff's electrical check at both grades on one
 pin: u_bank5.read_data[49] drives 316 fF against its 300 fF limit at slow
