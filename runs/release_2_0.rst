@@ -211,6 +211,7 @@ hold slow / typ / fast            +0.207 /     +0.213 /     +0.207 /     +0.213 
                                   +0.055 ns    +0.057 ns    +0.055 ns    +0.057 ns
 electrical                        FAIL, 1 pin  pass         FAIL, 1 pin  pass
 power and IR drop                 pass, 0.09%  pass, 0.09%  FAIL, period FAIL, period
+DRC                               not finished not finished not finished not finished
 LVS, antenna, equivalence         pass         pass         pass         pass
 frozen against the base           none         pass         none         pass
 ================================= ============ ============ ============ ============
@@ -273,4 +274,7 @@ because the fingerprints were committed after 0cfe933.
   do not show it, and no test of the project's own was added for it.
 * No signed-off mode times scan_en to the scan enable and clock gate test
   pins (review T6).
+* The kit's DRC deck and the goals and record checks had not finished in
+  any configuration when this record was written, about 65 minutes into
+  the sign-off; their verdicts are not known here.
 * ``make release`` was not run: the base revision is not signed off.

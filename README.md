@@ -59,7 +59,7 @@ ECO's own read and not from signoff, the row says so.
 | Slew, capacitance, fanout | within limits | **1 pin over**: u_bank5.read_data[49] 316 fF (300) | 0 pins over | **1 pin over** (the same) | 0 pins over | 0 pins over | 0 pins over |
 | Static IR drop, worst rail | <= 3% | power check failed (workload period), not read | not read | 0.09% | 0.09% | 0.162% | 0.162% |
 | LVS, antenna | clean | pass, 0 nets | pass, 0 nets | pass, 0 nets | pass, 0 nets | pass, 0 nets | pass, 0 nets |
-| DRC (kit deck) | clean | {DRC} | {DRC} | {DRC} | {DRC} | 0 markers | 0 markers |
+| DRC (kit deck) | clean | not finished in clone a when this was written | not finished | not finished | not finished | 0 markers | 0 markers |
 | Equivalence to the synthesized netlist | proved | pass | pass | pass | pass | pass | pass |
 | Equivalence of `rtl/` to the 1.3 RTL (own proof) | proved | proved, ABC dprove, 73 s | the same RTL | the same RTL | the same RTL | none | none |
 | Read path, A_DOUT to accumulator (own check) | 5 stages | 5 on the final netlist | 5 | 5 | 5 | not checked | not checked |
