@@ -91,6 +91,10 @@ revision are one layout, judged by two configurations.
   workload at the bench's 7.30 ns and signoff failed them. The two 150 MHz
   configurations now pass `test=workload +period_ns=6.667`, which has not
   been run yet.
+- **DRC of release 2.0:** the kit's deck had not finished in clone a's
+  sign-off when this README was written, so its verdict is not known.
+- The copy-alignment family keeps +0.103 ns at 150 MHz at sign-off, no
+  better than with one offset register (design review, T1).
 - **Release 2.0 is not made:** `make release` has not run, and the
   fingerprints committed for 2.0 are those of 0cfe933, whose base fails as
   above.
