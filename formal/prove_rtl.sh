@@ -3,6 +3,10 @@
 # prove_rtl.sh   Sequential equivalence of an RTL folder with release 1.3
 # ==============================================================================
 # Usage: prove_rtl.sh OUT_DIR RTL_DIR
+#
+# Release 1.3 is taken with one allowed difference and no other:
+# release_1_3_input_empty.patch, STATUS.INPUT_EMPTY while an ROI is half
+# written, is applied to its copy before the miters are built.
 
 set -u -o pipefail
 
@@ -18,7 +22,7 @@ fail() {
 }
 
 rtl=$(cd "${2:?RTL folder}" 2> /dev/null && pwd) || fail "no RTL folder ${2:-}"
-for tool in yosys yosys-abc python3 git timeout stdbuf; do
+for tool in yosys yosys-abc python3 git timeout stdbuf patch; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 sram_lib=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -51,6 +55,10 @@ for name in $release_list; do
     fail "$name of release 1.3 not read from git"
   gold_files="$gold_files $out/release/$name"
 done
+allowed=$formal/release_1_3_input_empty.patch
+[ -f "$allowed" ] || fail "$allowed not found"
+patch -s -d "$out/release" -p1 < "$allowed" ||
+  fail "the allowed difference ($(basename "$allowed")) does not apply to release 1.3"
 
 gate_list=$(file_list < "$project/design.json") || fail "design.json not read"
 gate_files=""
@@ -211,7 +219,8 @@ if [ "$(verdict "$decision")" = pass ]; then
   what=$full_cut
   [ "${decision%%.*}" = cut ] &&
     what="$full_cut; also cut, as unchanged from release 1.3: $cut_modules"
-  echo "RTL-EQUIV PASS: $rtl equals release 1.3 ($release) at every step from a zero start" \
+  echo "RTL-EQUIV PASS: $rtl equals release 1.3 ($release) with its one allowed difference" \
+       "($(basename "$allowed")) at every step from a zero start" \
        "and an opening reset, proved by $method on a clk2fflogic miter; $what;" \
        "$((SECONDS - start)) s"
   exit 0

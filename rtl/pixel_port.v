@@ -317,6 +317,6 @@ module pixel_port (
     end
 
     assign status_open = (target_state != NONE);
-    assign input_empty = ~beat_in & (buffer_count == 2'd0) & ~writing;
+    assign input_empty = ~beat_in & (buffer_count == 2'd0);
 
 endmodule

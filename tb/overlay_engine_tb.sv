@@ -2041,6 +2041,44 @@ module overlay_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // INPUT_EMPTY with an ROI half written
+  // --------------------------------------------------------------------------
+  // The input pauses inside ROI 0. Every accepted beat has then been taken by
+  // the writer, so INPUT_EMPTY reads 1 before the ROI has ended.
+  task automatic run_input_empty;
+    logic [31:0]  status;
+    logic [159:0] expected;
+    int           pause [0:3];
+
+    pause = '{1, 2, 256, 511};
+    words_mode = WORDS_QUEUE;
+    word_queue.delete();
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    response_delay_max = 0;
+    pattern_default();
+    wait_idle();
+    write_expect(ADDR_WINDOW, 12, OKAY);
+    write_expect(ADDR_SEARCH_START, 12, OKAY);
+    foreach (pause[p]) begin
+      expected = target_words(8'h01, 12, 12, targets_seen);
+      for (int beat = 0; beat < 512; beat++) begin
+        if (beat == pause[p]) begin
+          core_ticks(200);
+          read_value(ADDR_STATUS, status);
+          if (!status[STATUS_INPUT_EMPTY])
+            fail($sformatf("ROI paused after %0d beats: STATUS %08x, INPUT_EMPTY expected 1",
+                           pause[p], status));
+        end
+        send_beat({beat == 0, 3'd0}, beat == 511, roi_beat_data(roi_x0[0], roi_gap[0], beat));
+      end
+      flush_now();
+      check_target($sformatf("ROI paused after %0d beats", pause[p]), expected, expected);
+      wait_idle();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
   task automatic report_target_cycles;
@@ -2157,6 +2195,7 @@ module overlay_engine_tb;
       "backpressure": begin
         run_backpressure();
         run_drops();
+        run_input_empty();
       end
       default:
         fail($sformatf("unknown test %s", test_name));
