@@ -62,6 +62,17 @@ export ROUTE_REPAIR_HOLD_MARGIN  = 0.05
 # 300.4 fF against 300 fF was left alone and failed signoff.
 export ROUTE_STRONG_MARGIN = 5
 
+# The first pass, on the first route's wires, gives a strong driver to every
+# net within 15% of a capacitance limit. The antenna rounds that follow it
+# reroute nets and add diodes, and in clone a of 0cfe933
+# (runs/release_2_0.rst) they took read capture nets that had sat within 10%
+# of the 300 fF limit over it: u_bank5.read_data[49] came to 316 fF at
+# signoff. Later passes, each after its antenna rounds, take the nets within
+# ROUTE_STRONG_MARGIN. Two such passes left six nets over or near a limit in
+# that run, so four are allowed.
+export ROUTE_STRONG_FIRST_CAP_MARGIN = 15
+export ROUTE_STRONG_PASSES           = 4
+
 # Plain fill only, because the kit's decap cells break rule M1.b.
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

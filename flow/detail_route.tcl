@@ -229,16 +229,17 @@ proc literal {name} {
   return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
 }
 
-# Nets that drive a pin over its slew or capacitance limit, or within
-# ROUTE_STRONG_MARGIN percent of it, at either corner, from the reports that
-# report_electrical wrote under a tag. The margin covers the difference
-# between this read, on the routed database before fill, and signoff's.
-proc over_limit_nets {tag} {
+# Nets that drive a pin over its slew or capacitance limit, or within a
+# margin of it in percent (one for slew, one for capacitance), at either
+# corner, from the reports that report_electrical wrote under a tag. The
+# margin covers the difference between this read, on the routed database
+# before fill, and signoff's.
+proc over_limit_nets {tag slew_margin cap_margin} {
   set nets [dict create]
   foreach corner {slow fast} {
-    foreach check {max_slew max_capacitance} {
+    foreach {check margin} [list max_slew $slew_margin max_capacitance $cap_margin] {
       set file [report_file 5_2_${tag}_${check}_$corner.rpt]
-      foreach name [rows_over $file $::env(ROUTE_STRONG_MARGIN)] {
+      foreach name [rows_over $file $margin] {
         set pin [get_pins -quiet [literal $name]]
         if {[llength $pin] != 1} {
           error "the over-limit pin $name matches [llength $pin] pins"
@@ -405,7 +406,9 @@ if {$::phase eq "route"} {
 # of the second pass, runs/eco_router.rst).
 #
 # One round takes all that the first route shows: antenna diodes on its
-# wires, strong drivers on the nets within ROUTE_STRONG_MARGIN of a limit,
+# wires, strong drivers on the nets within ROUTE_STRONG_MARGIN of a slew
+# limit or ROUTE_STRONG_FIRST_CAP_MARGIN of a capacitance limit (backend.mk
+# says why the second is wider),
 # the resizer's repair and timing repair, all routed in one go. The global
 # route's estimate reads some nets well under their routed value (2.4 times
 # on u_bank6.memory_address[2] in release 1.1), so no margin there can spare
@@ -413,7 +416,7 @@ if {$::phase eq "route"} {
 if {$::phase eq "first"} {
   extract_at_corners 5_2_routed
   report_electrical routed
-  set over [over_limit_nets routed]
+  set over [over_limit_nets routed $::env(ROUTE_STRONG_MARGIN) $::env(ROUTE_STRONG_FIRST_CAP_MARGIN)]
   puts "Nets over a slew or capacitance limit, or near one: [llength $over] $over"
 
   # The nets that gain a diode here are routed again in the round, with
@@ -448,7 +451,8 @@ if {$::phase eq "first"} {
 # and routes their nets again. Those new routes can take a net over a limit
 # again (on the third pass u_bank5.read_data[16] came to 317 fF against
 # 300 fF), so the wires are extracted once more after the rounds, and a net
-# that is over gets a strong driver and another set of rounds, twice at most.
+# that is over, or within ROUTE_STRONG_MARGIN of a limit, gets a strong
+# driver and another set of rounds, ROUTE_STRONG_PASSES times at most.
 if {$::phase eq "antennas"} {
   # The rounds stop when one leaves as many nets as the round before, since
   # a net whose diodes can't reach it keeps its fault through every round.
@@ -464,9 +468,9 @@ if {$::phase eq "antennas"} {
   }
   extract_at_corners 5_2_antennas_$::pass
   report_electrical antennas_$::pass
-  set over [over_limit_nets antennas_$::pass]
+  set over [over_limit_nets antennas_$::pass $::env(ROUTE_STRONG_MARGIN) $::env(ROUTE_STRONG_MARGIN)]
   puts "Nets over a slew or capacitance limit after the antenna rounds: [llength $over] $over"
-  if {[llength $over] && [incr ::pass] <= 2} {
+  if {[llength $over] && [incr ::pass] <= $::env(ROUTE_STRONG_PASSES)} {
     set ::antenna_round 1
     set ::antenna_last 1000000
     repair_round strong $over

@@ -66,14 +66,17 @@ openroad_stage   = $(if $(filter detail_route,$(1)),$(DETAIL_ROUTE_SESSIONS),$(c
 
 # Stage 5_2 makes one detailed route a session (detail_route.tcl says why),
 # and a new session starts from the last one's database until the stage's
-# own database is written, twenty sessions at most.
+# own database is written. The route, the first round, five sets of up to
+# ANTENNA_ITERATIONS (5) antenna rounds and a strong round each (the first
+# set and ROUTE_STRONG_PASSES, 4, more), and the last session make 33 at
+# most, so forty are allowed.
 DETAIL_ROUTE_SESSIONS = ( rm -f $(FLOW_BUILD)/5_2_state.tcl $(FLOW_BUILD)/5_2_step_*.odb \
                             $(FLOW_BUILD)/5_2_detail_route.odb && \
-                          for session in $$(seq 1 20); do \
+                          for session in $$(seq 1 40); do \
                             echo "=== session $$session"; \
                             $(call openroad_session,detail_route) || exit 1; \
                             test -f $(FLOW_BUILD)/5_2_detail_route.odb && exit 0; \
-                          done; echo "5_2: no result after 20 sessions"; exit 1 )
+                          done; echo "5_2: no result after 40 sessions"; exit 1 )
 
 # ------------------------------------------------------------------------------
 # Run-time views
