@@ -94,10 +94,11 @@ accepts one beat per cycle while the buffer has room, and ``pix_tready`` falls
 when the writer stops taking beats.
 
 The writer takes a first beat only when the bank pair of that ROI type is free
-and, if the ROI opens a new target, a result slot is free. Otherwise it waits
-and the buffer fills, so ``pix_tready`` falls and no beat is lost. The pair of
-an ROI is ``p = {layer, axis}``: pair 0 inner X, 1 inner Y, 2 outer X and
-3 outer Y. Beats of an ROI that is being written never wait, because its pair
+and, if the ROI opens a new target, a result slot is free. Otherwise it waits:
+the port takes beats until the three-entry buffer is full, the waiting first
+beat among them, and then holds ``pix_tready`` low, so no beat is lost. The
+pair of an ROI is ``p = {layer, axis}``: pair 0 inner X, 1 inner Y, 2 outer X
+and 3 outer Y. Beats of an ROI that is being written never wait, because its pair
 is already held.
 
 2.3 Framing errors
@@ -107,16 +108,16 @@ A badly framed ROI is dropped. Its pair is freed at once, it still counts as
 received in its pass, and it is flagged in its target's status word, in
 STATUS and in DROPS. The cases are listed below with what the port does.
 
-=========================================== ==================================================
-Case                                        Outcome
-=========================================== ==================================================
-a first beat while an ROI is being written  that ROI is dropped; the beat starts a new ROI
-bits 2 to 0 differ from the ROI's           ROI dropped; the beat is discarded; port idle
-``pix_tlast`` before the 512th beat         ROI dropped at that beat; port idle
-no ``pix_tlast`` on the 512th beat          ROI dropped at that beat; port idle
-a beat without ``first`` while idle         beat discarded, STATUS.STRAY set;
-                                            this includes beats after a core reset
-=========================================== ==================================================
+================================================================ ==================================================
+Case                                                             Outcome
+================================================================ ==================================================
+a first beat while an ROI is being written                       that ROI is dropped; the beat starts a new ROI
+a beat without ``first`` whose bits 2 to 0 differ from the ROI's ROI dropped; the beat is discarded; port idle
+``pix_tlast`` before the 512th beat                              ROI dropped at that beat; port idle
+no ``pix_tlast`` on the 512th beat                               ROI dropped at that beat; port idle
+a beat without ``first`` while idle                              beat discarded, STATUS.STRAY set;
+                                                                 this includes beats after a core reset
+================================================================ ==================================================
 
 A beat that ends an ROI well (the 512th beat with ``pix_tlast``) makes its
 pair full.
@@ -261,20 +262,20 @@ LANES - 1 or when ``D`` is 0. The center is ``C = 256 (s + k) + frac`` in
 The registers sit on the AXI4-Lite port at word-aligned byte addresses. They
 are listed below. Reserved bits read 0.
 
-======= ============= ===== ========= ===========================================
-Address Name          Type  Reset     Fields
-======= ============= ===== ========= ===========================================
-0x00    CONTROL       W     0         bit 0 FLUSH, bit 1 CLEAR; reads 0;
-                                      writing 0 does nothing
-0x04    WINDOW        RW    12        bits 3:0 pairs in the window, 1 to 12
-0x08    SEARCH_START  RW    12        bits 5:0 first candidate, 12 to 52 - LANES
-0x0C    STATUS        R     0         see below
-0x10    TARGETS       R     0         bits 15:0 targets emitted
-0x14    DROPS         R     0         bits 15:0 ROIs dropped, held at 65535
-                                      from revision 1.3
-0x18    CONFIG        R     constant  bits 7:0 LANES, 15:8 12, 23:16 52 - LANES,
-                                      31:24 12
-======= ============= ===== ========= ===========================================
+======= ============= ===== ========== ===========================================
+Address Name          Type  Reset      Fields
+======= ============= ===== ========== ===========================================
+0x00    CONTROL       W     0          bit 0 FLUSH, bit 1 CLEAR; reads 0;
+                                       writing 0 does nothing
+0x04    WINDOW        RW    12         bits 3:0 pairs in the window, 1 to 12
+0x08    SEARCH_START  RW    12         bits 5:0 first candidate, 12 to 52 - LANES
+0x0C    STATUS        R     0x00000004 see below
+0x10    TARGETS       R     0          bits 15:0 targets emitted
+0x14    DROPS         R     0          bits 15:0 ROIs dropped, held at 65535
+                                       from revision 1.3
+0x18    CONFIG        R     constant   bits 7:0 LANES, 15:8 12, 23:16 52 - LANES,
+                                       31:24 12
+======= ============= ===== ========== ===========================================
 
 STATUS has the fields below. The sticky bits and the masks are cleared by
 CONTROL.CLEAR and by core reset, and so are TARGETS and DROPS. DROPPED and
@@ -313,7 +314,9 @@ A write is taken when both ``csr_awvalid`` and ``csr_wvalid`` are high and no
 response is waiting. ``csr_awready`` and ``csr_wready`` then rise together for
 one cycle, and the response follows. A read is taken when ``csr_arvalid`` is
 high and no read data is waiting, and ``csr_rdata`` follows with
-``csr_rvalid``. The responses are listed below.
+``csr_rvalid``. A read returns the register as it stands at the cfg_clk edge
+at which it is taken, when ``csr_arready`` rises, one cfg_clk cycle before
+the address handshake. The responses are listed below.
 
 ========================================================= ==========================
 Request                                                   Response
@@ -330,9 +333,10 @@ The checks are made in the order of the table, so an unmapped address
 answers DECERR whatever its strobes. The whole 32-bit value is checked, so
 WINDOW accepts 1 to 12 and SEARCH_START 12 to 52 - LANES. A FLUSH or CLEAR
 write makes a strobe that is high for exactly one cfg_clk cycle and low for
-at least one cycle after it, and the core acts on its rising edge, once. The
-core has acted on it by the time the write response is given, and it has
-taken a WINDOW or SEARCH_START value by then too.
+at least one cycle after it, and the core acts on its rising edge, once: at
+the core_clk edge after the write is taken, one core_clk cycle before the
+address handshake. The core has taken a WINDOW or SEARCH_START value by the
+time the write response is given.
 
 5.2 Coincidences at the register port
 -------------------------------------
@@ -362,12 +366,15 @@ is then reset synchronously, so nothing changes between clock edges and the
 other domain never samples a register halfway through a reset. Both clocks
 must run while a reset is asserted.
 
-The internal reset follows the port after two edges of its clock. The logic
-behind a port is in reset from then until two edges after the port rises, and
-the port accepts nothing in that time (``pix_tready``, ``csr_awready``,
-``csr_wready`` and ``csr_arready`` are 0) and its outputs hold their reset
-values. A request that is still offered when the reset ends is taken no
-later than the fourth edge after the port rises.
+The internal reset follows the port after two edges of its clock, and the
+registers take their reset values at the third edge after the port falls. A
+pixel beat or a register request taken at that edge is lost with the rest of
+the port's state, as a transaction in flight is. From the fourth edge after
+the port falls to the third edge after it rises the port accepts nothing
+(``pix_tready``, ``csr_awready``, ``csr_wready`` and ``csr_arready`` are 0)
+and its outputs hold their reset values. A request that is still offered
+when the reset ends is taken no later than the fourth edge after the port
+rises.
 
 The minimum lengths are listed below. Each covers the two-stage synchronizer,
 one edge to reset the registers and a cycle of margin for a synchronizer that
