@@ -18,7 +18,6 @@ RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
--include metal_eco/metal_eco.mk
 include flow/handoff.mk
 include formal/rtl_equivalence.mk
 
@@ -515,7 +514,7 @@ picture-placed: place
 
 # The base revision by unit, and the congestion map of its global route,
 # named by release.
-PICTURE_RELEASE ?= 1_2
+PICTURE_RELEASE ?= 2_0
 
 .PHONY: picture-final
 picture-final:
@@ -526,28 +525,6 @@ picture-final:
 	cp $(FLOW_BUILD)/5_1_congestion.png runs/pictures/congestion_global_route_$(PICTURE_RELEASE).png
 
 # The ECO layout, its repeaters and strong buffers in black
-# Both layouts of release 1.3, with the spare cells that the change used
-# drawn apart from the free ones, and the wires of the nets whose pins it
-# moved.
-# Hand-off views of both 1.3 layouts, beside those of release 1.2
-.PHONY: handoff-metal-eco
-handoff-metal-eco:
-	$(MAKE) --no-print-directory handoff HANDOFF_BASE_SOURCE=$(PROJECT_DIR)/build/metal_eco/base \
-	  HANDOFF_ECO_SOURCE=$(PROJECT_DIR)/build/metal_eco/eco HANDOFF_BUILD=$(PROJECT_DIR)/build/handoff_1_3
-
-.PHONY: picture-metal-eco
-picture-metal-eco:
-	mkdir -p build/pictures
-	for revision in base eco; do \
-	  PICTURE_DB=build/metal_eco/$$revision/6_final.odb PICTURE_BOXES=build/pictures/metal_$$revision.boxes \
-	  PICTURE_NETS=build/metal_eco/$$revision/reports/pin_changes.txt \
-	    openroad -no_init -exit scripts/dump_placement.tcl || exit 1; \
-	done
-	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/metal_base.boxes runs/pictures/final_1_3.png 1000 \
-	  build/metal_eco/base/reports/used_spares.txt
-	$(PYTHON_EXE) scripts/draw_placement.py build/pictures/metal_eco.boxes runs/pictures/final_eco_1_3.png 1000 \
-	  build/metal_eco/eco/reports/used_spares.txt
-
 .PHONY: picture-eco
 picture-eco:
 	mkdir -p build/pictures

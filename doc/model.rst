@@ -222,12 +222,13 @@ cases take the reading given for each.
    acts is "counted after or cleared". The sequence numbers after a CLEAR in
    the csr and short cases rest on this reading. It is the constant
    ``CLEAR_ZEROES_COUNTERS`` of the model.
-2. "The writer is idle" in INPUT_EMPTY is read as the writer holding no beat,
-   whether or not an ROI is half written. The cases wait for INPUT_EMPTY only
-   between ROIs, where both readings agree.
-3. The specification does not say how soon FLUSH or CLEAR acts after its
-   write response, relative to the beats that follow. The cases leave 16
-   idle cycles after each such write.
+2. INPUT_EMPTY is 1 whenever no accepted beat waits for the writer, whether
+   or not an ROI is half written, as section 5 defines it and the block
+   does. The cases wait for INPUT_EMPTY only between ROIs; the bench's
+   backpressure run reads it inside an ROI.
+3. FLUSH and CLEAR act at the core_clk edge after their write is taken
+   (section 5.1). The cases still leave 16 idle cycles after each such
+   write.
 4. The fourth ROI of a 180 degree pass closes its target at its first beat,
    before it is known whether it will be dropped. A target whose fourth
    180 degree ROI is dropped therefore closes without FLUSH, and a FLUSH after

@@ -1019,6 +1019,10 @@ keep the figures given above in brackets.
 11.3.8 Stage
 ~~~~~~~~~~~~
 
+The stage and its checks run at b8939be, the commit that builds release
+1.3. Release 2.0 is a new full-mask layout that no longer needs them, so
+``metal_eco/`` stays in the tree outside the build and CI.
+
 ``make metal-eco`` runs, for each revision:
 
 1. ``make check-fingerprint`` on the start against

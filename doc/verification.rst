@@ -50,8 +50,8 @@ response, read data under the case's mask
 DECERR reads return data 0                       5.1          every DECERR read
 ``csr_awready`` equals ``csr_wready``            5.1          every cfg_clk cycle
 no response without a request outstanding        5.1          every cfg_clk cycle
-no ready and no valid output while in reset      6            from the third edge after a
-                                                              reset falls to the second
+no ready and no valid output while in reset      6            from the fourth edge after a
+                                                              reset falls to the third
                                                               edge after it rises
 a request held as a reset ends is taken by the   6            after every reset
 fourth edge after the reset port rises
@@ -205,6 +205,9 @@ CLEAR                                BACKPRESSURE 0, every sticky bit and mask c
 one stalled edge, then a core reset  BACKPRESSURE 1 before the reset, then 0 with every
 of 4 core_clk cycles                 sticky bit and mask clear; still 0 after a
                                      target without a stall
+ROI 0 paused for 200 cycles after 1, STATUS.INPUT_EMPTY 1 in each pause (section 5);
+2, 256 and 511 beats                 the ROI then completes, FLUSH closes its target,
+                                     and the target's words are checked
 ==================================== ==================================================
 
 The reset runs check the bit as well. After a cfg reset in random traffic
@@ -289,7 +292,7 @@ says otherwise.
 ================================= ==========================================================
 Step                              Outcome checked
 ================================= ==========================================================
-defaults                          CONFIG fields, register reset values, STATUS 0
+defaults                          CONFIG fields, register reset values, STATUS 0x00000004
 test mode                         with ``test_mode`` high and ``scan_en`` low, each reset
                                   follows its port without the synchronizer:
                                   ``pix_tready`` is 0 after the first core_clk edge of a
@@ -526,7 +529,9 @@ bad input listed.
 Check                       What it holds                                   Bad input that fails
 =========================== =============================================== ==========================================
 ``make prove-rtl``          the RTL in ``rtl/`` equals that of release 1.3  ``prove-rtl-bad``: one result bit inverted
-                            in every output at every step (below)           when a target's only ROI was dropped
+                            with its one allowed difference (below) in      when a target's only ROI was dropped;
+                            every output at every step                      ``prove-rtl-input-empty-bad``: the allowed
+                                                                            difference taken back
 ``make check-read-path``    five register stages from every SRAM read bit   ``check-read-path-bad``: the row register
                             to the accumulators, with no other register     takes its word one cycle late
                             on the way, on a synthesized or final netlist
@@ -536,6 +541,14 @@ Check                       What it holds                                   Bad 
 ``check-eco-sizing-bad``    the ECO stops before any change when more base  the ECO with a margin of 1000 ns
                             endpoints lie within its margin than it sizes
 =========================== =============================================== ==========================================
+
+Release 1.3 is taken with one allowed difference and no other:
+``formal/release_1_3_input_empty.patch`` is applied to its copy before the
+miter is built, so that STATUS.INPUT_EMPTY no longer reads 0 while an ROI is
+half written (interface specification, section 5), and the proof fails if
+the patch does not apply. A copy of ``rtl/`` with that line as in release
+1.3 fails the proof with a counterexample on ``csr_rdata`` (bit 2) at step
+25, found by bmc3 in 59 s (``prove-rtl-input-empty-bad``).
 
 The proof builds a miter of the two RTLs with Yosys, flattened, in which
 the eight SRAMs are cut out: each bank's read data is one free input shared
@@ -550,8 +563,8 @@ correspondence and induction), pdr and bmc3 run on the miter side by side,
 and dprove on a second miter in which the modules unchanged from release
 1.3 are cut as well. A pass of either proof engine closes the run; bmc3
 can only find a difference, and a run that no engine decides in 900 s
-fails. The proof of the 2.0 RTL passed by dprove in 73 s, with bank,
-pixel_port and correlation_lane cut. It does not cover a power-up state
+fails. The proof of the RTL at e34fd9e passed by dprove in 96 s, with bank,
+pixel_port (equal to the patched release copy) and correlation_lane cut. It does not cover a power-up state
 other than zero, and it reads an undefined bit (an out-of-range part
 select) as 0 in both copies.
 

@@ -62,12 +62,12 @@ step signoff-function  signoff_verdict "SIGNOFF PARTIAL" run signoff/overlay_eng
                          --only lock,design,bench,mutants,coverage -j "$NUM_CORES" --out build/signoff/ci_function
 step prove-rtl         make --no-print-directory prove-rtl
 step prove-rtl-bad     make --no-print-directory prove-rtl-bad
+step prove-rtl-input-empty-bad make --no-print-directory prove-rtl-input-empty-bad
 step reset-x-rtl       make --no-print-directory check-reset-x
 step reset-x-bad       make --no-print-directory check-reset-x-bad
 step bench-bad         make --no-print-directory check-bench-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
-step metal-changes-bad make --no-print-directory check-metal-changes-bad
 step synth             make --no-print-directory synth
 step flow              make --no-print-directory ci-flow
 step dropin            make --no-print-directory check-dropin FINGERPRINT_DB=build/flow/3_3_detail_place.odb \
