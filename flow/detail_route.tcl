@@ -329,9 +329,20 @@ proc repair_round {kind {nets {}}} {
   est::set_parasitics_src detailed_routing
   global_route -start_incremental
   strengthen $nets
+  # The resizer builds its trees from the global routes that this session
+  # reads back from the stored guides, and on some nets they reach only part
+  # of the pins: in the build of 727a604 repair_design stopped at once on
+  # _03519_, a net of three pins within 7 um that no edit had touched
+  # (RSZ-0074). The round then goes on with the strong drivers alone, which
+  # take every net over a limit.
   if {$kind eq "first"} {
-    repair_design -match_cell_footprint -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) \
-      -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+    if {[catch {repair_design -match_cell_footprint -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) \
+                  -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      puts "repair_design stopped on RSZ-0074, the round goes on without it"
+    }
   }
   repair_timing -setup -match_cell_footprint -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT)
