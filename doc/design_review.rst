@@ -500,7 +500,7 @@ sections 6 and 7) are listed below.
      - The ECO ran at func_150 and 8 threads in both clones, and wrote ``eco_timing_func_150.rpt``
      - closed
    * - T4
-     - ``make prove-rtl`` passed in 73 s, and in 108 s in the CI dry run; ``prove-rtl-bad`` failed on its counterexample
+     - ``make prove-rtl`` passed in 96 s with the allowed INPUT_EMPTY difference, and in 97 s in the CI dry run of 7bb4f56; ``prove-rtl-bad`` and ``prove-rtl-input-empty-bad`` failed on their counterexamples
      - closed
    * - T5
      - ``check-read-path`` passed on both final netlists of clone a, and ``check-read-path-bad`` failed its bad copy

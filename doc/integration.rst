@@ -375,7 +375,12 @@ and ``make handoff-metal-eco`` the same views of both 1.3 layouts into
 
 Release 2.0 is a new full-mask layout of both revisions, built from the RTL
 of register-map revision 1.3, whose function it keeps in every output and
-every cycle. Each revision is signed off at 137 MHz with the budgets of
+every cycle but one: STATUS.INPUT_EMPTY (bit 2) reads 1 whenever no accepted
+beat waits for the writer, also while an ROI is half written, where release
+1.3 reads 0 until the ROI ends (Overlay engine: ports, registers, results,
+section 5). Software that waits for INPUT_EMPTY before a FLUSH, as section
+2.6 of that document gives, no longer waits for the end of the ROI. Each
+revision is signed off at 137 MHz with the budgets of
 section 4 and at 150 MHz with those below, so the top can take it in place
 of release 1.3 in either of its floorplans at either clock. The pins and
 their layers, the outline, the SRAM placement and the TopMetal1 supply
@@ -388,7 +393,8 @@ At 150 MHz the top delivers core_clk at 6.667 ns and cfg_clk at 13.334 ns,
 divided by two as before, and uses the budgets listed below. Nothing else
 changes: the offset of 0.20 ns between the clocks, the insertion delay of
 at most 2.7 ns, the resets, scan and shift at 40 ns, the supply pins and
-the register map are those of section 3 to 6 and 9.
+the register map are those of section 3 to 6 and 9, but for the reading of
+STATUS.INPUT_EMPTY given in section 10.1.
 
 =========================== ============ ============ ==========
 Interface                   Clock        Base         ECO

@@ -1191,8 +1191,12 @@ sign-off runs.
 
 The RTL of release 2.0 is proved sequentially equivalent to that of release
 1.3 (``make prove-rtl``), with the SRAMs cut out and their outputs shared
-between the two copies while their inputs are compared. The method, its
-depth and what it leaves out are given in the verification plan. No
+between the two copies while their inputs are compared. One difference is
+allowed, and no other: STATUS.INPUT_EMPTY is 1 whenever no accepted beat
+waits for the writer, where release 1.3 held it at 0 while an ROI was half
+written (``formal/release_1_3_input_empty.patch``, applied to the copy of
+release 1.3). The method, its depth and what it leaves out are given in the
+verification plan. No
 multicycle or false path is set inside a clock in the signed-off modes.
 
 12.6 Result stream of the ECO revision

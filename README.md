@@ -116,10 +116,11 @@ order: the tools' presence (a mount namespace among them), the case
 generator's check, the model's self-check, `signoff run
 signoff/overlay_engine.toml --only lock,design,bench,mutants,coverage` on
 the RTL in `rtl/`, the proof of `rtl/` against the release 1.3 RTL (`make
-prove-rtl`) and its bad input, the four-state reset simulation on the RTL
+prove-rtl`) and its two bad inputs (an inverted result bit, and the
+INPUT_EMPTY line of 1.3), the four-state reset simulation on the RTL
 and on its two bad inputs, the bench's bad inputs (BACKPRESSURE and a DROPS
 that wraps), the DR5 check's bad input, the electrical report reader, the
-metal-only change's wire report on its bad inputs, the synthesis of
+synthesis of
 `rtl/`, the flow through placement (`make ci-flow`), the drop-in check of
 the placed database against the 1.3 fingerprint and its bad input, the DR5
 check, the read-path check and its bad input, the four-state reset
@@ -127,7 +128,8 @@ simulation on that synthesis, the constraint check's bad input (a register
 taken off its clock), the floorplan check's bad inputs, the TopMetal2
 check's bad input, the scan shift simulation, and `signoff run --early` on
 the placed database at 137 and at 150 MHz. It ends with a line `ci: N
-passed, N failed`; a dry run of f73c280 on a clean clone with an empty HOME passed 26 of 26.
+passed, N failed`; a dry run of 7bb4f56 on a clean clone with an empty HOME
+passed 26 of 26.
 
 `make signoff` builds both layouts of release 2.0 from the committed files
 (the base flow on `rtl/`, and the ECO revision on it with `make eco`) and
@@ -170,12 +172,12 @@ stage is rebuilt from the committed files by `make`.
 | `rtl/` | RTL, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
-| `formal/` | proof of `rtl/` against the release 1.3 RTL |
+| `formal/` | proof of `rtl/` against the release 1.3 RTL and its one allowed difference |
 | `tests/cases/` | generated bench cases and bad inputs of the own checks |
 | `constraints/` | SDC of the modes `func` and `shift` at 137 and 150 MHz and of the flow |
 | `flow/` | flow settings, stage scripts and hand-off views |
 | `eco/` | result-stream ECO script, shared ECO procedures, clock-wire hold, north-edge pin order and the ECO's SDC at both grades |
-| `metal_eco/` | metal-only ECO stage of release 1.3, kept for a later metal change |
+| `metal_eco/` | metal-only ECO stage of release 1.3 (DROPS saturation on the 1.2 layouts), outside the build and CI; it runs at b8939be |
 | `scripts/` | own checks and the CI script |
 | `signoff/` | sign-off configurations of both revisions at both grades, the ECO budgets and the locked limits |
 | `runs/` | run table, run records, the releases by commit and the layout fingerprints |
