@@ -393,8 +393,11 @@ foreach name $pin_order {
 
 # res_tready reaches the slice's enables through one gate, whose fan-out the
 # base flow built from x1 cells because the path had room at the east pin.
-# Every cell of the input's cone that drives more than one pin is sized to at
-# least the repeater's drive.
+# Every cell of the input's cone that drives more than one pin, and the
+# port's input buffer, are sized to the strongest of their family. With the
+# repeater's drive (4) the ECO on the base of ba8bdbe read -0.010 ns on
+# res_tready at 150 MHz after its route, and the repair round that would
+# size them stopped in its route (DRT-0053), the session's second one.
 proc fanout_cone {start} {
   set cone [dict create]
   set nets [list $start]
@@ -421,6 +424,7 @@ proc fanout_cone {start} {
   return [dict values $cone]
 }
 
+set cone_gates {}
 foreach name $pin_order {
   set bterm [$block findBTerm $name]
   if {[$bterm getIoType] eq "OUTPUT"} continue
@@ -434,7 +438,9 @@ foreach name $pin_order {
     }
   }
   puts "Cone of $name: [llength $cone] cells up to the registers, [llength $branching] of them drive more than one pin"
-  upsize_cells $branching $repeater_drive
+  set port_buffers [lmap load [net_loads [$bterm getNet]] {$load getInst}]
+  upsize_cells [concat $port_buffers $branching]
+  lappend cone_gates {*}$branching
 }
 
 # ------------------------------------------------------------------------------
@@ -482,6 +488,32 @@ proc new_repeater {name input output point {master ""}} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# A gate of the res_tready cone whose family is weaker than the strong buffer
+# and that drives more than four pins gets a strong buffer beside it that
+# takes its loads. On the base of ba8bdbe the slice's enable gate, a nor2_2,
+# drove eight buffers (92 fF, 0.6 ns of slew, 0.52 ns of delay), and
+# res_tready read -0.010 ns at 150 MHz after the route with every buffer of
+# the cone at drive 4, and -0.000 ns with them at drive 16.
+regexp {_([0-9]+)$} $::env(ECO_STRONG_BUFFER) -> strong_drive
+set cone_index 0
+foreach inst $cone_gates {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]
+      || ![regexp {_([0-9]+)$} [strongest $master] -> top_drive] || $top_drive >= $strong_drive} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [net_loads $net]] <= 4} continue
+    set input [new_net eco_cone_[incr cone_index]_net]
+    $iterm disconnect
+    $iterm connect $input
+    lassign [$inst getLocation] x y
+    new_repeater eco_cone_$cone_index $input $net [list [um $x] [um $y]] $::env(ECO_STRONG_BUFFER)
+    puts "Cone buffer eco_cone_$cone_index ($::env(ECO_STRONG_BUFFER)) on [$net getName] beside [$inst getName] ($master),\
+          [llength [net_loads $net]] loads"
+  }
 }
 
 # Points every repeater_distance or less along the path from the cells on the
