@@ -299,6 +299,22 @@ check-clock-wires-bad:
 	  CLOCK_WIRES_GROW="$$(cat $(CLOCK_WIRES_BAD)/grow_net.txt)" $(CLOCK_WIRES) > $(CLOCK_WIRES_BAD)/grow_lost.rpt 2>&1
 	grep '^FAIL  .* may only grow, but lost 1 of its start shapes' $(CLOCK_WIRES_BAD)/grow_lost.rpt
 
+# Power and IR drop at 150 MHz, while signoff's power check can't take the
+# workload's cfg_clk (signoff/pending): the 137 MHz run of the same layout,
+# every milliwatt scaled by 7.30 / 6.667, held to the 3% drop limit.
+POWER_REPORT ?= build/signoff/overlay_engine/report.json
+
+.PHONY: check-power-grade check-power-grade-bad
+check-power-grade:
+	python3 scripts/check_power_grade.py $(POWER_REPORT) 7.30 6.667 3
+
+# A run whose 2.9% drop at 7.30 ns comes to 3.18% at 6.667 ns must fail.
+check-power-grade-bad:
+	mkdir -p $(CHECK_BUILD)
+	! python3 scripts/check_power_grade.py tests/cases/power_grade_bad/report.json 7.30 6.667 3 \
+	  > $(CHECK_BUILD)/power_grade_bad.log 2>&1 || { echo "check-power-grade-bad: the check passed"; exit 1; }
+	grep '^POWER-GRADE FAIL: the scaled drop 3.175% is over 3.0%$$' $(CHECK_BUILD)/power_grade_bad.log
+
 # ------------------------------------------------------------------------------
 # ECO revision checks
 # ------------------------------------------------------------------------------

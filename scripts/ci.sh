@@ -68,6 +68,7 @@ step reset-x-bad       make --no-print-directory check-reset-x-bad
 step bench-bad         make --no-print-directory check-bench-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
+step power-grade-bad   make --no-print-directory check-power-grade-bad
 step synth             make --no-print-directory synth
 step flow              make --no-print-directory ci-flow
 step dropin            make --no-print-directory check-dropin FINGERPRINT_DB=build/flow/3_3_detail_place.odb \

@@ -124,6 +124,9 @@ for config in "${configs[@]}"; do
   collect "$config"
 done
 check eco-sizing-bad     make --no-print-directory check-eco-sizing-bad
+check base-power-150     make --no-print-directory check-power-grade POWER_REPORT=build/signoff/overlay_engine/report.json
+check eco-power-150      make --no-print-directory check-power-grade POWER_REPORT=build/signoff/overlay_engine_eco/report.json
+check power-grade-bad    make --no-print-directory check-power-grade-bad
 check eco-disturbance    make --no-print-directory check-disturbance \
                            ECO_REPORT=build/signoff/overlay_engine_eco/report.json BASE_FINAL_DB=$base.odb
 
