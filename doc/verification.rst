@@ -540,6 +540,10 @@ Check                       What it holds                                   Bad 
                             in the same revision
 ``check-eco-sizing-bad``    the ECO stops before any change when more base  the ECO with a margin of 1000 ns
                             endpoints lie within its margin than it sizes
+``make check-power-grade``  the 137 MHz sign-off of a layout, its power     ``check-power-grade-bad``: a hand-written
+                            scaled by 7.30 / 6.667, keeps the drop within   report whose 2.9% drop comes to 3.175%
+                            3%; it stands in for signoff's power and ir
+                            checks at 150 MHz (``signoff/pending``)
 =========================== =============================================== ==========================================
 
 Release 1.3 is taken with one allowed difference and no other:
