@@ -411,8 +411,10 @@ so that each chain starts at its register, and the base's hold delay cells
 between register and port buffer are removed, since the chain's own delay
 holds. A frozen register weaker than the repeater gets an sg13g2_buf_8
 beside it for its loads more than 300 um away. On res_tready every cell of
-its cone that drives more than one pin is sized to a drive of at least 4,
-and its port buffer to sg13g2_buf_4 (section 12.6). Only the
+its cone that drives more than one pin, and its port buffer, is sized to
+the strongest of its family, and a gate of the cone whose family stops
+below sg13g2_buf_8 and which drives more than four pins gets an
+sg13g2_buf_8 beside it for its loads (section 12.6). Only the
 added and resized cells are legalized, with every other cell locked. The
 fill is taken out before the edit and placed again after it, and is left
 out of the count (section 9.4). The router
@@ -1212,9 +1214,13 @@ then ran back west along its repeaters. The cause of res_tready was the
 fan-out of its enable, which the base had built from x1 cells because the
 path had room at the east pin. The mends are those of section 9.2, and on
 the layout of release 1.2 they gave +1.219 and +0.580 ns, with every
-result port above +1.03 ns otherwise (runs/release_2_0.rst). The ECO
-prints the slack of every result port after its last round, and ``make
-port-slack-grades`` gives them under both grades' budgets.
+result port above +1.03 ns otherwise (runs/release_2_0.rst). On the base
+of release 2.0 the slice's enable gate, a nor2_2 with eight loads, kept
+res_tready at -0.010 ns with the cone at drive 4, so the cone is sized to
+its strongest cells and that gate gets an sg13g2_buf_8 for its loads
+(section 9.2); res_tready then reads +0.243 ns. The ECO prints the slack of
+every result port after its last round, and ``make port-slack-grades``
+gives them under both grades' budgets.
 
 The sizing step of section 10.10 counts every endpoint of the base within
 ECO_SETUP_MARGIN (0.15 ns) at slow, and the ECO stops before any change

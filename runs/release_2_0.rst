@@ -9,12 +9,13 @@ Run: release 2.0, the 150 MHz grade
 1 State
 =======
 
-Release 2.0 is not made yet. The RTL, the constraints of both grades, the
-flow and the four sign-off configurations are in place, a trial and three
-builds of the base revision were made in the development folder, and the
-third was signed off in part at both grades (section 5). The two clean
-builds of the release commit, their fingerprints and ``make signoff`` and
-``make release`` on one clean clone are still to be run (section 8).
+Both revisions of release 2.0 are signed off at 137 MHz, with
+STATUS.INPUT_EMPTY mended, from the layouts of clean clone a described in
+section 9. At 150 MHz both meet timing and every other check, but
+signoff's power and ir checks could not run and stand open in
+``signoff/pending``. Sections 2 to 8 record the work up to 0cfe933, whose
+base failed the electrical check; section 9 records the mend, the two flow
+faults that the new build met and the sign-off of its layouts.
 
 2 Trial
 =======
@@ -278,3 +279,226 @@ because the fingerprints were committed after 0cfe933.
   any configuration when this record was written, about 65 minutes into
   the sign-off; their verdicts are not known here.
 * ``make release`` was not run: the base revision is not signed off.
+
+9 STATUS.INPUT_EMPTY mended and both layouts built again
+========================================================
+
+9.1 Fault and mend
+------------------
+
+The pixel port held STATUS.INPUT_EMPTY at 0 for as long as the writer held
+an ROI, whether or not a beat was waiting:
+``assign input_empty = ~beat_in & (buffer_count == 2'd0) & ~writing;``.
+Software that waits for the flag before a FLUSH, as section 2.6 of the
+interface datasheet has it, then waits until the ROI ends. The locked bench's
+backpressure run now pauses ROI 0 for 200 cycles after 1, 2, 256 and 511
+beats and reads STATUS in each pause. On the RTL of dee377d it failed:
+
+.. code-block:: text
+
+   ERROR cycle 217867 [backpressure] ROI paused after 1 beats: STATUS 00ff0013, INPUT_EMPTY expected 1
+   ERROR cycle 219423 [backpressure] ROI paused after 2 beats: STATUS 0000fe33, INPUT_EMPTY expected 1
+   ERROR cycle 221225 [backpressure] ROI paused after 256 beats: STATUS 0000fe33, INPUT_EMPTY expected 1
+   ERROR cycle 223027 [backpressure] ROI paused after 511 beats: STATUS 0000fe33, INPUT_EMPTY expected 1
+
+The ``~writing`` term was removed (e34fd9e), after which the run gave
+BENCH PASS. ``make prove-rtl`` applies the same one-line change to its copy
+of release 1.3 (``formal/release_1_3_input_empty.patch``) and passed by
+dprove in 96 s with pixel_port cut as unchanged. A copy of ``rtl/`` with the
+old line fails it: bmc3 found csr_rdata differing in bit 2 at step 25
+(``prove-rtl-input-empty-bad``).
+
+The mend changes the netlist, so both revisions were laid out again from
+``rtl/`` by the flow and the ECO, rather than changed on the layouts of
+section 6.
+
+9.2 Electrical repair of stage 5_2
+----------------------------------
+
+The fault of section 7, u_bank5.read_data[49] at 316 fF, was taken on
+before the new build (727a604). The first repair round now gives a strong
+driver to every net within 15% of a capacitance limit
+(ROUTE_STRONG_FIRST_CAP_MARGIN), slew keeping its 5%, and up to four passes
+(ROUTE_STRONG_PASSES) follow the antenna rounds, each taking the nets over
+or within 5% of a limit.
+
+The build of 727a604 stopped in the first round in both clean clones, in
+the same place:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38018_/X'
+   and net '_03519_' at grid (1364400, 414000): found route to 1 pins, expected 2
+
+_03519_ has three pins within 7 um and no edit touches it. Three trials
+from the saved database of the first route gave the same stop: with
+repair_design ahead of the strong drivers, with the first margin at 5%,
+and with the incremental global route started ahead of the antenna repair.
+A fourth showed that the antenna repair moved no cell and put no diode on
+_03519_. The stop lies in the global routes that the session rebuilds from
+the stored guides, as the ECO's record of release 1.0 found. The round now
+logs the stop and goes on with the strong drivers, which take every net over
+a limit, and with setup and hold repair (ba8bdbe).
+
+In the build of ba8bdbe the first round gave 46 nets a strong driver (38 new
+sg13g2_buf_8 beside read capture and write data registers and an inverter,
+8 buffers sized from buf_2), and hold repair added one buffer. Its antenna
+rounds then took two read capture nets of u_bank5 over the limit, which the
+first pass mended; the second pass took two that sat within 5%, and the
+third found none. The stage made 12 detailed routes in 4,028 s.
+
+============================ ============================================== =======
+Read                         Nets over a limit or near it                   Strong
+============================ ============================================== =======
+first route                  46 within 15% (capacitance) or 5% (slew)       46
+after the first antenna set  bank_data[366] 335 fF, bank_data[333] 334 fF   2
+after the second             bank_data[330] 288 fF, bank_data[373] 288 fF   2
+after the third              none                                           0
+============================ ============================================== =======
+
+Stage 5_3 found no pin over a slew or capacitance limit at either corner,
+the largest load being 266.7 fF on u_bank5.read_data[8] against 300 fF.
+A continuation of the stage from the saved first route in another folder,
+one session at a time, gave a 5_2 and a 5_3 database byte-equal to clone
+a's.
+
+9.3 Result-stream ECO
+---------------------
+
+The ECO found 16 endpoints of the new base within 0.15 ns of their limit at
+150 MHz, all of them res_tready to a result word register (-0.026 ns at
+worst under the ECO budget at the old east pin), and sized them. On the
+ECO of ba8bdbe the route of the moved pins left res_tready at -0.010 ns.
+Its repair round sized the failing path's buffers to sg13g2_buf_16, and its
+route then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+
+The path ran from the repeater chain through the slice's enable gate
+_69686_, an sg13g2_nor2_2 (the strongest nor2) driving eight buffers with
+92 fF, 0.60 ns of slew and 0.52 ns of delay. The trials below, each an ECO
+from clone a's base in another folder, led to the committed rule
+(14db1b9): the cone's branching cells and the port's input buffer go to
+the strongest of their family ahead of the route, and a gate of the cone
+whose family stops below sg13g2_buf_8 and which drives more than four pins
+gets an sg13g2_buf_8 beside it that takes its loads.
+
+=============================================== ============ ===========================
+ECO                                             res_tready   End
+=============================================== ============ ===========================
+ba8bdbe, cone at drive 4                        -0.010 ns    repair route, DRT-0053
+cone and port buffer at their strongest         -0.000 ns    repair round with nothing
+                                                             to size; its route ran
+                                                             clean, the miss stayed
+as above, buf_8 after the nor2_2 and an inv_16  +0.140 ns    no repair round
+14db1b9, buf_8 after the nor2_2 alone (clone a) +0.244 ns    no repair round
+=============================================== ============ ===========================
+
+The second trial's repair route ran clean as the second route of its
+session, so DRT-0053 follows the resized cells rather than a second route.
+In clone a the ECO's own read after its route gave +0.207 ns of setup at
+slow and +0.048 ns of hold at fast in func_150. The pixel port kept +0.495
+ns in and +0.958 ns out under 4.34 ns, res_tvalid +0.940 ns and every
+res_tdata bit and res_tlast at least +0.937 ns under 3.34 ns. It touched 280
+instances (0.54% of 51,713 without fill and taps), and left no router
+violation and no antenna net.
+
+9.4 Sign-off of clean clone a
+-----------------------------
+
+Clean clone a was built at ba8bdbe (``make signoff NUM_CORES=12``, whose
+ECO stopped as in section 9.3) and its ECO revision again at 14db1b9
+(``make eco NUM_CORES=8``). Each of the four configurations was then run
+whole with ``signoff run --record``, side by side at three threads each,
+and the own checks of ``scripts/signoff_all.sh`` were run on both layouts
+with the sign-off runs left out of the script. Clean clone b, at a path 50
+characters longer, built both revisions at 14db1b9 with NUM_CORES 8: its
+databases after the tree and its final DEF files of both revisions were
+byte-equal to clone a's, and its fingerprints equalled clone a's on every
+item.
+
+================================= ============ ============ ============ ============
+Item                              Base, 137    ECO, 137     Base, 150    ECO, 150
+================================= ============ ============ ============ ============
+verdict                           PASS         PASS         FAIL, power  FAIL, power
+                                                            and ir       and ir
+setup func slow                   +0.847 ns    +0.565 ns    +0.214 ns    +0.207 ns
+setup func typ / fast             +2.127 /     +1.353 /     +1.810 /     +1.130 /
+                                  +2.625 ns    +1.706 ns    +2.308 ns    +1.483 ns
+setup shift slow                  +1.613 ns    +1.605 ns    +0.980 ns    +0.972 ns
+hold slow / typ / fast            +0.240 /     +0.244 /     +0.240 /     +0.244 /
+                                  +0.134 /     +0.137 /     +0.134 /     +0.137 /
+                                  +0.047 ns    +0.048 ns    +0.047 ns    +0.048 ns
+electrical                        pass         pass         pass         pass
+power, IR drop                    57.29 mW,    57.34 mW,    not computed not computed
+                                  0.103%       0.108%
+DRC, LVS, antenna, equivalence    pass         pass         pass         pass
+frozen against the base           none         pass         none         pass
+================================= ============ ============ ============ ============
+
+The power check of the 150 MHz configurations stopped on the workload's
+clock (section 9.5), and their ir check had no power to use. Both stand in
+``signoff/pending`` since f1326d0, which the runs above did not have; the
+two configurations were not run again with it. ``make check-power-grade``
+on the 137 MHz runs gave a drop of 0.112% in the base (62.73 mW) and
+0.119% (62.79 mW) in the ECO revision at 6.667 ns.
+
+The own checks passed on both layouts (drop-in against the 1.3
+fingerprints and its bad input, fingerprint-bad, scan shift through eight
+chains of 6,025 flops, four-state reset, DR5, read path, floorplan at
+52.5%, clock tree at 2.554 ns of insertion and 0.459 ns of skew at slow in
+the base and 2.558 and 0.454 ns in the ECO revision, spares, TopMetal2,
+clock wires, SRAM placement, eco-sizing-bad, port slack of the ECO revision
+at both grades), but for three. ``base-fingerprint`` and ``eco-fingerprint``
+compared with the fingerprints of 0cfe933 that the tree then held; the new
+ones are committed. ``base-port-slack`` failed at 150 MHz: timed under the
+ECO budgets with its pins still on the east edge, the base reads -0.026 ns
+on res_tready, against +0.297 ns at 137 MHz. The base's own
+budget of 2.67 ns is met at sign-off, and the ECO sizes the cone (+0.243 ns
+in the ECO revision).
+
+9.5 Power at 150 MHz
+--------------------
+
+The power check of ``overlay_engine_150`` refused the workload:
+
+.. code-block:: text
+
+   ERROR ir  0 of 1 items passed
+     error run: the workload's power is not known (period/cfg_clk: the workload
+     test=workload +period_ns=6.667 runs cfg_clk at 13.336 ns, and the mode func
+     signs it off at 14.6 ns; pass the bench that period in power.workload)
+
+``func_150.sdc`` generates cfg_clk from core_clk divided by two, 13.334 ns.
+The check's clock listing (``power/clocks.log`` of the run) holds one line,
+``CLOCK core_clk 6.667e-9 5932``, and no line for cfg_clk, whose 14.6 ns is
+design.json's figure for the 137 MHz grade. The bench runs cfg_clk at twice
+its core period and has no setting of its own for it, so the workload can't
+be given a cfg_clk of 14.6 ns at 6.667 ns. The rows of ``signoff/pending``
+name the fault, and ``make check-power-grade`` stands in: it takes the
+passed 137 MHz run of the same layout and scales every milliwatt, leakage
+too, by 7.30 / 6.667. The figure is therefore high, and it is an estimate,
+not signoff's.
+
+9.6 What failed on the way and what was not checked
+----------------------------------------------------
+
+* Both clean clones of 727a604 stopped in stage 5_2 on RSZ-0074 (section
+  9.2). Since ba8bdbe the first round's repair_design can stop there and
+  the round goes on without it.
+* The ECO of ba8bdbe stopped in its repair route on DRT-0053 (section 9.3).
+  A repair round that resizes cells after the ECO's route is untested past
+  that stop, and its cause in the router was not traced.
+* The 150 MHz configurations read SIGNOFF FAIL on power and ir alone and
+  were not run again with the pending rows; power and IR drop at 150 MHz
+  rest on the scaled estimate of section 9.5.
+* ``make signoff`` and ``make release`` were not run as whole targets on
+  this state: the four configurations and the own checks were run one by
+  one as listed in section 9.4. ``make release`` would fail on the open
+  rows of the 150 MHz configurations.
+* Hold at fast is +0.047 ns in the base, against +0.050 ns in release 1.3
+  and +0.055 ns in clone a of 0cfe933. The flow's hold margin was not
+  changed.
+* The mutant draw's survivor of section 8 has no test of the project's own.

@@ -30,6 +30,10 @@ Release Commit  Content                            Run of its figures           
                 change with 26 spare cells on both ``make release`` on clean clone
                 1.2 layouts, six masks from Via1   r13, its 1.2 layouts built at
                 to Metal4                          2569066
+2.0     14db1b9 STATUS.INPUT_EMPTY mended, the     ``signoff run --record`` of the    runs/release_2_0.rst
+                150 MHz grade, a new full-mask     four configurations on clean
+                layout of both revisions; signed   clone a, base built at ba8bdbe
+                off at 137 MHz
 ======= ======= ================================== ================================== =======================
 
 Release 1.1 is built from 4078fbd and release 1.0 from bf3afdc; the commits
@@ -342,30 +346,41 @@ Weaknesses of the metal-only change:
   whose output drives 0.218 pF with 1.37 ns of slew; it keeps +0.480 ns in
   the flow's read.
 
-8 Release 2.0, not made
-=======================
+8 Release 2.0, signed off at 137 MHz
+=====================================
 
-Release 2.0, the 150 MHz grade of register-map revision 1.3, is built from
-``rtl/`` as a new full-mask layout of both revisions. Clean clone a at
-0cfe933 ran ``make signoff NUM_CORES=8``, and clean clone b built the same
-layouts at NUM_CORES 12, equal on every layer (fingerprints
-``runs/fingerprints/base_2_0.txt`` and ``eco_2_0.txt``). The ECO revision
-passed its checks at both grades but power and IR drop at 150 MHz, whose
-workload ran at 7.30 ns; the base revision fails the electrical check at
-both grades on one read capture pin at 316 fF against 300 fF. The release
-is made once a fixed build passes both grades in full; its runs are in
-runs/release_2_0.rst.
+Release 2.0 is built from ``rtl/`` as a new full-mask layout of both
+revisions, the 150 MHz grade of register-map revision 1.3, with one change
+of function against 1.3: STATUS.INPUT_EMPTY no longer reads 0 while an ROI
+is half written. Clean clone a built the base at ba8bdbe (NUM_CORES 12) and
+the ECO revision at 14db1b9 (NUM_CORES 8), and clean clone b, at a path 50
+characters longer, built both at 14db1b9 with NUM_CORES 8: the final DEF
+files of both revisions were byte-equal, and the fingerprints
+``runs/fingerprints/base_2_0.txt`` and ``eco_2_0.txt`` are clone a's. A
+whole ``signoff run --record`` of each of the four configurations on clone
+a's layouts gave SIGNOFF PASS for both revisions at 137 MHz. At 150 MHz
+both revisions met every check but power and ir, which signoff's power
+check could not run (``signoff/pending``, runs/release_2_0.rst, section
+9). ``make release`` was not run, since it would fail on those open rows.
+Release 1.3 and its layouts are unchanged, with the INPUT_EMPTY behaviour
+of section 5 of the datasheet before this release.
 
 Weaknesses seen in the 2.0 work:
 
-- The flow's strong-driver passes after the antenna rounds are limited to
-  two, and a read capture net that the last round's diodes push over its
-  capacitance limit stays over.
+- The resizer stops with RSZ-0074 on a database read back after a detailed
+  route, on nets that no edit touched. Stage 5_2's first round then goes on
+  without repair_design, so only the strong drivers mend slew and
+  capacitance on the routed wires.
+- An ECO repair round that resizes cells after the ECO's route stopped in
+  its detailed route (DRT-0053). The ECO sizes the res_tready cone ahead of
+  the route instead, so its repair rounds stay untested past that stop.
 - The SRAM read leaves about 1.2 ns at 150 MHz, so it follows the skew
   between an SRAM's clock pin and its capture registers, which lie on
   different branches of the tree; the stage picks the SRAM's leaf on
   estimated wires.
 - A tree buffer that lies across an SRAM row from only some of its pins
   is left where it is, so its net still goes round the row.
-- The copy-alignment family kept +0.103 ns at 150 MHz at sign-off, about
-  what one offset register gave, since each slice's start register is x1.
+- The copy-alignment family is the worst at 150 MHz (+0.214 ns in the
+  base), since each slice's start register is x1.
+- The base revision, timed under the ECO budgets at 150 MHz with its
+  result pins on the east edge, reads -0.026 ns on res_tready.

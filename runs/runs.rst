@@ -39,4 +39,9 @@ ECO revision 1.3          b8939be  sign-off       +0.153  0       +0.050  none  
 2.0 build 3               3a97414  detailed route +0.218  0       -0.030  0         none  none         release_2_0
 2.0 clean clone a, base   0cfe933  GDS            +0.241  0       +0.048  0         none  1.606        release_2_0
 2.0 clean clone a, ECO    0cfe933  GDS            +0.150  0       +0.057  none      none  none         release_2_0
+2.0 clones a, b, base     727a604  detailed route +0.218  0       -0.005  0         none  1.608        release_2_0
+2.0 clone a, base         ba8bdbe  sign-off       +0.214  0       +0.047  0         0     1.610        release_2_0
+2.0 clone a, ECO          ba8bdbe  ECO, stopped   -0.010  none    +0.048  none      none  none         release_2_0
+2.0 clone a, ECO          14db1b9  sign-off       +0.207  0       +0.048  none      0     none         release_2_0
+2.0 clone b, both         14db1b9  GDS            equal   equal   equal   0         none  1.610        release_2_0
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

@@ -1,18 +1,44 @@
 name,figure,value
 overlay_engine,bench_target_cycles,6453
-overlay_engine,cell_area_um2,869147
+overlay_engine,cell_area_um2,864683
 overlay_engine,core_area_um2,3.06902e+06
 overlay_engine,die_area_um2,3.16366e+06
 overlay_engine,excepted_endpoints,510
 overlay_engine,exceptions,6
-overlay_engine,hold_slack_ns,0.050474
+overlay_engine,hold_slack_ns,0.047215
 overlay_engine,max_delays_ns,7.3
 overlay_engine,period_ns,7.3
-overlay_engine,power_mw,57.4626
-overlay_engine,setup_slack_ns,0.155571
-overlay_engine,synth_cells,43026
-overlay_engine,timed_endpoints,25632
-overlay_engine,wire_length_um,3.0039e+06
+overlay_engine,power_mw,57.2876
+overlay_engine,setup_slack_ns,0.846745
+overlay_engine,synth_cells,42648
+overlay_engine,timed_endpoints,25700
+overlay_engine,wire_length_um,2.97851e+06
+overlay_engine_150,bench_target_cycles,6453
+overlay_engine_150,cell_area_um2,864683
+overlay_engine_150,core_area_um2,3.06902e+06
+overlay_engine_150,die_area_um2,3.16366e+06
+overlay_engine_150,excepted_endpoints,510
+overlay_engine_150,exceptions,6
+overlay_engine_150,hold_slack_ns,0.047215
+overlay_engine_150,max_delays_ns,6.667
+overlay_engine_150,period_ns,6.667
+overlay_engine_150,setup_slack_ns,0.213745
+overlay_engine_150,synth_cells,42648
+overlay_engine_150,timed_endpoints,25700
+overlay_engine_150,wire_length_um,2.97851e+06
+overlay_engine_150_eco,bench_target_cycles,6453
+overlay_engine_150_eco,cell_area_um2,868490
+overlay_engine_150_eco,core_area_um2,3.06902e+06
+overlay_engine_150_eco,die_area_um2,3.16366e+06
+overlay_engine_150_eco,excepted_endpoints,510
+overlay_engine_150_eco,exceptions,6
+overlay_engine_150_eco,hold_slack_ns,0.048225
+overlay_engine_150_eco,max_delays_ns,6.667
+overlay_engine_150_eco,period_ns,6.667
+overlay_engine_150_eco,setup_slack_ns,0.207303
+overlay_engine_150_eco,synth_cells,42648
+overlay_engine_150_eco,timed_endpoints,25700
+overlay_engine_150_eco,wire_length_um,3.04084e+06
 overlay_engine_1_2,bench_target_cycles,6453
 overlay_engine_1_2,cell_area_um2,869147
 overlay_engine_1_2,core_area_um2,3.06902e+06
@@ -28,19 +54,19 @@ overlay_engine_1_2,synth_cells,42955
 overlay_engine_1_2,timed_endpoints,25632
 overlay_engine_1_2,wire_length_um,2.99604e+06
 overlay_engine_eco,bench_target_cycles,6453
-overlay_engine_eco,cell_area_um2,872376
+overlay_engine_eco,cell_area_um2,868490
 overlay_engine_eco,core_area_um2,3.06902e+06
 overlay_engine_eco,die_area_um2,3.16366e+06
 overlay_engine_eco,excepted_endpoints,510
 overlay_engine_eco,exceptions,6
-overlay_engine_eco,hold_slack_ns,0.050406
+overlay_engine_eco,hold_slack_ns,0.048225
 overlay_engine_eco,max_delays_ns,7.3
 overlay_engine_eco,period_ns,7.3
-overlay_engine_eco,power_mw,57.5043
-overlay_engine_eco,setup_slack_ns,0.152624
-overlay_engine_eco,synth_cells,43026
-overlay_engine_eco,timed_endpoints,25632
-overlay_engine_eco,wire_length_um,3.06897e+06
+overlay_engine_eco,power_mw,57.3446
+overlay_engine_eco,setup_slack_ns,0.564971
+overlay_engine_eco,synth_cells,42648
+overlay_engine_eco,timed_endpoints,25700
+overlay_engine_eco,wire_length_um,3.04084e+06
 overlay_engine_eco_1_2,bench_target_cycles,6453
 overlay_engine_eco_1_2,cell_area_um2,872376
 overlay_engine_eco_1_2,core_area_um2,3.06902e+06

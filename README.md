@@ -13,15 +13,19 @@ through synthesis and by the project's own Tcl stages after it.
 It is delivered in two revisions. The base revision has the result stream
 on the east edge. The ECO revision (`eco/eco.tcl`, run on the routed base
 database) moves the result stream to the west half of the north edge and
-tightens the pixel and result budgets. The current release, 1.3, runs at
-137 MHz and is signed off (`runs/releases.rst`). Release 2.0, the 150 MHz
-speed grade of register-map revision 1.3, is built from `rtl/` as a new
-full-mask layout of both revisions, in the outline, pins and TopMetal1
-straps of release 1.3, and is judged at 137 and at 150 MHz. It is not
-signed off yet: the base revision fails signoff's electrical check on one
-pin at both grades (section Open). Every release, with its commit, runs,
-figures and weaknesses, is listed in `runs/releases.rst`, and release 2.0's
-work in `runs/release_2_0.rst`.
+tightens the pixel and result budgets. Release 2.0 is built from `rtl/` as
+a new full-mask layout of both revisions, in the outline, pins and
+TopMetal1 straps of release 1.3. Against release 1.3 it changes one thing
+that software sees: STATUS.INPUT_EMPTY reads 1 whenever no accepted beat
+waits for the writer, also while an ROI is half written, where 1.3 reads 0
+until the ROI ends (Overlay engine: ports, registers, results, section 5).
+Both revisions of 2.0 are signed off at 137 MHz (SIGNOFF PASS). At
+150 MHz, its speed grade, both meet timing, but signoff's power and IR
+checks can't take the workload's cfg_clk and stand as open rows in
+`signoff/pending` (section Open). Release 1.3 stays as it was signed off,
+with the old INPUT_EMPTY. Every release, with its commit, runs, figures and
+weaknesses, is listed in `runs/releases.rst`, and release 2.0's work in
+`runs/release_2_0.rst`.
 
 | Base revision 2.0 | ECO revision 2.0 |
 |---|---|
@@ -41,66 +45,91 @@ layouts of release 1.3 are in `runs/pictures/final_1_3.png` and
 
 The targets of the specification and of the 150 MHz grade against the
 measured results of both revisions of release 2.0 are listed below, with
-release 1.3 beside them. The 2.0 figures come from clean clone a at
-0cfe933 (`make signoff NUM_CORES=8`, with clone b built alike at NUM_CORES
-12), given with its run in `runs/release_2_0.rst`, sections 6 and 7. The 1.3
-figures come from `make signoff` on clean clone r13 at b8939be
-(`runs/release_1_3.rst`). Where a 2.0 figure comes from the flow's or the
-ECO's own read and not from signoff, the row says so.
+release 1.3 beside them. The 2.0 figures come from clean clone a: its base
+built at ba8bdbe (`make signoff NUM_CORES=12`, whose ECO then stopped) and
+its ECO revision at 14db1b9 (`make eco NUM_CORES=8`), judged by a whole
+`signoff run --record` of each of the four configurations and by the own
+checks of `scripts/signoff_all.sh` run without its sign-off runs
+(`runs/release_2_0.rst`, section 9). Clean clone b built both layouts at
+14db1b9 byte-equal. The commits after 14db1b9 change
+documents, CI, `signoff/pending` and the 150 MHz stand-in check, not the
+layouts. The 1.3 figures come from `make signoff` on clean clone r13 at
+b8939be (`runs/release_1_3.rst`).
 
 | Target | Limit | Base 2.0, 150 MHz | ECO 2.0, 150 MHz | Base 2.0, 137 MHz | ECO 2.0, 137 MHz | Base 1.3 | ECO 1.3 |
 |---|---|---|---|---|---|---|---|
-| Setup, func, slow / typ / fast | >= 0 ns | +0.103 / +1.947 / +2.406 ns | +0.150 / +1.094 / +1.457 ns | +0.736 / +2.308 / +2.723 ns | +0.592 / +1.317 / +1.680 ns | +0.156 / +2.305 / +2.732 ns | +0.153 / +1.274 / +1.654 ns |
-| Setup, shift at 40 ns, slow | >= 0 ns | +2.112 ns (reset bound 6.667 ns) | +2.093 ns | +2.745 ns (reset bound 7.30 ns) | +2.726 ns | +4.060 ns | +4.060 ns |
-| Hold, both modes, slow / typ / fast | >= 0 ns | +0.207 / +0.142 / +0.055 ns | +0.213 / +0.144 / +0.057 ns | the same as at 150 MHz | the same as at 150 MHz | +0.218 / +0.119 / +0.050 ns | +0.219 / +0.119 / +0.050 ns |
-| Pixel port, in and out (func, slow, own check) | 3.34 / 4.34 ns at 150, 3.65 / 4.75 ns at 137 | met (sign-off) | +0.442, +1.103 ns | met (sign-off) | +0.665, +1.326 ns | met | +0.580, +1.020 ns |
-| Result stream, res_tready and res_tvalid (own check) | 2.67 / 3.34 ns at 150, 2.92 / 3.65 ns at 137 | met (sign-off) | +0.269, +0.784 ns | met (sign-off) | +0.592, +1.107 ns | met | +0.335, +0.237 ns |
-| Clock insertion delay, skew (own check, slow) | <= 2.7 ns, <= 0.6 ns | 2.568, 0.450 ns | 2.570, 0.447 ns | the same tree | the same tree | 2.586, 0.545 ns | 2.588, 0.543 ns |
-| Slew, capacitance, fanout | within limits | **1 pin over**: u_bank5.read_data[49] 316 fF (300) | 0 pins over | **1 pin over** (the same) | 0 pins over | 0 pins over | 0 pins over |
-| Static IR drop, worst rail | <= 3% | power check failed (workload period), not read | not read | 0.09% | 0.09% | 0.162% | 0.162% |
-| LVS, antenna | clean | pass, 0 nets | pass, 0 nets | pass, 0 nets | pass, 0 nets | pass, 0 nets | pass, 0 nets |
-| DRC (kit deck) | clean | not finished in clone a when this was written | not finished | not finished | not finished | 0 markers | 0 markers |
+| Sign-off verdict | SIGNOFF PASS | **FAIL**: power and ir only (pending, tool) | **FAIL**: power and ir only (pending, tool) | PASS | PASS | PASS | PASS |
+| Setup, func, slow / typ / fast | >= 0 ns | +0.214 / +1.810 / +2.308 ns | +0.207 / +1.130 / +1.483 ns | +0.847 / +2.127 / +2.625 ns | +0.565 / +1.353 / +1.706 ns | +0.156 / +2.305 / +2.732 ns | +0.153 / +1.274 / +1.654 ns |
+| Setup, shift at 40 ns, slow | >= 0 ns | +0.980 ns | +0.972 ns | +1.613 ns | +1.605 ns | +4.060 ns | +4.060 ns |
+| Hold, func, slow / typ / fast | >= 0 ns | +0.240 / +0.134 / +0.047 ns | +0.244 / +0.137 / +0.048 ns | the same as at 150 MHz | the same as at 150 MHz | +0.218 / +0.119 / +0.050 ns | +0.219 / +0.119 / +0.050 ns |
+| Pixel port, in and out (func, slow, own check under the ECO budgets) | 4.34 ns at 150, 4.75 ns at 137 | +0.494, +0.960 ns | +0.494, +0.959 ns | +0.717, +1.183 ns | +0.717, +1.182 ns | met | +0.580, +1.020 ns |
+| Result stream, res_tready and res_tvalid (own check under the ECO budgets) | 3.34 ns at 150, 3.65 ns at 137 | **-0.026**, +1.738 ns (east pin; the base's own 2.67 ns is met at sign-off) | +0.243, +0.941 ns | +0.297, +2.061 ns | +0.566, +1.264 ns | met | +0.335, +0.237 ns |
+| Clock insertion delay, skew (own check, slow) | <= 2.7 ns, <= 0.6 ns | 2.554, 0.459 ns | 2.558, 0.454 ns | the same tree | the same tree | 2.586, 0.545 ns | 2.588, 0.543 ns |
+| Slew, capacitance, fanout | within limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
+| Power, static IR drop, worst rail | <= 3% | not computed by signoff (pending); stand-in 62.7 mW, 0.112% | not computed by signoff (pending); stand-in 62.8 mW, 0.119% | 57.29 mW, 0.103% | 57.34 mW, 0.108% | 57.46 mW, 0.162% | 0.162% |
+| DRC (kit deck), LVS, antenna | clean | 0 markers, pass, 0 nets | 0 markers, pass, 0 nets | 0 markers, pass, 0 nets | 0 markers, pass, 0 nets | 0 markers, pass | 0 markers, pass |
 | Equivalence to the synthesized netlist | proved | pass | pass | pass | pass | pass | pass |
-| Equivalence of `rtl/` to the 1.3 RTL (own proof) | proved | proved, ABC dprove, 73 s | the same RTL | the same RTL | the same RTL | none | none |
+| Equivalence of `rtl/` to the 1.3 RTL with the one INPUT_EMPTY difference (own proof) | proved | proved, ABC dprove, 96 s | the same RTL | the same RTL | the same RTL | - | - |
 | Read path, A_DOUT to accumulator (own check) | 5 stages | 5 on the final netlist | 5 | 5 | 5 | not checked | not checked |
 | Drop-in: ports, pins, outline, TopMetal1 straps against 1.3 (own check) | equal | equal to base 1.3 | equal to ECO 1.3 | equal | equal | - | - |
-| Utilization at 1.4:1 (own check) | 52% planned, <= 60% | 52.3% | not read | 52.3% | not read | 52.6% | 52.7% |
+| Utilization at 1.4:1 (own check) | 52% planned, <= 60% | 52.5% | not read | 52.5% | not read | 52.6% | 52.7% |
 | Die area | <= 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 |
-| ECO disturbance | <= 4% | - | 307 (0.60% of 51,506) | - | the same layout | - | 214 (0.41%) in 1.2 |
+| ECO disturbance (own check on signoff's frozen figures) | <= 4% | - | 329 (0.64% of 51,713) | - | the same layout | - | 214 (0.41%) in 1.2 |
 | Mean cycles a target, sustained workload | <= 10,500 | 6,453 | 6,453 | 6,453 | 6,453 | 6,453 | 6,453 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | >= 85%, >= 70% | 93.3% (28 of 30), 100% | the same | the same | the same | 96.7%, 100% | 96.7%, 100% |
+| Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 100% | the same | the same | the same | 96.7%, 100% | 96.7%, 100% |
 | Scan shift through eight chains, final netlist | every bit in place | pass | pass | pass | pass | pass | pass |
-| Layout fingerprint, two clean builds | equal | equal (NUM_CORES 8 and 12) | equal | the same layout | the same layout | equal | equal |
+| Layout fingerprint, two clean builds | equal | equal (clones a and b) | equal (clones a and b) | the same layout | the same layout | equal | equal |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes |
 
 Figures in bold miss their limit. The 137 MHz and 150 MHz columns of a
 revision are one layout, judged by two configurations.
 
+## Closed in this state
+
+- **STATUS.INPUT_EMPTY** follows its definition (datasheet section 5): it
+  no longer reads 0 while an ROI is half written. The locked bench's
+  backpressure run holds it, the proof against 1.3 allows this one
+  difference and no other (`formal/release_1_3_input_empty.patch`), and
+  both 2.0 layouts were built again with it.
+- **Base revision 2.0, electrical:** stage 5_2 gives strong drivers to the
+  nets within 15% of a capacitance limit in its first round and repeats its
+  strong passes up to four times; the base now passes signoff's electrical
+  check at both grades (worst load 266.7 fF against 300 fF in the flow's
+  read).
+- **Datasheet:** the reset edges, the beats taken ahead of a waiting
+  writer, the framing table's second row, the STATUS reset value
+  (0x00000004), and the cycle that a register read returns and in which
+  FLUSH and CLEAR act are stated.
+
 ## Open
 
-- **Base revision 2.0, electrical:** u_bank5.read_data[49] drives 316 fF
-  against its 300 fF limit at slow, at both grades, so `overlay_engine` and
-  `overlay_engine_150` fail signoff's electrical check. Stage 5_2 gives a
-  strong driver only to nets within 5% of a limit and in two passes, and
-  the antenna diodes of the second pass pushed this read capture net over
-  (`runs/release_2_0.rst`, section 7). The fix is a wider margin for the
-  first strong pass or a last scripted ECO step on the routed base, and a
-  new pair of clean builds.
-- **Power and IR drop at 150 MHz:** clone a's 150 MHz runs took the
-  workload at the bench's 7.30 ns and signoff failed them. The two 150 MHz
-  configurations now pass `test=workload +period_ns=6.667`, which has not
-  been run yet.
-- **DRC of release 2.0:** the kit's deck had not finished in clone a's
-  sign-off when this README was written, so its verdict is not known.
-- The copy-alignment family keeps +0.103 ns at 150 MHz at sign-off, no
-  better than with one offset register (design review, T1).
-- **Release 2.0 is not made:** `make release` has not run, and the
-  fingerprints committed for 2.0 are those of 0cfe933, whose base fails as
-  above.
-- The own port slack checks failed in clone a's run on a fault of
-  `scripts/port_slack.tcl`, since fixed; the fixed script passed on clone
-  a's layouts at both grades.
+- **150 MHz power and IR drop (tool):** signoff's power check takes
+  cfg_clk at design.json's 14.6 ns, because its clock listing holds
+  core_clk alone and not the cfg_clk that `func_150.sdc` generates from it
+  (13.334 ns). It then refuses the workload at `+period_ns=6.667` (cfg_clk
+  13.336 ns), and its ir check has no power to use. Both stand in
+  `signoff/pending` for the two 150 MHz configurations. The stand-in, `make
+  check-power-grade`, scales the passed 137 MHz run of the same layout by
+  7.30 / 6.667 and holds the drop to 3% (base 0.112%). The 150 MHz runs in
+  the table were made before the pending rows existed and read SIGNOFF
+  FAIL with power and ir the only failed checks; they were not run again.
+- **Base revision under the ECO budgets at 150 MHz (own check):**
+  res_tready reads -0.026 ns from the east pin under the ECO's 3.34 ns,
+  so `base-port-slack` fails. The base's own 2.67 ns is met at sign-off,
+  and the ECO sizes that cone (+0.243 ns in the ECO revision).
+- **Release 2.0 is not made:** `make release` was not run, and it would
+  fail on the open 150 MHz rows. The layouts of 2.0 are signed off at 137
+  MHz.
+- **ECO repair rounds:** a repair round that resizes cells after the ECO's
+  route stopped in its detailed route with DRT-0053 (`runs/release_2_0.rst`,
+  section 9.3). The ECO now sizes the res_tready cone ahead of its route and
+  needed no round, but a round that resizes is still untested past that stop.
+- Hold at fast is +0.047 ns, against +0.050 ns in release 1.3.
+- The copy-alignment family stays the worst at 150 MHz: in the base
+  u_feeder.g_shift.g_slice[0].start[4] to
+  u_feeder.g_group[1].g_pixel[12].below[0] reads +0.214 ns at slow
+  (design review, T1).
 - The survivor of the mutant draw (bit 1 of the last row slice's offset
   stuck at 1) has no test of the project's own; the bench is locked.
 - No signed-off mode times scan_en to the scan enable and clock gate test
@@ -120,8 +149,8 @@ prove-rtl`) and its two bad inputs (an inverted result bit, and the
 INPUT_EMPTY line of 1.3), the four-state reset simulation on the RTL
 and on its two bad inputs, the bench's bad inputs (BACKPRESSURE and a DROPS
 that wraps), the DR5 check's bad input, the electrical report reader, the
-synthesis of
-`rtl/`, the flow through placement (`make ci-flow`), the drop-in check of
+150 MHz power stand-in's bad input, the synthesis of `rtl/`, the flow
+through placement (`make ci-flow`), the drop-in check of
 the placed database against the 1.3 fingerprint and its bad input, the DR5
 check, the read-path check and its bad input, the four-state reset
 simulation on that synthesis, the constraint check's bad input (a register
@@ -136,8 +165,9 @@ passed 26 of 26.
 runs the four sign-off configurations side by side (`overlay_engine` and
 `overlay_engine_eco` at 137 MHz, `overlay_engine_150` and
 `overlay_engine_150_eco` at 150 MHz) and the own checks on both layouts
-(`scripts/signoff_all.sh`). `make release` runs the same four with `signoff
-run --release`, which compares the figures with `runs/signoff.csv` that
+(`scripts/signoff_all.sh`), `make check-power-grade` among them for the
+power and IR drop at 150 MHz that signoff can't compute (section Open).
+`make release` runs the same four with `signoff run --release`, which compares the figures with `runs/signoff.csv` that
 `make signoff` writes, and the own checks again. Every openroad stage runs
 through `flow/fixed_path.sh`, at one fixed path and environment, and at
 `FLOW_THREADS` (8), so `NUM_CORES` sets only how many jobs run side by
@@ -145,7 +175,9 @@ side. `make handoff` writes the hand-off views of both revisions for the
 150 MHz grade (`HANDOFF_GRADE=137` for 137 MHz; Overlay engine:
 integration notes, sections 7 and 10). `make report-modes
 REPORT_STAGE=4_cts` reads the tree in both grades' signed-off modes. Release
-1.3 is built from its own commit (`runs/releases.rst`).
+1.3 is built from its own commit (`runs/releases.rst`), and so is its
+metal-only stage (`metal_eco/`, at b8939be), which the build and CI no
+longer include.
 
 ## Tools
 
