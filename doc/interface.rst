@@ -298,6 +298,10 @@ Bit   Name            Meaning
 23:16 LAST_DROPPED    DROPPED mask of the last target emitted
 ===== =============== ===========================================================
 
+OPEN and INPUT_EMPTY change at the core_clk edge at which the writer takes a
+beat. BUSY for the slot that an opening target takes, DROPPED, STRAY and
+DROPS follow one core_clk cycle later.
+
 STATUS, TARGETS and DROPS belong to the core, so a cfg reset leaves them as
 they are. TARGETS counts a target when its fifth word enters the result
 slice, and it wraps at 65536, because word 0 of each result carries its low
@@ -347,7 +351,8 @@ The table below gives the outcome wherever requests meet.
 Case                                                Outcome
 =================================================== ===================================================
 write and read of one register taken in one cycle   the read returns the value before the write
-read of STATUS as the core changes it               the value before or after the change, never a mix
+read of STATUS as the core changes it               every bit sampled at one edge, each before or
+                                                    after its own change
 FLUSH and CLEAR in one write                        both act in the same core cycle
 CLEAR as a target is emitted                        order free; the target is counted after or cleared
 CLEAR in a cycle with res_tvalid high and           BACKPRESSURE is cleared and set again by the

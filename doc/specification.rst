@@ -1071,7 +1071,8 @@ Release 2.0 is a full-mask release of register-map revision 1.3 that meets
 core_clk at 150 MHz as well as at 137 MHz. Its outline, ports, pin places
 and layers, SRAM placement and TopMetal1 straps are those of release 1.3 in
 each revision, so the top can take either grade in place of release 1.3.
-The function is that of release 1.3 in every output and every cycle.
+The function is that of release 1.3 in every output and every cycle but
+one: STATUS.INPUT_EMPTY while an ROI is half written (section 12.5).
 
 12.1 Grades and budgets
 -----------------------

@@ -362,8 +362,8 @@ a's layouts gave SIGNOFF PASS for both revisions at 137 MHz. At 150 MHz
 both revisions met every check but power and ir, which signoff's power
 check could not run (``signoff/pending``, runs/release_2_0.rst, section
 9). ``make release`` was not run, since it would fail on those open rows.
-Release 1.3 and its layouts are unchanged, with the INPUT_EMPTY behaviour
-of section 5 of the datasheet before this release.
+Release 1.3 and its layouts are unchanged: release 1.3 reads
+STATUS.INPUT_EMPTY 0 while an ROI is half written.
 
 Weaknesses seen in the 2.0 work:
 

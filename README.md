@@ -85,23 +85,6 @@ b8939be (`runs/release_1_3.rst`).
 Figures in bold miss their limit. The 137 MHz and 150 MHz columns of a
 revision are one layout, judged by two configurations.
 
-## Closed in this state
-
-- **STATUS.INPUT_EMPTY** follows its definition (datasheet section 5): it
-  no longer reads 0 while an ROI is half written. The locked bench's
-  backpressure run holds it, the proof against 1.3 allows this one
-  difference and no other (`formal/release_1_3_input_empty.patch`), and
-  both 2.0 layouts were built again with it.
-- **Base revision 2.0, electrical:** stage 5_2 gives strong drivers to the
-  nets within 15% of a capacitance limit in its first round and repeats its
-  strong passes up to four times; the base now passes signoff's electrical
-  check at both grades (worst load 266.7 fF against 300 fF in the flow's
-  read).
-- **Datasheet:** the reset edges, the beats taken ahead of a waiting
-  writer, the framing table's second row, the STATUS reset value
-  (0x00000004), and the cycle that a register read returns and in which
-  FLUSH and CLEAR act are stated.
-
 ## Open
 
 - **150 MHz power and IR drop (tool):** signoff's power check takes
