@@ -97,6 +97,9 @@ revision are one layout, judged by two configurations.
   7.30 / 6.667 and holds the drop to 3% (base 0.112%). The 150 MHz runs in
   the table were made before the pending rows existed and read SIGNOFF
   FAIL with power and ir the only failed checks; they were not run again.
+  `signoff run signoff/overlay_engine_150.toml --only power,ir` (signoff
+  1.6d), run again on 2026-12-27 on clone a's base layout, refused the workload
+  in the same words.
 - **Base revision under the ECO budgets at 150 MHz (own check):**
   res_tready reads -0.026 ns from the east pin under the ECO's 3.34 ns,
   so `base-port-slack` fails. The base's own 2.67 ns is met at sign-off,
