@@ -108,11 +108,11 @@ do-4_cts: do-3_3_detail_place
 route: do-5_2_detail_route
 
 do-5_1_global_route: do-4_cts
-	$(call run_stage,5_1_global_route,$(STAMPS)/4_cts $(FLOW_DIR)/global_route.tcl $(BACKEND_COMMON), \
+	$(call run_stage,5_1_global_route,$(STAMPS)/4_cts $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_diodes.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/5_1_global_route.odb,$(call openroad_stage,global_route))
 
 do-5_2_detail_route: do-5_1_global_route
-	$(call run_stage,5_2_detail_route,$(STAMPS)/5_1_global_route $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/electrical.tcl $(BACKEND_COMMON), \
+	$(call run_stage,5_2_detail_route,$(STAMPS)/5_1_global_route $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/electrical.tcl $(FLOW_DIR)/macro_diodes.tcl $(BACKEND_COMMON), \
 	  $(FLOW_BUILD)/5_2_detail_route.odb,$(call openroad_stage,detail_route))
 
 # Design rules and timing repaired on the extracted wires, and the changed nets

@@ -3,6 +3,7 @@
 # ==============================================================================
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # ------------------------------------------------------------------------------
 # Session
@@ -134,7 +135,8 @@ proc take_off_diodes {} {
   return $diodes
 }
 
-# Each diode goes back on the net that it was taken from, which keeps its name
+# A guard diode (macro_diodes.tcl) goes back on the net that its pin is on.
+# Each other diode goes back on the net that it was taken from, which keeps its name
 # where the repair split it; the net's wires are routed again. A diode whose
 # net is gone is an error, because removing a diode in this session left the
 # antenna repair reading a freed instance (a crash in setDiodeLoc).
@@ -152,7 +154,12 @@ proc put_back_diodes {diodes} {
     if {[dict exists $::load_nets $name]} {
       set name [dict get $::load_nets $name]
     }
-    set net [$block findNet $name]
+    set net [guard_net $inst]
+    if {$net ne "NULL"} {
+      set name [$net getName]
+    } else {
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
       error "antenna diode [$inst getName] was on $name, which the repair removed"
     }

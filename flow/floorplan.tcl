@@ -2,6 +2,7 @@
 # floorplan.tcl   Outline, SRAM rows, keep-outs and pins
 # ==============================================================================
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 read_corners
 read_lef $::env(TECH_LEF)
@@ -111,6 +112,10 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 # ------------------------------------------------------------------------------
 # Rows are cut around each SRAM with its halo, so no cell can be placed in it.
 cut_rows -halo_width_x $::env(SRAM_HALO_X_UM) -halo_width_y $::env(SRAM_HALO_Y_UM)
+
+# A site beside each SRAM input is kept free for its antenna diode, which the
+# global route stage puts there (macro_diodes.tcl).
+reserve_guard_sites
 
 # The north end of the central gap, beside banks 4 and 5, stays free of logic
 # for the result bus that a later revision brings in from the north edge.

@@ -109,7 +109,7 @@ synth-release: synth
 floorplan: do-2_3_pdn
 
 do-2_1_floorplan: synth
-	$(call run_stage,2_1_floorplan,$(STAMPS)/1_synth $(FLOW_DIR)/floorplan.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
+	$(call run_stage,2_1_floorplan,$(STAMPS)/1_synth $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_diodes.tcl $(STAGE_COMMON) $(SDC_INPUTS), \
 	  $(FLOW_BUILD)/2_1_floorplan.odb, \
 	  sed -E 's/\(\* src = "[^"]*" \*\)//g' $(SYNTH_NETLIST) > $(FLOW_BUILD)/1_synth.v && \
 	  $(call openroad_stage,floorplan))

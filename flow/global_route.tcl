@@ -2,6 +2,7 @@
 # global_route.tcl   Global route, repair on its wires, antennas
 # ==============================================================================
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 set ::clock_tree_built 1
 open_stage 4_cts
@@ -49,6 +50,19 @@ repair_timing -setup -match_cell_footprint -setup_margin $::env(GROUTE_SETUP_MAR
   -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -match_cell_footprint -hold_margin $::env(HOLD_SLACK_MARGIN)
 reroute_moved
+
+# ------------------------------------------------------------------------------
+# Guard diodes at the SRAMs
+# ------------------------------------------------------------------------------
+# A diode beside each SRAM input and each gate that an SRAM output drives
+# (macro_diodes.tcl says why). They come after the repair above, whose
+# fanout would count them as loads, and before the antenna repair and the
+# detailed route.
+global_route -start_incremental
+place_macro_guards
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_guards.rpt]
+report_guard_distances 10
 
 # ------------------------------------------------------------------------------
 # Antennas
