@@ -316,6 +316,34 @@ check-power-grade-bad:
 	grep '^POWER-GRADE FAIL: the scaled drop 3.175% is over 3.0%$$' $(CHECK_BUILD)/power_grade_bad.log
 
 # ------------------------------------------------------------------------------
+# Antenna ratios on the GDS
+# ------------------------------------------------------------------------------
+# The kit's antenna rules measured on each revision's GDS, with the wires and
+# gates inside the SRAMs, by a stricter copy of the kit's deck
+# (scripts/check_antenna_gds.sh). Each run takes over half an hour.
+.PHONY: check-antenna-gds check-antenna-gds-eco check-antenna-gds-bad
+check-antenna-gds:
+	scripts/check_antenna_gds.sh $(CHECK_BUILD)/antenna_gds build/flow/6_final.gds overlay_engine build/flow/6_final.odb
+
+check-antenna-gds-eco:
+	scripts/check_antenna_gds.sh $(CHECK_BUILD)/antenna_gds_eco build/eco/6_final.gds overlay_engine build/eco/6_final.odb
+
+# A drawn case of three gates (tests/cases/antenna_bad/make_gds.py): one with
+# a large Metal2 plate and no diode, one whose diffusion only Metal3 joins,
+# and a clean one. The check must fail on the first two alone.
+check-antenna-gds-bad:
+	mkdir -p $(CHECK_BUILD)/antenna_bad
+	$(PYTHON_EXE) tests/cases/antenna_bad/make_gds.py $(CHECK_BUILD)/antenna_bad/antenna_bad.gds
+	! scripts/check_antenna_gds.sh $(CHECK_BUILD)/antenna_bad/out $(CHECK_BUILD)/antenna_bad/antenna_bad.gds antenna_bad \
+	  > $(CHECK_BUILD)/antenna_bad.log 2>&1 || { cat $(CHECK_BUILD)/antenna_bad.log; echo "check-antenna-gds-bad: the check passed"; exit 1; }
+	cat $(CHECK_BUILD)/antenna_bad.log
+	grep -q '^ANTENNA-GDS report: 12 items, 2 faulty gates$$' $(CHECK_BUILD)/antenna_bad.log
+	grep -q '^  gate at 0.925 0.000: Ant.b_Metal2, ratio 268.3$$' $(CHECK_BUILD)/antenna_bad.log
+	grep -q '^  gate at 30.925 0.000: Ant.b_Metal2, ratio 268.3$$' $(CHECK_BUILD)/antenna_bad.log
+	grep -q '^ANTENNA-GDS FAIL: antenna faults in ' $(CHECK_BUILD)/antenna_bad.log
+	@echo "check-antenna-gds-bad: the gate without a diode and the gate whose diode only Metal3 joins fail"
+
+# ------------------------------------------------------------------------------
 # ECO revision checks
 # ------------------------------------------------------------------------------
 # The ECO revision starts from the base revision.

@@ -33,7 +33,7 @@ step() {
 # Tools
 tools() {
   local missing=0
-  for tool in signoff yosys openroad sta iverilog vvp verilator python3 patch; do
+  for tool in signoff yosys openroad sta iverilog vvp verilator python3 patch klayout; do
     if ! command -v "$tool" > /dev/null; then
       echo "missing tool: $tool"
       missing=1
@@ -69,6 +69,7 @@ step bench-bad         make --no-print-directory check-bench-bad
 step dr5-bad           make --no-print-directory check-dr5-bad
 step electrical-reader make --no-print-directory check-electrical-reader
 step power-grade-bad   make --no-print-directory check-power-grade-bad
+step antenna-gds-bad   make --no-print-directory check-antenna-gds-bad
 step synth             make --no-print-directory synth
 step flow              make --no-print-directory ci-flow
 step dropin            make --no-print-directory check-dropin FINGERPRINT_DB=build/flow/3_3_detail_place.odb \
