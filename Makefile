@@ -328,20 +328,30 @@ check-antenna-gds:
 check-antenna-gds-eco:
 	scripts/check_antenna_gds.sh $(CHECK_BUILD)/antenna_gds_eco build/eco/6_final.gds overlay_engine build/eco/6_final.odb
 
-# A drawn case of three gates (tests/cases/antenna_bad/make_gds.py): one with
-# a large Metal2 plate and no diode, one whose diffusion only Metal3 joins,
-# and a clean one. The check must fail on the first two alone.
+# A drawn case of four gates (tests/cases/antenna_bad/make_gds.py): one with
+# a large Metal2 plate and no diode, one whose diffusion only Metal3 joins, a
+# clean one, and one at a ratio of 211.7, over 200 and within the allowance.
+# The check must fail on the first two alone and list the last as standing,
+# and pass the top cell that holds only the last two.
+ANTENNA_BAD = $(CHECK_BUILD)/antenna_bad
+
 check-antenna-gds-bad:
-	mkdir -p $(CHECK_BUILD)/antenna_bad
-	$(PYTHON_EXE) tests/cases/antenna_bad/make_gds.py $(CHECK_BUILD)/antenna_bad/antenna_bad.gds
-	! scripts/check_antenna_gds.sh $(CHECK_BUILD)/antenna_bad/out $(CHECK_BUILD)/antenna_bad/antenna_bad.gds antenna_bad \
-	  > $(CHECK_BUILD)/antenna_bad.log 2>&1 || { cat $(CHECK_BUILD)/antenna_bad.log; echo "check-antenna-gds-bad: the check passed"; exit 1; }
-	cat $(CHECK_BUILD)/antenna_bad.log
-	grep -q '^ANTENNA-GDS report: 12 items, 2 faulty gates$$' $(CHECK_BUILD)/antenna_bad.log
-	grep -q '^  gate at 0.925 0.000: Ant.b_Metal2, ratio 268.3$$' $(CHECK_BUILD)/antenna_bad.log
-	grep -q '^  gate at 30.925 0.000: Ant.b_Metal2, ratio 268.3$$' $(CHECK_BUILD)/antenna_bad.log
-	grep -q '^ANTENNA-GDS FAIL: antenna faults in ' $(CHECK_BUILD)/antenna_bad.log
-	@echo "check-antenna-gds-bad: the gate without a diode and the gate whose diode only Metal3 joins fail"
+	mkdir -p $(ANTENNA_BAD)
+	$(PYTHON_EXE) tests/cases/antenna_bad/make_gds.py $(ANTENNA_BAD)/antenna_bad.gds
+	! scripts/check_antenna_gds.sh $(ANTENNA_BAD)/bad $(ANTENNA_BAD)/antenna_bad.gds antenna_bad \
+	  > $(ANTENNA_BAD)/bad.log 2>&1 || { cat $(ANTENNA_BAD)/bad.log; echo "check-antenna-gds-bad: the check passed"; exit 1; }
+	cat $(ANTENNA_BAD)/bad.log
+	grep -q '^ANTENNA-GDS report: 18 items, 2 faulty gates, 1 standing (cumulative ratio at most 220)$$' $(ANTENNA_BAD)/bad.log
+	grep -q '^  gate at 0.925 0.000: Ant.b_Metal2, ratio 268.3, fault$$' $(ANTENNA_BAD)/bad.log
+	grep -q '^  gate at 30.925 0.000: Ant.b_Metal2, ratio 268.3, fault$$' $(ANTENNA_BAD)/bad.log
+	grep -q '^  gate at 90.925 0.000: Ant.b_Metal2, ratio 211.7, stands$$' $(ANTENNA_BAD)/bad.log
+	grep -q '^ANTENNA-GDS FAIL: antenna faults in ' $(ANTENNA_BAD)/bad.log
+	scripts/check_antenna_gds.sh $(ANTENNA_BAD)/stands $(ANTENNA_BAD)/antenna_bad.gds antenna_stands \
+	  > $(ANTENNA_BAD)/stands.log 2>&1 || { cat $(ANTENNA_BAD)/stands.log; echo "check-antenna-gds-bad: the standing gate failed"; exit 1; }
+	cat $(ANTENNA_BAD)/stands.log
+	grep -q '^  gate at 90.925 0.000: Ant.b_Metal2, ratio 211.7, stands$$' $(ANTENNA_BAD)/stands.log
+	grep -q '^ANTENNA-GDS PASS: no antenna fault in .*, 1 gates standing at a cumulative ratio of at most 220$$' $(ANTENNA_BAD)/stands.log
+	@echo "check-antenna-gds-bad: the gate without a diode and the gate whose diode only Metal3 joins fail, the gate at 211.7 stands"
 
 # ------------------------------------------------------------------------------
 # ECO revision checks

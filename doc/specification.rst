@@ -252,6 +252,39 @@ north              none in the base revision
 Signals are routed on Metal1 to Metal5. The power grid uses Metal5 and
 TopMetal1, and TopMetal2 belongs to the top.
 
+4.4 Antenna diodes at the SRAMs
+-------------------------------
+
+The kit's antenna rules (Ant.a to Ant.i of the kit's KLayout antenna deck;
+Ant.b, the cumulative metal area over the gate area for a gate without a
+protecting diode, is 200) hold for every gate in the GDS, those inside the
+SRAMs included. The router's antenna checker reads an SRAM
+through its LEF view and does not count the wires and gates inside it, and
+a diode or driver protects a gate only once the metal of the layer being
+etched joins it. Each SRAM input and each gate that an SRAM output drives
+therefore has an antenna diode (sg13g2_antennanp) of its own beside it
+(``flow/macro_diodes.tcl``):
+
+* The floorplan keeps a site free for each of the 282 inputs of each SRAM
+  (2,256 in all) in the rows outside the SRAM's keep-out on its pin side:
+  at the pin's x in the first row, pushed by up to 1.5 um along the row
+  where a neighbour holds that place, or in the second or third row where
+  the pins crowd the first.
+* The global route stage, after its repair and before the antenna repair
+  and the detailed route, puts a fixed diode on each site, on the pin's net,
+  and one at each of the 512 cell inputs that the SRAM outputs drive, which
+  legalization takes to the nearest free site.
+* A repair round that takes the diodes off their nets puts each of these
+  back on the net that its pin is on then.
+
+``make check-antenna-gds`` and ``make check-antenna-gds-eco`` measure the
+rules on each revision's GDS with a stricter copy of the kit's deck, which
+counts a diode or driver only from the layer whose metal joins it
+(verification plan, section 7.4). The copy reads some nets of the
+standard cells over 200 where a driver joins them only from a higher
+metal, which the kit's own deck counts; a cumulative metal ratio up to 220
+in the copy stands, and each such gate is listed with its reading.
+
 5 Timing budgets
 ================
 

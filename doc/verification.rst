@@ -544,6 +544,12 @@ Check                       What it holds                                   Bad 
                             scaled by 7.30 / 6.667, keeps the drop within   report whose 2.9% drop comes to 3.175%
                             3%; it stands in for signoff's power and ir
                             checks at 150 MHz (``signoff/pending``)
+``make check-antenna-gds``  no gate of the GDS, inside the SRAMs too, over  ``check-antenna-gds-bad``: drawn gates
+(``-eco`` for the ECO)      a limit of the kit's antenna deck, in a copy    (``tests/cases/antenna_bad``): one under
+                            that counts a diode or driver only from the     a 40 um2 Metal2 plate without a diode,
+                            layer whose metal joins it; a cumulative metal  one whose 4 um2 diffusion only Metal3
+                            ratio up to 220 stands and is listed; takes 10  joins (both fail), and one at 211.7
+                            to 40 minutes                                   (listed, stands)
 =========================== =============================================== ==========================================
 
 Release 1.3 is taken with one allowed difference and no other:

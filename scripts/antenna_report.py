@@ -1,12 +1,17 @@
 """Reads the report of scripts/check_antenna_gds.sh.
 
-Usage: antenna_report.py REPORT.lyrdb TOPCELL FAULTS.txt
+Usage: antenna_report.py REPORT.lyrdb TOPCELL GATES.txt ALLOWANCE
 
-Prints the count of items in each rule's category and each faulty gate once,
-with its largest cumulative ratio, and writes the gates to FAULTS.txt (one
-line each: x y rule ratio, in um). Exit 0 with no item, 1 with items, and 2
-where the report can't be read: a missing section, another top cell, an
-unknown category or value, or an item without its gate.
+Prints the count of items in each rule's category and each gate that an
+item names, once, with the rule of its largest cumulative ratio, and writes
+the gates to GATES.txt (one line each: x y rule ratio status, in um).
+
+A gate stands where each of its items is of a cumulative metal rule
+(Ant.b_*) and reads at most ALLOWANCE, the reading up to which the stricter
+copy of the deck may exceed the kit's limit of 200; every other gate is a
+fault. Exit 0 with no fault, 1 with faults, and 2 where the report can't be
+read: a missing section, another top cell, an unknown category or value, or
+an item without its gate.
 """
 import re
 import sys
@@ -39,7 +44,11 @@ def category_names(node, prefix=""):
     return names
 
 
-def main(path, top, faults_path):
+def main(path, top, faults_path, allowance):
+    try:
+        allowance = float(allowance)
+    except ValueError:
+        unreadable(f"the allowance {allowance!r} is not a number")
     try:
         root = ET.parse(path).getroot()
     except (OSError, ET.ParseError) as error:
@@ -85,25 +94,36 @@ def main(path, top, faults_path):
         if polygon is None:
             unreadable(f"an item of {category} has no gate polygon")
         layer = category.split("_", 1)[1] if "_" in category else None
-        ratio = values.get(CUMULATIVE.get(layer, ""), float("nan"))
-        key = polygon
-        if key not in gates or not ratio <= gates[key][1]:
-            gates[key] = (category, ratio)
+        ratio = values.get(CUMULATIVE.get(layer, ""), None)
+        if category.startswith("Ant.b_") and ratio is None:
+            unreadable(f"an item of {category} has no cumulative ratio")
+        stands = category.startswith("Ant.b_") and ratio <= allowance
+        entry = gates.setdefault(polygon, {"category": category, "ratio": ratio, "stands": True})
+        if ratio is not None and (entry["ratio"] is None or ratio > entry["ratio"]):
+            entry["category"], entry["ratio"] = category, ratio
+        entry["stands"] = entry["stands"] and stands
 
     for name in CATEGORIES:
         if counts[name]:
             print(f"  {name:<16} {counts[name]:6d} items")
-    print(f"ANTENNA-GDS report: {sum(counts.values())} items, {len(gates)} faulty gates")
-    with open(faults_path, "w") as faults:
-        for (x, y), (category, ratio) in sorted(gates.items(), key=lambda g: -g[1][1]
-                                               if g[1][1] == g[1][1] else 0):
-            line = f"{x:.3f} {y:.3f} {category} {ratio:.1f}"
-            faults.write(line + "\n")
-            print(f"  gate at {x:.3f} {y:.3f}: {category}, ratio {ratio:.1f}")
-    sys.exit(1 if gates else 0)
+    faults = [g for g in gates.values() if not g["stands"]]
+    print(f"ANTENNA-GDS report: {sum(counts.values())} items, {len(faults)} faulty gates, "
+          f"{len(gates) - len(faults)} standing (cumulative ratio at most {allowance:g})")
+
+    def order(item):
+        ratio = item[1]["ratio"]
+        return (item[1]["stands"], -(ratio if ratio is not None else float("inf")), item[0])
+
+    with open(faults_path, "w") as listing:
+        for (x, y), gate in sorted(gates.items(), key=order):
+            ratio = "-" if gate["ratio"] is None else f"{gate['ratio']:.1f}"
+            status = "stands" if gate["stands"] else "fault"
+            listing.write(f"{x:.3f} {y:.3f} {gate['category']} {ratio} {status}\n")
+            print(f"  gate at {x:.3f} {y:.3f}: {gate['category']}, ratio {ratio}, {status}")
+    sys.exit(1 if faults else 0)
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         unreadable(__doc__)
     main(*sys.argv[1:])

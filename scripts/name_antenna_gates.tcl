@@ -1,22 +1,22 @@
 # ==============================================================================
-# name_antenna_gates.tcl   The instance that holds each faulty gate
+# name_antenna_gates.tcl   The instance that holds each listed gate
 # ==============================================================================
-# Reads ANTENNA_FAULTS (x y rule ratio a line, um, from antenna_report.py) and
+# Reads ANTENNA_GATES (x y rule ratio status a line, um, from antenna_report.py) and
 # the database ANTENNA_ODB, and prints for each gate the instance whose
 # outline holds it, its master and the nets on its inputs. A gate that no
 # instance holds, or a line that can't be read, is an error.
 read_db $::env(ANTENNA_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set channel [open $::env(ANTENNA_FAULTS)]
+set channel [open $::env(ANTENNA_GATES)]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
 set insts [$block getInsts]
 foreach line [lrange $lines 0 199] {
-  if {[llength $line] != 4 || ![string is double [lindex $line 0]] || ![string is double [lindex $line 1]]} {
-    error "unreadable fault line: $line"
+  if {[llength $line] != 5 || ![string is double [lindex $line 0]] || ![string is double [lindex $line 1]]} {
+    error "unreadable gate line: $line"
   }
-  lassign $line x y rule ratio
+  lassign $line x y rule ratio status
   set px [expr {round($x * $dbu)}]
   set py [expr {round($y * $dbu)}]
   set found {}
@@ -39,7 +39,7 @@ foreach line [lrange $lines 0 199] {
     if {[[$inst getMaster] isBlock]} {
       set nets "(SRAM: the gate is inside the macro)"
     }
-    puts "gate $x $y $rule $ratio: [$inst getName] [[$inst getMaster] getName] [join $nets { }]"
+    puts "gate $x $y $rule $ratio $status: [$inst getName] [[$inst getMaster] getName] [join $nets { }]"
   }
 }
 if {[llength $lines] > 200} {

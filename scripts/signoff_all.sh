@@ -53,6 +53,14 @@ for config in "${configs[@]}"; do
   runs[$config]=$!
 done
 
+# The antenna ratios on both GDS files (scripts/check_antenna_gds.sh), which
+# take over half an hour each, go side by side with the runs too.
+declare -A antenna
+for target in check-antenna-gds check-antenna-gds-eco; do
+  make --no-print-directory $target > "$log_dir/$target.log" 2>&1 &
+  antenna[$target]=$!
+done
+
 collect() {
   local config=$1
   echo "=== signoff $config"
@@ -123,6 +131,16 @@ check eco-port-slack     make --no-print-directory port-slack-grades PORT_SLACK_
 for config in "${configs[@]}"; do
   collect "$config"
 done
+for target in check-antenna-gds check-antenna-gds-eco; do
+  echo "=== $target"
+  if wait "${antenna[$target]}"; then
+    echo "    pass"
+  else
+    echo "    FAIL, see $log_dir/$target.log"
+    failed+=("$target")
+  fi
+done
+check antenna-gds-bad    make --no-print-directory check-antenna-gds-bad
 check eco-sizing-bad     make --no-print-directory check-eco-sizing-bad
 check base-power-150     make --no-print-directory check-power-grade POWER_REPORT=build/signoff/overlay_engine/report.json
 check eco-power-150      make --no-print-directory check-power-grade POWER_REPORT=build/signoff/overlay_engine_eco/report.json

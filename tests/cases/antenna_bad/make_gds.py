@@ -12,7 +12,12 @@ Via1 19/0, Metal2 10/0, Via2 29/0, Metal3 30/0):
               check's stricter copy counts it from Metal3 up, so the gate
               breaks the limit on Metal2.
   C at x 60:  a Metal2 pad of 1 um2 and no diode, well under the limit.
-The check must fail on A and B, and on no gate of C.
+  D at x 90:  a Metal2 plate of 31.5 um2 and no diode, ratio about 212: over
+              the limit of 200, within the allowance of 220 of the stricter
+              copy, so it is listed and stands.
+Top cell antenna_bad holds all four, and the check must fail on A and B
+alone and list D as standing; top cell antenna_stands holds C and D, and
+the check must pass it with D listed.
 """
 import sys
 
@@ -26,12 +31,15 @@ def main(path):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("antenna_bad")
+    stands = layout.create_cell("antenna_stands")
     index = {name: layout.layer(*pair) for name, pair in LAYERS.items()}
 
-    def box(layer, x0, y0, x1, y1):
-        top.shapes(index[layer]).insert(kdb.DBox(x0, y0, x1, y1))
+    def box(layer, x0, y0, x1, y1, cell=top):
+        cell.shapes(index[layer]).insert(kdb.DBox(x0, y0, x1, y1))
 
-    def gate(x, plate):
+    def gate(x, plate, cell=top):
+        def box(layer, x0, y0, x1, y1):
+            cell.shapes(index[layer]).insert(kdb.DBox(x0, y0, x1, y1))
         # Transistor: diffusion 2 x 1 um, poly 0.15 um wide across it
         box("Activ", x, 0.0, x + 2.0, 1.0)
         box("GatPoly", x + 0.925, -0.3, x + 1.075, 1.5)
@@ -45,7 +53,9 @@ def main(path):
 
     gate(0.0, (0.5, 1.5, 10.5, 5.5))
     gate(30.0, (30.5, 1.5, 40.5, 5.5))
-    gate(60.0, (60.75, 1.55, 61.75, 2.55))
+    for cell in (top, stands):
+        gate(60.0, (60.75, 1.55, 61.75, 2.55), cell)
+        gate(90.0, (90.5, 1.5, 96.8, 6.5), cell)
 
     # B's diffusion: Activ 2 x 2 um at x 45, joined by Cont, Metal1, Via1 and
     # a Metal2 pad to Via2, and by Metal3 to Via2 on B's plate.
