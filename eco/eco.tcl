@@ -570,6 +570,7 @@ proc move_iterms {from to} {
 # An output's chain runs from its driver, moved to a new net, to the port's
 # net. An input's runs from the port's net to a new net that takes its loads.
 set repeaters 0
+set bus_nets {}
 foreach name $pin_order {
   set bterm [$block findBTerm $name]
   set net   [$bterm getNet]
@@ -578,6 +579,7 @@ foreach name $pin_order {
   }
   set stem   eco_[string map {[ _ ] {}} $name]
   set cells  [new_net ${stem}_0_net]
+  lappend bus_nets $net $cells
   if {[$bterm getIoType] eq "OUTPUT"} {
     set points [chain_points $net [dict get $pin_x $name] $repeater_distance]
     move_iterms $net $cells
@@ -586,6 +588,7 @@ foreach name $pin_order {
     foreach point $points {
       incr index
       set output [expr {$index == [llength $points] ? $net : [new_net ${stem}_${index}_net]}]
+      lappend bus_nets $output
       new_repeater ${stem}_$index $source $output $point
       set source $output
     }
@@ -596,6 +599,7 @@ foreach name $pin_order {
     set index [llength $points]
     foreach point [lreverse $points] {
       set output [expr {$index == 1 ? $cells : [new_net ${stem}_${index}_net]}]
+      lappend bus_nets $output
       new_repeater ${stem}_$index $source $output $point $::env(ECO_INPUT_REPEATER)
       set source $output
       incr index -1
@@ -604,6 +608,22 @@ foreach name $pin_order {
   incr repeaters [llength $points]
 }
 puts "Repeaters: $repeaters on [llength $pin_order] nets, $::env(ECO_REPEATER) at most $repeater_distance um apart on outputs, $::env(ECO_INPUT_REPEATER) at most $::env(ECO_INPUT_REPEATER_DISTANCE) um apart on res_tready"
+
+# Every net of the bus keeps twice the minimum spacing on Metal2 to Metal5,
+# a free track beside each of its wires, since its new wires couple to the
+# base's wires that they pass. At the minimum spacing, in the build of
+# 5dc7db9, two result nets ran 50 um on Metal3 along both sides of a fitter
+# net, whose extracted capacitance at slow went from 6.9 to 14.7 fF, and a
+# fitter path went from +0.456 to -0.179 ns at 150 MHz.
+create_ndr -name eco_bus -spacing {Metal2:Metal5 *2} -width {Metal2:Metal5 *1}
+set bus_rule [$block findNonDefaultRule eco_bus]
+if {$bus_rule eq "NULL"} {
+  error "the rule eco_bus was not made"
+}
+foreach net [lsort -unique $bus_nets] {
+  $net setNonDefaultRule $bus_rule
+}
+puts "Bus nets with twice the minimum spacing: [llength [lsort -unique $bus_nets]]"
 global_connect
 
 legalize_changes
