@@ -154,14 +154,22 @@ foreach via [$tech getVias] {
 foreach via [$block getVias] {
   set block_via_of([$via getId]) [via_entry $via]
 }
+# A rule's layer rules are read layer by layer: getLayerRules takes an
+# output list that Tcl can't pass.
 foreach rule [$tech getNonDefaultRules] {
-  foreach layer_rule [$rule getLayerRules] {
-    set tech_rule_of([$layer_rule getId]) [$layer_rule getWidth]
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      set tech_rule_of([$layer_rule getId]) [$layer_rule getWidth]
+    }
   }
 }
 foreach rule [$block getNonDefaultRules] {
-  foreach layer_rule [$rule getLayerRules] {
-    set block_rule_of([$layer_rule getId]) [$layer_rule getWidth]
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      set block_rule_of([$layer_rule getId]) [$layer_rule getWidth]
+    }
   }
 }
 
