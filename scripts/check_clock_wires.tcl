@@ -75,14 +75,22 @@ proc open_block {label path} {
   foreach via [$block getVias] {
     set ::block_via_of($block,[$via getId]) $via
   }
+  # A rule's layer rules are read layer by layer: getLayerRules takes an
+  # output list that Tcl can't pass.
   foreach rule [$tech getNonDefaultRules] {
-    foreach layer_rule [$rule getLayerRules] {
-      set ::tech_rule_of($tech,[$layer_rule getId]) $layer_rule
+    foreach layer [$tech getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        set ::tech_rule_of($tech,[$layer_rule getId]) $layer_rule
+      }
     }
   }
   foreach rule [$block getNonDefaultRules] {
-    foreach layer_rule [$rule getLayerRules] {
-      set ::block_rule_of($block,[$layer_rule getId]) $layer_rule
+    foreach layer [$tech getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        set ::block_rule_of($block,[$layer_rule getId]) $layer_rule
+      }
     }
   }
   return $block
