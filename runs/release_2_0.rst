@@ -502,3 +502,145 @@ not signoff's.
   and +0.055 ns in clone a of 0cfe933. The flow's hold margin was not
   changed.
 * The mutant draw's survivor of section 8 has no test of the project's own.
+
+10 Antenna diodes at the SRAMs and both layouts built again
+===========================================================
+
+10.1 Fault
+----------
+
+The GDS files of both 2.0 layouts of 6e48f4a, measured with a stricter
+copy of the kit's KLayout antenna deck that counts a diode or driver only
+from the layer whose metal joins it, broke the kit's cumulative ratio on
+one net: u_bank1.u_sram/A_BIST_ADDR[7] (net13873, a tie-off) at 245 on
+Metal2 against 200, with the metal and gates inside the SRAM counted. That
+measurement was not made in this record: the layouts of 6e48f4a were not
+kept on the machine of this record and were not measured here. The
+router's check_antennas reads an SRAM through its LEF view and passed every
+net of those layouts.
+
+10.2 Mend
+---------
+
+Each SRAM input and each gate that an SRAM output drives has an antenna
+diode of its own beside it (specification, section 4.4;
+``flow/macro_diodes.tcl``). Two placements were tried before the one that
+stands, each stopped at the global route stage:
+
+* Diodes put at the pin or cell after the tree and legalized: 2,592 of
+  2,768 lay more than 10 um from their pin, up to 50 um, because the rows
+  along the SRAM pins were full.
+* Sites kept free from the floorplan, diodes left free in legalization:
+  1,288 were pushed along their rows, by up to 17.5 um, by the diodes of
+  the cell inputs, which took the nearest free sites first. The diodes at
+  the SRAM inputs are now fixed (FIRM) in their rows' orientation.
+
+The build of 5dc7db9 put 2,256 diodes at the SRAM inputs, the furthest
+14.8 um from its pin (box to box) and 64 more than 10 um away, in the
+second or third row, and 512 at the cell inputs that the SRAM outputs
+drive, the furthest 26.6 um away and 40 more than 10 um away. The first
+detailed route left 28 nets over a ratio of check_antennas, which the
+antenna rounds cleared; stage 5_2 made 7 routes in 2,028 s with 0 router
+violations. The base holds 3,329 sg13g2_antennanp cells, 561 of them from
+repair_antennas.
+
+``make check-antenna-gds`` (verification plan, section 7.4) was added for
+the measurement. On the first build it read one net over 200 and nothing
+else: the D input of u_bank3.memory_data[52] (net24104, a write data bit
+with four flip-flop loads and three diodes of repair_antennas) at 200.5 on
+Metal3, where its driver joins it only from Metal4. The kit's own deck,
+run unchanged on the same GDS, read no item. A reading of the stricter
+copy up to 220 stands and is listed.
+
+10.3 ECO bus
+------------
+
+The first ECO on the new base (the ECO of 09291e7, without the bus rule) read -0.179
+ns at slow under func_150: two result nets ran 50 um on Metal3 on both
+neighbouring tracks of the fitter net _18450_, whose extracted capacitance
+at slow went from 6.9 fF in the base to 14.7 fF, and the path from
+u_fitter.select[19] to u_fitter.g_level[1].g_node[9].winner[6] went from
++0.456 ns in the base to -0.179 ns. The routes of that path's nets were
+unchanged. A repair round that sized the worst path's cells after the
+route was tried and stopped in its detailed route with DRT-0053, as in
+section 9.3, and was taken out. The bus's 248 nets now keep twice the
+minimum spacing on Metal2 to Metal5 (``eco/eco.tcl``), and the ECO reads
++0.141 ns at slow, +0.258 ns on res_tready and +1.075 ns on res_tvalid,
+with 0 router violations and 0 antenna nets. It sized 12 endpoints of the
+base within its margin and touched 302 instances (0.56% of 54,243 without
+fill and taps).
+
+The ECO bus's rule stopped ``scripts/layout_fingerprint.tcl`` and
+``scripts/check_clock_wires.tcl`` at a call that Tcl can't make; both now
+read the rule's layers one by one (6b3fd24, 6f135a9).
+
+10.4 Builds and sign-off
+------------------------
+
+The checkout of this record built the base at 5dc7db9 (``make route`` and
+``make final``, NUM_CORES 8) and the ECO revision at 188da3e (``make eco
+NUM_CORES=8``). Clean clone b, at ``/var/cache/ovl20/cb/main``, built the
+base stages up to 5_2 at e42444b and the rest and the ECO revision at
+6b3fd24, whose flow files are those of 5dc7db9 and whose ECO is that of
+188da3e. Its databases after the tree and its final DEF files of both
+revisions were byte-equal to those of this checkout, and its fingerprints
+equalled the committed ``runs/fingerprints/base_2_0.txt`` and
+``eco_2_0.txt``. ``scripts/signoff_all.sh`` (NUM_CORES 8) then ran the four
+configurations whole with ``signoff run --record`` and the own checks on
+both layouts at 6b3fd24, with the clock-wire check run again at 6f135a9.
+
+================================= ============ ============ ============ ============
+Item                              Base, 137    ECO, 137     Base, 150    ECO, 150
+================================= ============ ============ ============ ============
+verdict                           PASS         PASS         OPEN, power  OPEN, power
+                                                            and ir       and ir
+setup func slow                   +0.679 ns    +0.585 ns    +0.046 ns    +0.140 ns
+setup func typ / fast             +2.211 /     +1.308 /     +1.895 /     +1.085 /
+                                  +2.676 ns    +1.669 ns    +2.360 ns    +1.446 ns
+setup shift slow                  +2.370 ns    +2.552 ns    +1.737 ns    +1.919 ns
+hold slow / typ / fast            +0.184 /     +0.184 /     +0.184 /     +0.184 /
+                                  +0.103 /     +0.103 /     +0.103 /     +0.103 /
+                                  +0.050 ns    +0.049 ns    +0.050 ns    +0.049 ns
+electrical                        pass         pass         pass         pass
+power, IR drop                    57.23 mW,    57.26 mW,    not computed not computed
+                                  0.120%       0.120%
+DRC, LVS, antenna, equivalence    pass         pass         pass         pass
+frozen against the base           none         pass         none         pass
+================================= ============ ============ ============ ============
+
+The own checks passed on both layouts: fingerprints against the committed
+ones and fingerprint-bad, drop-in against the 1.3 fingerprints and its bad
+input, scan shift through eight chains, four-state reset, DR5, read path,
+floorplan at 52.8%, clock tree at 2.614 ns of insertion and 0.546 ns of
+skew at slow in the base and 2.618 and 0.546 ns in the ECO revision,
+spares, TopMetal2, SRAM placement, port slack at both grades (res_tready
++0.370 ns at 150 MHz in the base under the ECO budgets, +0.263 ns in the
+ECO revision), and the GDS antenna check on both revisions (0 faults, the
+two gates of net24104 at 200.5 standing) and its bad input. The clock-wire
+check of the ECO revision stopped on the bus's rule in that run and passed
+at 6f135a9 (1,930 clock nets, 0 changed). ``make check-power-grade`` gave
+0.131% (62.67 mW) in the base and 0.131% (62.70 mW) in the ECO revision at
+6.667 ns, and ``make check-disturbance`` 348 touched instances (0.64% of
+54,243). CI's ``.ci/run`` on a clean clone of 6b3fd24 with an empty HOME
+passed 28 of 28.
+
+10.5 What failed on the way and what was not checked
+----------------------------------------------------
+
+* The two placements of section 10.2 that left diodes far from their pins
+  were stopped at the global route; the ECO's repair round that sized the
+  fitter path stopped on DRT-0053 (section 10.3).
+* The stricter copy of the deck reads 200.5 at one gate pair in both
+  revisions, over the kit's limit of 200; it stands within the copy's
+  allowance of 220, and the kit's own deck passes the base. No diode was
+  added for it.
+* 64 diodes at SRAM inputs and 40 at cell inputs lie more than 10 um from
+  their pin; the copy of the deck found no fault on their nets.
+* The 2.0 layouts of 6e48f4a were not measured here, and neither were the
+  1.3 layouts.
+* ``make signoff`` and ``make release`` were not run as whole targets: the
+  layouts were built stage by stage as in section 10.4 and then judged by
+  ``scripts/signoff_all.sh``. ``make release`` would fail on the open rows
+  of the 150 MHz configurations.
+* The clock tree's skew at slow rose from 0.459 to 0.546 ns against the
+  limit of 0.6 ns; its cause was not traced.

@@ -30,10 +30,11 @@ Release Commit  Content                            Run of its figures           
                 change with 26 spare cells on both ``make release`` on clean clone
                 1.2 layouts, six masks from Via1   r13, its 1.2 layouts built at
                 to Metal4                          2569066
-2.0     14db1b9 STATUS.INPUT_EMPTY mended, the     ``signoff run --record`` of the    runs/release_2_0.rst
-                150 MHz grade, a new full-mask     four configurations on clean
-                layout of both revisions; signed   clone a, base built at ba8bdbe
-                off at 137 MHz
+2.0     188da3e STATUS.INPUT_EMPTY mended, the     ``scripts/signoff_all.sh`` at      runs/release_2_0.rst
+                150 MHz grade, a new full-mask     6b3fd24, base built at 5dc7db9,
+                layout of both revisions with      ECO at 188da3e, clone b
+                SRAM guard diodes; signed off at   byte-equal
+                137 MHz
 ======= ======= ================================== ================================== =======================
 
 Release 1.1 is built from 4078fbd and release 1.0 from bf3afdc; the commits
@@ -352,16 +353,18 @@ Weaknesses of the metal-only change:
 Release 2.0 is built from ``rtl/`` as a new full-mask layout of both
 revisions, the 150 MHz grade of register-map revision 1.3, with one change
 of function against 1.3: STATUS.INPUT_EMPTY no longer reads 0 while an ROI
-is half written. Clean clone a built the base at ba8bdbe (NUM_CORES 12) and
-the ECO revision at 14db1b9 (NUM_CORES 8), and clean clone b, at a path 50
-characters longer, built both at 14db1b9 with NUM_CORES 8: the final DEF
-files of both revisions were byte-equal, and the fingerprints
-``runs/fingerprints/base_2_0.txt`` and ``eco_2_0.txt`` are clone a's. A
-whole ``signoff run --record`` of each of the four configurations on clone
-a's layouts gave SIGNOFF PASS for both revisions at 137 MHz. At 150 MHz
-both revisions met every check but power and ir, which signoff's power
-check could not run (``signoff/pending``, runs/release_2_0.rst, section
-9). ``make release`` was not run, since it would fail on those open rows.
+is half written. Its layouts carry an antenna diode beside each SRAM input
+and each gate that an SRAM output drives, and the ECO's bus keeps twice the
+minimum spacing (runs/release_2_0.rst, section 10); the layouts of 14db1b9,
+without them, broke the kit's antenna ratio on one SRAM input and are
+replaced. The base was built at 5dc7db9 and the ECO revision at 188da3e
+(NUM_CORES 8), and clean clone b built both byte-equal; the fingerprints
+``runs/fingerprints/base_2_0.txt`` and ``eco_2_0.txt`` are theirs.
+``scripts/signoff_all.sh`` at 6b3fd24 ran a whole ``signoff run --record``
+of each of the four configurations: SIGNOFF PASS for both revisions at 137
+MHz, and at 150 MHz every check met but power and ir, which signoff's power
+check could not run (``signoff/pending``, runs/release_2_0.rst, section 9).
+``make release`` was not run, since it would fail on those open rows.
 Release 1.3 and its layouts are unchanged: release 1.3 reads
 STATUS.INPUT_EMPTY 0 while an ROI is half written.
 
@@ -371,16 +374,17 @@ Weaknesses seen in the 2.0 work:
   route, on nets that no edit touched. Stage 5_2's first round then goes on
   without repair_design, so only the strong drivers mend slew and
   capacitance on the routed wires.
-- An ECO repair round that resizes cells after the ECO's route stopped in
-  its detailed route (DRT-0053). The ECO sizes the res_tready cone ahead of
-  the route instead, so its repair rounds stay untested past that stop.
+- An ECO repair round that resizes cells after the ECO's route stops in
+  its detailed route (DRT-0053), twice so far. The ECO sizes the res_tready
+  cone ahead of the route and spaces its bus instead, so its repair rounds
+  stay untested past that stop.
 - The SRAM read leaves about 1.2 ns at 150 MHz, so it follows the skew
   between an SRAM's clock pin and its capture registers, which lie on
   different branches of the tree; the stage picks the SRAM's leaf on
   estimated wires.
 - A tree buffer that lies across an SRAM row from only some of its pins
   is left where it is, so its net still goes round the row.
-- The copy-alignment family is the worst at 150 MHz (+0.214 ns in the
-  base), since each slice's start register is x1.
-- The base revision, timed under the ECO budgets at 150 MHz with its
-  result pins on the east edge, reads -0.026 ns on res_tready.
+- The stricter copy of the kit's antenna deck reads 200.5 at one gate pair
+  (net24104) in both revisions; it stands within the check's allowance of
+  220, and the kit's own deck passes it.
+- The clock tree's skew at slow is 0.546 ns against the limit of 0.6 ns.

@@ -44,4 +44,9 @@ ECO revision 1.3          b8939be  sign-off       +0.153  0       +0.050  none  
 2.0 clone a, ECO          ba8bdbe  ECO, stopped   -0.010  none    +0.048  none      none  none         release_2_0
 2.0 clone a, ECO          14db1b9  sign-off       +0.207  0       +0.048  none      0     none         release_2_0
 2.0 clone b, both         14db1b9  GDS            equal   equal   equal   0         none  1.610        release_2_0
+2.0 guards, trials 1, 2   tree     global route   none    none    none    0         none  none         release_2_0
+2.0 guards, base          5dc7db9  sign-off       +0.046  0       +0.050  0         0     1.622        release_2_0
+2.0 guards, ECO, no rule  09291e7  ECO report     -0.179  -0.750  +0.049  none      none  none         release_2_0
+2.0 guards, ECO           188da3e  sign-off       +0.140  0       +0.049  none      0     1.625        release_2_0
+2.0 guards, clone b       6b3fd24  GDS            equal   equal   equal   0         none  1.622        release_2_0
 ========================= ======== ============== ======= ======= ======= ========= ===== ============ ================

@@ -19,11 +19,14 @@ TopMetal1 straps of release 1.3. Against release 1.3 it changes one thing
 that software sees: STATUS.INPUT_EMPTY reads 1 whenever no accepted beat
 waits for the writer, also while an ROI is half written, where 1.3 reads 0
 until the ROI ends (Overlay engine: ports, registers, results, section 5).
-Both revisions of 2.0 are signed off at 137 MHz (SIGNOFF PASS). At
-150 MHz, its speed grade, both meet timing, but signoff's power and IR
-checks can't take the workload's cfg_clk and stand as open rows in
-`signoff/pending` (section Open). Release 1.3 stays as it was signed off,
-with the old INPUT_EMPTY. Every release, with its commit, runs, figures and
+Both layouts carry an antenna diode beside each SRAM input and each gate
+that an SRAM output drives, and the ECO's result bus keeps twice the
+minimum spacing (Overlay target registration engine, section 4.4;
+`runs/release_2_0.rst`, section 10). Both revisions of 2.0 are signed off
+at 137 MHz (SIGNOFF PASS). At 150 MHz, its speed grade, both meet timing,
+but signoff's power and IR checks can't take the workload's cfg_clk and
+stand as open rows in `signoff/pending` (section Open). Release 1.3 stays
+as it was signed off, with the old INPUT_EMPTY. Every release, with its commit, runs, figures and
 weaknesses, is listed in `runs/releases.rst`, and release 2.0's work in
 `runs/release_2_0.rst`.
 
@@ -45,41 +48,42 @@ layouts of release 1.3 are in `runs/pictures/final_1_3.png` and
 
 The targets of the specification and of the 150 MHz grade against the
 measured results of both revisions of release 2.0 are listed below, with
-release 1.3 beside them. The 2.0 figures come from clean clone a: its base
-built at ba8bdbe (`make signoff NUM_CORES=12`, whose ECO then stopped) and
-its ECO revision at 14db1b9 (`make eco NUM_CORES=8`), judged by a whole
-`signoff run --record` of each of the four configurations and by the own
-checks of `scripts/signoff_all.sh` run without its sign-off runs
-(`runs/release_2_0.rst`, section 9). Clean clone b built both layouts at
-14db1b9 byte-equal. The commits after 14db1b9 change
-documents, CI, `signoff/pending` and the 150 MHz stand-in check, not the
-layouts. The 1.3 figures come from `make signoff` on clean clone r13 at
-b8939be (`runs/release_1_3.rst`).
+release 1.3 beside them. The 2.0 figures come from the layouts with the
+SRAM guard diodes: the base built at 5dc7db9 (`make route` and `make
+final`, NUM_CORES 8) and its ECO revision at 188da3e (`make eco
+NUM_CORES=8`), judged at 6b3fd24 by `scripts/signoff_all.sh` (NUM_CORES
+8), which ran a whole `signoff run --record` of each of the four
+configurations and the own checks on both layouts (`runs/release_2_0.rst`,
+section 10). Clean clone b built both layouts byte-equal. The commits after
+6b3fd24 change an own check's reading of the ECO bus's rule and documents,
+not the layouts. The 1.3 figures come from `make signoff` on clean clone
+r13 at b8939be (`runs/release_1_3.rst`).
 
 | Target | Limit | Base 2.0, 150 MHz | ECO 2.0, 150 MHz | Base 2.0, 137 MHz | ECO 2.0, 137 MHz | Base 1.3 | ECO 1.3 |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **FAIL**: power and ir only (pending, tool) | **FAIL**: power and ir only (pending, tool) | PASS | PASS | PASS | PASS |
-| Setup, func, slow / typ / fast | >= 0 ns | +0.214 / +1.810 / +2.308 ns | +0.207 / +1.130 / +1.483 ns | +0.847 / +2.127 / +2.625 ns | +0.565 / +1.353 / +1.706 ns | +0.156 / +2.305 / +2.732 ns | +0.153 / +1.274 / +1.654 ns |
-| Setup, shift at 40 ns, slow | >= 0 ns | +0.980 ns | +0.972 ns | +1.613 ns | +1.605 ns | +4.060 ns | +4.060 ns |
-| Hold, func, slow / typ / fast | >= 0 ns | +0.240 / +0.134 / +0.047 ns | +0.244 / +0.137 / +0.048 ns | the same as at 150 MHz | the same as at 150 MHz | +0.218 / +0.119 / +0.050 ns | +0.219 / +0.119 / +0.050 ns |
-| Pixel port, in and out (func, slow, own check under the ECO budgets) | 4.34 ns at 150, 4.75 ns at 137 | +0.494, +0.960 ns | +0.494, +0.959 ns | +0.717, +1.183 ns | +0.717, +1.182 ns | met | +0.580, +1.020 ns |
-| Result stream, res_tready and res_tvalid (own check under the ECO budgets) | 3.34 ns at 150, 3.65 ns at 137 | **-0.026**, +1.738 ns (east pin; the base's own 2.67 ns is met at sign-off) | +0.243, +0.941 ns | +0.297, +2.061 ns | +0.566, +1.264 ns | met | +0.335, +0.237 ns |
-| Clock insertion delay, skew (own check, slow) | <= 2.7 ns, <= 0.6 ns | 2.554, 0.459 ns | 2.558, 0.454 ns | the same tree | the same tree | 2.586, 0.545 ns | 2.588, 0.543 ns |
+| Sign-off verdict | SIGNOFF PASS | OPEN: power and ir only (pending, tool) | OPEN: power and ir only (pending, tool) | PASS | PASS | PASS | PASS |
+| Setup, func, slow / typ / fast | >= 0 ns | +0.046 / +1.895 / +2.360 ns | +0.140 / +1.085 / +1.446 ns | +0.679 / +2.211 / +2.676 ns | +0.585 / +1.308 / +1.669 ns | +0.156 / +2.305 / +2.732 ns | +0.153 / +1.274 / +1.654 ns |
+| Setup, shift at 40 ns, slow | >= 0 ns | +1.737 ns | +1.919 ns | +2.370 ns | +2.552 ns | +4.060 ns | +4.060 ns |
+| Hold, func, slow / typ / fast | >= 0 ns | +0.184 / +0.103 / +0.050 ns | +0.184 / +0.103 / +0.049 ns | +0.184 / +0.103 / +0.050 ns | +0.184 / +0.103 / +0.049 ns | +0.218 / +0.119 / +0.050 ns | +0.219 / +0.119 / +0.050 ns |
+| Pixel port, in and out (func, slow, own check under the ECO budgets) | 4.34 ns at 150, 4.75 ns at 137 | +0.420, +1.198 ns | +0.419, +1.198 ns | +0.643, +1.421 ns | +0.642, +1.421 ns | met | +0.580, +1.020 ns |
+| Result stream, res_tready and res_tvalid (own check under the ECO budgets) | 3.34 ns at 150, 3.65 ns at 137 | +0.370, +1.811 ns (east pin) | +0.263, +1.073 ns | +0.693, +2.134 ns | +0.586, +1.396 ns | met | +0.335, +0.237 ns |
+| Clock insertion delay, skew (own check, slow) | <= 2.7 ns, <= 0.6 ns | 2.614, 0.546 ns | 2.618, 0.546 ns | the same tree | the same tree | 2.586, 0.545 ns | 2.588, 0.543 ns |
 | Slew, capacitance, fanout | within limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| Power, static IR drop, worst rail | <= 3% | not computed by signoff (pending); stand-in 62.7 mW, 0.112% | not computed by signoff (pending); stand-in 62.8 mW, 0.119% | 57.29 mW, 0.103% | 57.34 mW, 0.108% | 57.46 mW, 0.162% | 0.162% |
-| DRC (kit deck), LVS, antenna | clean | 0 markers, pass, 0 nets | 0 markers, pass, 0 nets | 0 markers, pass, 0 nets | 0 markers, pass, 0 nets | 0 markers, pass | 0 markers, pass |
+| Power, static IR drop, worst rail | <= 3% | not computed by signoff (pending); stand-in 62.67 mW, 0.131% | not computed by signoff (pending); stand-in 62.70 mW, 0.131% | 57.23 mW, 0.120% | 57.26 mW, 0.120% | 57.46 mW, 0.162% | 0.162% |
+| DRC (kit deck), LVS, antenna (signoff) | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass | 0 markers, pass |
+| Antenna ratios on the GDS with the SRAMs' insides, stricter copy of the kit's deck (own check) | no gate over 200; up to 220 stands, listed | the same layout | the same layout | 0 faults; 2 gates (one net) at 200.5 stand | 0 faults; the same 2 gates at 200.5 stand | not measured | not measured |
 | Equivalence to the synthesized netlist | proved | pass | pass | pass | pass | pass | pass |
 | Equivalence of `rtl/` to the 1.3 RTL with the one INPUT_EMPTY difference (own proof) | proved | proved, ABC dprove, 96 s | the same RTL | the same RTL | the same RTL | - | - |
 | Read path, A_DOUT to accumulator (own check) | 5 stages | 5 on the final netlist | 5 | 5 | 5 | not checked | not checked |
 | Drop-in: ports, pins, outline, TopMetal1 straps against 1.3 (own check) | equal | equal to base 1.3 | equal to ECO 1.3 | equal | equal | - | - |
-| Utilization at 1.4:1 (own check) | 52% planned, <= 60% | 52.5% | not read | 52.5% | not read | 52.6% | 52.7% |
+| Utilization at 1.4:1 (own check) | 52% planned, <= 60% | 52.8% | not read | 52.8% | not read | 52.6% | 52.7% |
 | Die area | <= 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 | 3,163,657 um2 |
-| ECO disturbance (own check on signoff's frozen figures) | <= 4% | - | 329 (0.64% of 51,713) | - | the same layout | - | 214 (0.41%) in 1.2 |
+| ECO disturbance (own check on signoff's frozen figures) | <= 4% | - | the same layout | - | 348 (0.64% of 54,243) | - | 214 (0.41%) in 1.2 |
 | Mean cycles a target, sustained workload | <= 10,500 | 6,453 | 6,453 | 6,453 | 6,453 | 6,453 | 6,453 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 100% | the same | the same | the same | 96.7%, 100% | 96.7%, 100% |
 | Scan shift through eight chains, final netlist | every bit in place | pass | pass | pass | pass | pass | pass |
-| Layout fingerprint, two clean builds | equal | equal (clones a and b) | equal (clones a and b) | the same layout | the same layout | equal | equal |
+| Layout fingerprint, two clean builds | equal | equal (this checkout and clone b) | equal (this checkout and clone b) | the same layout | the same layout | equal | equal |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes | 0 shapes |
 
 Figures in bold miss their limit. The 137 MHz and 150 MHz columns of a
@@ -94,28 +98,36 @@ revision are one layout, judged by two configurations.
   13.336 ns), and its ir check has no power to use. Both stand in
   `signoff/pending` for the two 150 MHz configurations. The stand-in, `make
   check-power-grade`, scales the passed 137 MHz run of the same layout by
-  7.30 / 6.667 and holds the drop to 3% (base 0.112%). The 150 MHz runs in
-  the table were made before the pending rows existed and read SIGNOFF
-  FAIL with power and ir the only failed checks; they were not run again.
-  `signoff run signoff/overlay_engine_150.toml --only power,ir` (signoff
-  1.6d), run again on 2026-12-27 on clone a's base layout, refused the workload
-  in the same words.
-- **Base revision under the ECO budgets at 150 MHz (own check):**
-  res_tready reads -0.026 ns from the east pin under the ECO's 3.34 ns,
-  so `base-port-slack` fails. The base's own 2.67 ns is met at sign-off,
-  and the ECO sizes that cone (+0.243 ns in the ECO revision).
+  7.30 / 6.667 and holds the drop to 3% (0.131% in both revisions). The
+  150 MHz runs in the table (signoff 1.6d, 2026-12-28) read power and ir as
+  their only open checks, and the power check refused the workload in the
+  same words as before.
+- **Antenna readings that stand:** the stricter copy of the kit's antenna
+  deck (`make check-antenna-gds`, `-eco`) reads 200.5 on Metal3, over the
+  limit of 200, at the D input of u_bank3.memory_data[52] (net24104, whose
+  driver and diodes join that gate only above Metal3) in both revisions.
+  The check lets a reading up to 220 stand and lists it; the kit's own deck
+  reads no item on the base's GDS. The GDS of release 1.3 was not measured.
+- **Guard diodes far from their pin:** 64 of the 2,256 diodes at SRAM
+  inputs lie in the second or third row, 10 to 14.8 um from their pin, and
+  40 of the 512 at the cell inputs that SRAM outputs drive lie 10 to 26.6
+  um away, where the rows were full.
 - **Release 2.0 is not made:** `make release` was not run, and it would
   fail on the open 150 MHz rows. The layouts of 2.0 are signed off at 137
   MHz.
 - **ECO repair rounds:** a repair round that resizes cells after the ECO's
-  route stopped in its detailed route with DRT-0053 (`runs/release_2_0.rst`,
-  section 9.3). The ECO now sizes the res_tready cone ahead of its route and
-  needed no round, but a round that resizes is still untested past that stop.
-- Hold at fast is +0.047 ns, against +0.050 ns in release 1.3.
-- The copy-alignment family stays the worst at 150 MHz: in the base
-  u_feeder.g_shift.g_slice[0].start[4] to
-  u_feeder.g_group[1].g_pixel[12].below[0] reads +0.214 ns at slow
-  (design review, T1).
+  route stops in its detailed route with DRT-0053 (`runs/release_2_0.rst`,
+  sections 9.3 and 10.3): it did so again when it sized the worst fitter
+  path of the new base. The ECO sizes the res_tready cone ahead of its
+  route and spaces its bus, and needed no round, but a round that resizes
+  is still untested past that stop.
+- Hold at fast is +0.049 ns in the ECO revision, against +0.050 ns in
+  release 1.3.
+- The base's worst path at 150 MHz, u_pixel_port.write_select[7], keeps
+  +0.046 ns at slow; the ECO sizes it with the other paths within its
+  margin, and the ECO revision reads +0.140 ns.
+- The clock tree's skew at slow is 0.546 ns against the limit of 0.6 ns
+  (0.459 ns in the layouts before the guard diodes).
 - The survivor of the mutant draw (bit 1 of the last row slice's offset
   stuck at 1) has no test of the project's own; the bench is locked.
 - No signed-off mode times scan_en to the scan enable and clock gate test
@@ -135,16 +147,15 @@ prove-rtl`) and its two bad inputs (an inverted result bit, and the
 INPUT_EMPTY line of 1.3), the four-state reset simulation on the RTL
 and on its two bad inputs, the bench's bad inputs (BACKPRESSURE and a DROPS
 that wraps), the DR5 check's bad input, the electrical report reader, the
-150 MHz power stand-in's bad input, the synthesis of `rtl/`, the flow
-through placement (`make ci-flow`), the drop-in check of
-the placed database against the 1.3 fingerprint and its bad input, the DR5
+150 MHz power stand-in's bad input, the GDS antenna check's bad input,
+the synthesis of `rtl/`, the flow through placement (`make ci-flow`), the
+drop-in check of the placed database against the 1.3 fingerprint and its bad input, the DR5
 check, the read-path check and its bad input, the four-state reset
 simulation on that synthesis, the constraint check's bad input (a register
 taken off its clock), the floorplan check's bad inputs, the TopMetal2
 check's bad input, the scan shift simulation, and `signoff run --early` on
-the placed database at 137 and at 150 MHz. It ends with a line `ci: N
-passed, N failed`; a dry run of d0065b4 on a clean clone with an empty HOME
-passed 27 of 27.
+the placed database at 137 and at 150 MHz. It ends with a line `ci: N passed, N failed`; a dry run of
+6b3fd24 on a clean clone with an empty HOME passed 28 of 28.
 
 `make signoff` builds both layouts of release 2.0 from the committed files
 (the base flow on `rtl/`, and the ECO revision on it with `make eco`) and
@@ -176,7 +187,7 @@ The project needs these tools, as installed on the build machine:
 | Yosys and yosys-abc (`dprove`, `pdr`, `bmc3`) | equivalence of `rtl/` to release 1.3 |
 | IHP SG13G2 PDK (`$PDK_ROOT`) | cells, SRAM views and models |
 | Verilator, Icarus Verilog | bench, four-state reset and scan shift simulations |
-| KLayout and its Python module (`$PYTHON_EXE`) | GDS from the final DEF, TopMetal2 check, layout pictures |
+| KLayout and its Python module (`$PYTHON_EXE`) | GDS from the final DEF, TopMetal2 check, antenna ratios on the GDS with a stricter run-time copy of the kit's antenna deck, layout pictures |
 | Python 3.11 (standard library) | reference model and case generator |
 
 `build/` holds every result. It may be a link to a cache folder, and every
