@@ -434,6 +434,13 @@ the outputs, and sg13g2_buf_16 at most 600 um apart on res_tready, whose
 wire is short of RC-limited at these lengths, so fewer and stronger stages
 are faster.
 
+Every net of the bus keeps twice the minimum spacing on Metal2 to Metal5
+(a non-default rule, ``eco_bus``), so that a free track lies beside each of
+its wires. At the minimum spacing, on the base with the SRAM guard diodes
+(section 4.4), two result nets ran 50 um along both sides of a fitter net
+on Metal3 and took a fitter path from +0.456 to -0.179 ns at 150 MHz; with
+the rule the revision reads +0.140 ns (runs/release_2_0.rst, section 10.3).
+
 No flip-flop moves, because each sits on a frozen clock leaf and a move
 would lengthen its leaf wire. The long nets are buffered along their whole
 route instead, and every long hop ends on a strong buffer, which also keeps
