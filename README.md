@@ -21,7 +21,7 @@ waits for the writer, also while an ROI is half written, where 1.3 reads 0
 until the ROI ends (Overlay engine: ports, registers, results, section 5).
 Both layouts carry an antenna diode beside each SRAM input and each gate
 that an SRAM output drives, and the ECO's result bus keeps twice the
-minimum spacing (Overlay target registration engine, section 4.4;
+minimum spacing (Overlay target registration engine, sections 4.4 and 9.2;
 `runs/release_2_0.rst`, section 10). Both revisions of 2.0 are signed off
 at 137 MHz (SIGNOFF PASS). At 150 MHz, its speed grade, both meet timing,
 but signoff's power and IR checks can't take the workload's cfg_clk and
