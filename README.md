@@ -155,7 +155,7 @@ simulation on that synthesis, the constraint check's bad input (a register
 taken off its clock), the floorplan check's bad inputs, the TopMetal2
 check's bad input, the scan shift simulation, and `signoff run --early` on
 the placed database at 137 and at 150 MHz. It ends with a line `ci: N passed, N failed`; a dry run of
-6b3fd24 on a clean clone with an empty HOME passed 28 of 28.
+dee9194 on a clean clone with an empty HOME passed 28 of 28.
 
 `make signoff` builds both layouts of release 2.0 from the committed files
 (the base flow on `rtl/`, and the ECO revision on it with `make eco`) and
